@@ -1,0 +1,326 @@
+Absolute position decoder: interface
+====================================
+
+The block has three functional ports on its north edge, the pixel stream, the
+AXI4-Lite register port and the position word, and its clock, reset and test
+pins on the west edge. This document gives what is seen at each of them,
+fully enough to verify the block from its pins. The algorithms behind the
+results are in *Absolute position decoder: specification*.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 104 MHz
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, ``clk`` divided by two, rising with every other
+       ``clk`` edge, within 100 ps of it
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset request, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - AXI-domain reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in operation, 1 in scan test
+   * - ``scan_en``
+     - in
+     - 1
+     - scan
+     - scan shift enable, 0 in operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - scan
+     - scan chain ends
+   * - ``pix_data``
+     - in
+     - 32
+     - clk
+     - four pixels, pixel ``k`` in bits ``8k+7:8k``
+   * - ``pix_valid``
+     - in
+     - 1
+     - clk
+     - beat valid
+   * - ``pix_frame_start``
+     - in
+     - 1
+     - clk
+     - first beat of a frame
+   * - ``pix_line_end``
+     - in
+     - 1
+     - clk
+     - 16th beat of a line
+   * - ``pix_ready``
+     - out
+     - 1
+     - clk
+     - the block accepts the beat
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+     - both
+     - 12-bit address, 32-bit data, 4-bit strobe, 2-bit responses
+     - axi_clk
+     - AXI4-Lite slave (no PROT signals)
+   * - ``pos_data``
+     - out
+     - 96
+     - clk
+     - ``{x[31:0], y[31:0], yaw[15:0], quality[15:0]}``
+   * - ``pos_valid``
+     - out
+     - 1
+     - clk
+     - one-cycle strobe of a new position word
+
+Every output is driven by a register, and every input is captured by a
+register near its pin.
+
+Pixel stream
+------------
+
+A beat is transferred in a ``clk`` cycle in which ``pix_valid`` and
+``pix_ready`` are both 1. ``pix_data``, ``pix_frame_start`` and
+``pix_line_end`` belong to the beat. The stream may pause at any beat. A frame
+is 1,024 beats, 16 a line, the first with ``pix_frame_start`` and every 16th
+with ``pix_line_end``. The ingest rules for broken frames, and the meaning of
+``pix_ready``, are given in the specification's section *Pixel stream and
+frame banks*. In short, a frame that breaks the markers is discarded and
+counted, beats outside a frame are dropped, and ``pix_ready`` falls only
+between frames, when both buffers are taken.
+
+Position word
+-------------
+
+``pos_valid`` is 1 for one ``clk`` cycle when a frame has been decoded, and
+``pos_data`` holds that frame's word from the same cycle until the next word.
+There is no back-pressure. Words leave in frame order, one for every frame
+that was received whole while enable was 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - x
+     - 95:64
+     - stage X in cells, 16-bit fraction, 0 to 1023 x 65536 - 1
+   * - y
+     - 63:32
+     - stage Y in cells, 16-bit fraction
+   * - yaw
+     - 31:16
+     - signed, units of pi/32768 rad (8,192 is 45 degrees)
+   * - quality
+     - 15:0
+     - ``{x vote margin (4, saturated), y vote margin (4, saturated),
+       indexed corners (8, saturated)}``; 0 when the fit failed, and then the
+       whole word is 0
+
+AXI4-Lite port
+--------------
+
+The port serves one transfer at a time. ``s_axi_awready`` and
+``s_axi_wready`` are 1 while the port is open and no write is held, and the
+address and data of a write can be accepted in either order or together. A
+write is performed once both are held, and its response is given on the B
+channel. ``s_axi_arready`` is 1 while the port is open and no read is held. A
+held read and a complete held write are performed one at a time, the write
+first, so that a read and a write of one register presented in the same cycle
+return the newly written value. The next address on a channel is accepted
+after the response of the previous transfer on that channel has been taken.
+
+Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored.
+``s_axi_wstrb`` selects the bytes written. Responses are OKAY (00) or SLVERR
+(10). A read answered with SLVERR returns 0.
+
+SLVERR answers:
+
+* any access to an address that is not in the map below,
+* a write of a TEMPLATE register while STATUS.busy is 1 (the register is not
+  written),
+* a transfer accepted before a core reset and not answered by the core before
+  it.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - reset
+   * - 0x000
+     - CONTROL
+     - read/write
+     - [0] enable, [7:4] score_shift, [8] reserved for the tie-hold enable
+       (reads 0)
+     - 0x0000_0030
+   * - 0x004
+     - STATUS
+     - read
+     - [0] table_ready, [1] busy, [7:4] frame_orientation, [15:8]
+       frame_count, [23:16] error_count, [24] reserved for the vote-margin
+       flag (reads 0)
+     - 0 (table_ready rises after the table is built)
+   * - 0x008
+     - THRESHOLD
+     - read/write
+     - [10:0] corner threshold, [23:16] pixel threshold
+     - 0x0080_0100
+   * - 0x00C
+     - PITCH
+     - read/write
+     - [15:0] nominal cell pitch in pixels, 8.8 fixed point
+     - 0x0000_0500
+   * - 0x010
+     - POSITION_X
+     - read
+     - x of the last position word; the read copies y, yaw and quality of
+       that word into the holding register
+     - 0
+   * - 0x014
+     - POSITION_Y
+     - read
+     - y from the holding register
+     - 0
+   * - 0x018
+     - POSITION_YAW_QUALITY
+     - read
+     - [31:16] yaw, [15:0] quality, from the holding register
+     - 0
+   * - 0x01C
+     - MAP_SIGNATURE
+     - read
+     - CRC of the last swept frame's map entries
+     - 0
+   * - 0x020
+     - CORNER_SIGNATURE
+     - read
+     - CRC of the last frame's corner list
+     - 0
+   * - 0x024
+     - CORNER_COUNT
+     - read
+     - [15:0] corners of the last frame's peak finding, [23:16] indexed
+       corners of the last fit (saturated at 255)
+     - 0
+   * - 0x028
+     - INFO
+     - read
+     - [3:0] ORIENTATIONS, [15:8] revision (1 for the base revision)
+     - constant
+   * - 0x100 + 16k + 4w
+     - TEMPLATE[k][w]
+     - read/write
+     - 16 ternary terms of template ``k`` (``k`` below ORIENTATIONS), word
+       ``w`` (0 to 3)
+     - 0
+
+Writes to read-only registers and to unused bits are ignored and answered
+OKAY. Unused bits read 0. frame_count and error_count wrap at 256.
+
+Register rules:
+
+* THRESHOLD, PITCH and CONTROL.score_shift are copied at the start of each
+  frame's sweep. A write takes effect from the next sweep, never in the middle
+  of one.
+* Clearing CONTROL.enable discards a partly received frame, lets every frame
+  that was received whole finish, and then leaves the block idle with
+  STATUS.busy 0. While enable is 0 the stream is accepted and dropped.
+* STATUS.busy is 1 while any frame is being received or is in flight. A
+  TEMPLATE write is refused with SLVERR while it is 1. Firmware clears enable,
+  waits for busy to fall, writes the templates and sets enable again.
+* A read of POSITION_X and the reads of POSITION_Y and POSITION_YAW_QUALITY
+  that follow it return one frame's word, however many words arrive between
+  them. Read POSITION_X first.
+* MAP_SIGNATURE is loaded at the end of each sweep, and CORNER_SIGNATURE and
+  CORNER_COUNT[15:0] at the end of each frame's peak finding, so they belong to
+  the frame whose position word comes next. Read them before the following
+  sweep ends, which is at least 3,648 cycles after that word.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - AXI read and write of one register in the same cycle
+     - the write is performed first, and the read returns the new value
+   * - a TEMPLATE write while busy
+     - SLVERR, the template is unchanged
+   * - a POSITION_X read while a new word arrives
+     - the read returns either the old or the new word's x, and the holding
+       register holds the rest of that same word
+   * - ingest and the bit sampler on one bank's port 0
+     - ingest writes, the sampler reads in a later cycle; the order of the
+       sampler's reads is free
+   * - the map write and a peak finder read of one map word
+     - cannot happen: the peak finder reads only rows that have been written,
+       and the next sweep waits for the peak finder to end; an assertion
+       checks it
+   * - a write of THRESHOLD, PITCH or score_shift during a sweep
+     - the register changes at once, the frame in flight keeps its copy
+   * - an AXI reset while a transfer is in flight
+     - the transfer is lost without a response; a register write that had
+       reached the core may have taken effect
+   * - a core reset while a transfer is in flight
+     - SLVERR for the transfer; every core register is reset afterwards
+   * - the first access after an AXI reset ends
+     - the port opens at the first axi_clk edge after the synchronized reset
+       falls, and the access is served normally
+   * - the first access after a core reset ends
+     - the port opens at the first axi_clk edge after the core leaves reset;
+       registers hold their reset values and table_ready is 0 for 1,024 cycles
+   * - the first beat after a core reset ends
+     - ``pix_ready`` rises one cycle after the core leaves reset, and a beat
+       with ``pix_frame_start`` is then accepted as a frame start
+
+Resets
+------
+
+* ``rst_n`` low for two ``clk`` cycles or more gives a full core reset. The
+  AXI port closes at the next axi_clk edge, before the core enters reset, and
+  opens again after it. During a core reset ``pix_ready`` and ``pos_valid``
+  are 0, ``pos_data`` is 0, and the AXI port accepts nothing. The AXI domain
+  keeps answering transfers it had accepted.
+* ``axi_rst_n`` low resets the AXI protocol logic only. Its ready and valid
+  outputs are 0 during it, and the core keeps running.
+* Both resets are synchronized inside, so they may be asserted and released at
+  any time. Under ``test_mode`` both pins act directly.
+
+Scan
+----
+
+In scan test ``test_mode`` is 1 and both clock pins are driven by the tester
+clock of up to 25 MHz. ``scan_en`` 1 shifts the 16 chains, each from
+``scan_in[c]`` to ``scan_out[c]``. No chain mixes the two clock domains.
+``scan_out`` has no meaning outside scan test.

@@ -1,0 +1,717 @@
+Absolute position decoder: specification
+========================================
+
+The position decoder takes one 64 x 64 frame of 8-bit pixels of the encoded
+checkerboard on the stage, finds the checkerboard corners, fits the lattice,
+samples the dot in each cell and decodes the absolute stage position. It is
+one flat level, ``position_decoder``, in sky130hd at 104 MHz with 14 SRAM
+macros of the kit. Results leave as a 96-bit position word. Registers sit
+behind a 32-bit AXI4-Lite port. What is seen at the ports and registers is
+given in the interface specification (*Absolute position decoder: interface*).
+
+This document is the specification that the reference model, the RTL, the
+testbench and the layout are built from. Every rule that the model and the
+RTL must agree on to the bit is stated here. Where it departs from the
+architecture plan, the section *Departures from the architecture plan* says
+so and why.
+
+Units and data flow
+-------------------
+
+Data flows as a U: in at the north-west, down through the frame banks and the
+correlator, east along the map row, up the east column to the position word at
+the north-east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - memories
+   * - ``pixel_ingest``
+     - accepts the pixel stream and writes each row to frame bank ``row mod 8``
+     - frame banks, port 0
+   * - ``frame_control``
+     - owns the two frame buffers, starts each sweep, copies the per-frame
+       settings, keeps busy and the frame and error counts
+     - none
+   * - ``frame_bank`` (x8)
+     - wrapper of ``sky130_sram_1kbyte_1rw1r_32x256_8`` with read capture
+     - F0 to F7
+   * - ``correlator``
+     - column reader, column bus, ORIENTATIONS template tiles, compare and map
+       writer
+     - frame banks port 1, map banks port 0
+   * - ``template_tile`` (x ORIENTATIONS)
+     - window shift register, template, term select, carry-save tree and
+       final adder of one orientation
+     - none
+   * - ``map_bank`` (x4)
+     - wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - M0 to M3
+   * - ``peak_finder``
+     - non-maximum suppression, sub-pixel interpolation, corner stream
+     - map banks port 1
+   * - ``lattice_fitter``
+     - lattice index assignment, normal equations in two banks, solve
+     - none
+   * - ``bit_sampler``
+     - reads the centre pixel of 13 x 13 cells and forms the bit matrix
+     - frame banks port 0 (when ingest is not writing that bank)
+   * - ``log_table_builder``
+     - after core reset, steps the sequence generator 1,023 times and writes
+       the log table
+     - log banks port 0
+   * - ``log_bank`` (x2)
+     - wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - L0, L1
+   * - ``window_decoder``
+     - forms the row and column windows, looks them up and votes
+     - log banks port 1
+   * - ``position_output``
+     - yaw by CORDIC, X and Y with a 16-bit fraction, quality, the position
+       word
+     - none
+   * - ``axi_lite_slave``
+     - AXI4-Lite protocol, in the AXI domain
+     - none
+   * - ``control_registers``
+     - every programmable register and the read mux, in the core domain
+     - none
+   * - ``reset_control``, ``reset_sync``, ``clock_gate``
+     - reset sequencing, the two-flop synchronizer wrapper, and the wrapper of
+       ``sky130_fd_sc_hd__sdlclkp_1``
+     - none
+
+Frames move through the units in order. A frame is received into a free
+buffer, swept by the correlator while the peak finder trails it, indexed and
+accumulated by the lattice fitter during the sweep, solved during the next
+frame's sweep, sampled, decoded and sent. The handoff between units is a
+valid and ready handshake that carries one frame's results.
+
+Coordinates and conventions
+---------------------------
+
+* Pixel ``(x, y)`` is column ``x`` and row ``y`` of the frame, both 0 to 63,
+  with ``y`` increasing downwards. Positions on the image are given in edge
+  coordinates, in which pixel ``(x, y)`` covers ``[x, x+1) x [y, y+1)``.
+* Angles are measured from the +x axis towards +y.
+* ``div(N, D)`` is the integer quotient of N by D rounded toward zero.
+  ``N >>> s`` is the arithmetic shift right (rounding toward minus infinity).
+  ``mod`` gives a result in ``[0, D)``.
+* All arithmetic below is exact on integers. The RTL must size every word so
+  that no intermediate value overflows over the ranges given here.
+
+Pixel stream and frame banks
+----------------------------
+
+A beat carries four pixels, pixel ``k`` of the beat in bits ``8k+7:8k``. A
+frame is 1,024 beats, 16 to a line and 64 lines, and beat ``n`` of the frame
+holds pixels ``x = 4 (n mod 16) + k`` of row ``y = n div 16``. The first beat
+carries ``pix_frame_start`` and the 16th beat of every line carries
+``pix_line_end``.
+
+Ingest rules, for each beat that is accepted (``pix_valid`` and
+``pix_ready``):
+
+* While CONTROL.enable is 0, every beat is dropped. A frame being received
+  when enable falls is discarded at once, and its buffer is freed.
+* Waiting for a frame, a beat with ``pix_frame_start`` 1 and
+  ``pix_line_end`` 0 starts a frame in a free buffer and is written as its
+  beat 0. Every other beat is dropped.
+* In a frame at beat ``n`` (1 to 1,023), a beat with ``pix_frame_start`` 1
+  discards the frame and is taken as beat 0 of a new frame in the same buffer
+  (when its ``pix_line_end`` is 0; otherwise it is dropped too). A beat whose
+  ``pix_line_end`` differs from ``n mod 16 == 15`` discards the frame and is
+  dropped. Any other beat is written. Beat 1,023 completes the frame.
+* Each discarded frame adds one to STATUS.error_count.
+
+``pix_ready`` is a register. It is 0 during core reset and in the cycle after
+it, and otherwise 1 while enable is 0, while a frame is being received, or
+while a buffer is free. A frame waiting for a buffer therefore stalls the
+stream before its first beat, never inside it.
+
+Frame bank layout. Row ``y`` of buffer ``B`` (0 or 1) lies in bank
+``y mod 8`` at words ``128 B + 16 (y div 8) + (x div 4)``, with pixel ``x`` in
+byte ``x mod 4`` (bits ``8 (x mod 4) + 7 : 8 (x mod 4)``). Each bank holds
+eight rows of each buffer, 256 words in all.
+
+Frame buffers and the frame schedule
+------------------------------------
+
+``frame_control`` keeps each buffer in one of five states: free, filling,
+full, swept and held. A buffer is taken at a frame start, becomes full at beat
+1,023, is swept in the order the frames completed, and is held after its sweep
+until the bit sampler releases it, or until the fit fails, which releases it
+at once. A discarded frame frees its buffer.
+
+A sweep starts when a full buffer waits, the correlator and the peak finder
+are idle (the previous frame's peak finding has ended), and the lattice fitter
+has a free bank of sums. At that cycle the score shift, the corner threshold,
+the pitch and the pixel threshold are copied from the registers, and these
+copies travel with the frame. STATUS.busy is 1 while any buffer is not free or
+any unit holds a frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles per frame
+     - overlap
+   * - ingest, 1,024 beats
+     - 1,024 at full stream rate
+     - into the free buffer during decode
+   * - correlator sweep
+     - 3,648
+     - back to back across frames
+   * - peak finder
+     - trails the sweep by two map rows, ends about 120 cycles after it
+     - none, the next sweep waits for it
+   * - lattice fitter, solve
+     - 600 budget
+     - during the next frame's sweep, on the second bank of sums
+   * - bit sampler
+     - 400 budget
+     - during the next frame's sweep
+   * - window decoder and output
+     - 300 budget
+     - during the next frame's sweep
+
+The steady-state period is the sweep plus the peak finder's tail, about 3,800
+cycles against the 5,000 limit. A buffer is back in use after its sampling,
+about 1,300 cycles into the next sweep, which leaves more than 2,000 cycles to
+receive the next frame at full stream rate. The workload testbench prints
+``FIGURE frame_cycles N``, the cycles between consecutive position words at a
+saturated stream.
+
+Correlator
+----------
+
+Templates
+~~~~~~~~~
+
+Template ``k`` holds 64 ternary terms ``t_k(u, v)`` for window column ``u``
+and row ``v`` (0 to 7). Term ``n = 8v + u`` is in word ``n div 16`` of
+TEMPLATE[k], bits ``2 (n mod 16) + 1 : 2 (n mod 16)``, coded 01 for +1
+(add), 10 for -1 (subtract) and 00 or 11 for 0. The template registers sit
+inside each tile, are written through ``control_registers`` and reset to 0.
+
+The default template of orientation ``k`` (which firmware loads, and which
+the model and testbench use) is drawn for the angle
+``theta_k = -45 + (k + 0.5) 90 / ORIENTATIONS`` degrees. For the pixel centre
+at ``(dx, dy) = (u - 3.5, v - 3.5)`` from the window centre, with
+``s = dx cos theta + dy sin theta`` and ``r = -dx sin theta + dy cos theta``,
+the term is 0 where ``|s| < 0.5`` or ``|r| < 0.5``, +1 where ``s r > 0`` and
+-1 where ``s r < 0``.
+
+Scores and map entries
+~~~~~~~~~~~~~~~~~~~~~~
+
+The window at position ``(px, py)``, 0 to 56 each, covers pixels
+``px .. px+7`` and ``py .. py+7``. For every orientation
+
+* ``S_k = sum over u, v of t_k(u, v) p(px + u, py + v)`` (signed, at most
+  16,320 in magnitude),
+* ``score_k = min(|S_k| >>> shift, 2047)``, with ``shift`` the frame's
+  copy of CONTROL.score_shift,
+* ``polarity_k = 1`` where ``S_k < 0``.
+
+The compare picks the orientation ``k*`` with the greatest ``score_k``, the
+lowest index on a tie. The map entry is 16 bits,
+``{score[10:0], polarity, orientation[3:0]}`` of ``k*``.
+
+A checkerboard corner turned by 90 degrees has its colours inverted, so one
+template scores both corner polarities, one positive and one negative. The
+absolute value finds every corner, the polarity bit tells them apart, and the
+orientations cover 90 degrees.
+
+The sweep also tracks the frame orientation: the ``k*`` of the first position
+in raster order whose score is greater than the scores of all earlier
+positions. It is reported in STATUS.frame_orientation when the sweep ends, and
+the first ECO's history register takes it from there.
+
+Map writes and the map signature
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Map row ``py`` lies in map bank ``py mod 4`` at words ``29 (py div 4) +
+(px div 2)``, position ``px`` in half ``px mod 2`` (bits ``16 (px mod 2) +
+15 : 16 (px mod 2)``). Each entry is written alone with a two-byte write mask.
+A bank holds 15 rows, 435 of its 512 words.
+
+The map signature is a CRC of every entry of the sweep in write order
+(raster order), initialised to ``0xFFFFFFFF`` at the sweep start. For each
+entry ``e`` and each bit ``i`` from 15 down to 0:
+``f = crc[31] xor e[i]``, then ``crc = (crc << 1) mod 2^32``, and where f is 1,
+``crc = crc xor 0x04C11DB7``. It is copied to MAP_SIGNATURE when the sweep
+ends. The testbench checks every map entry of every frame through it.
+
+Column reader and pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sweep runs in raster order, one window row per pass: for ``py`` from 0 to
+56 and column ``c`` from 0 to 63, one column a cycle. The column reader reads
+all eight frame banks every cycle at the word that holds column ``c`` of each
+bank's row in the window (bank ``b`` holds row ``y_b = py + ((b - py) mod
+8)``). It selects byte ``c mod 4`` of each word and rotates the bytes into
+window-row order (row ``v = (b - py) mod 8`` on lanes ``8v+7:8v``), so every
+column takes the same number of cycles. This 64-bit column bus is registered
+and broadcast to the tiles. Each tile keeps its own 8 x 8 window shift
+register (512 flops), which holds columns ``c-7 .. c`` and gives position
+``px = c - 7`` from ``c = 7`` on. A row therefore takes 64 cycles and a sweep
+``57 x 64 = 3,648`` cycles.
+
+.. list-table:: Read address to map write
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - read address registered at the macro
+   * - 1
+     - macro output after the falling edge, captured at the rising edge
+   * - 2
+     - column select and rotate, column bus register
+   * - 3
+     - tile window shift register
+   * - 4 to 6
+     - term select and carry-save tree, three register stages
+   * - 7
+     - final adder, absolute value, shift and saturation, tile score register
+   * - 8
+     - compare, map entry register
+   * - 9
+     - map write
+
+Each position is written exactly 9 cycles after the read of its last column,
+so the read-to-map-write latency never exceeds 10 cycles. An assertion in the
+correlator checks this for every position.
+
+Each tile is its own kept hierarchy, and its window registers are kept, so
+that synthesis cannot merge the equal windows back into one broadcast of 4,096
+loads. The compare keeps at least 1 ns of setup slack at the slow corner, so
+that the first ECO's tie bit fits.
+
+Peak finder
+-----------
+
+The peak finder reads the map through port 1 of the map banks, three map rows
+at once (one from each of three banks), and starts on row ``py`` once map row
+``py + 1`` has been written. Position ``(px, py)``, with both in 1 to 55, is a
+corner when its score ``s`` is at least the frame's corner threshold, greater
+than the scores of ``(px-1, py-1)``, ``(px, py-1)``, ``(px+1, py-1)`` and
+``(px-1, py)``, and at least those of ``(px+1, py)``, ``(px-1, py+1)``,
+``(px, py+1)`` and ``(px+1, py+1)``. The strict and non-strict sides keep
+exactly one of two equal neighbours, and a flat region gives no corner.
+
+Sub-pixel interpolation is parabolic along each axis. With ``sm`` and ``sp``
+the scores of the left and right neighbours, ``D = 2 s - sm - sp`` and
+``dx = div(16 (sp - sm), D)``, or 0 where ``D`` is 0. ``dy`` comes alike from
+the upper and lower neighbours. The rule above makes ``|dx|`` and ``|dy|`` at
+most 16. The corner lies at
+
+* ``cx = 32 (px + 4) + dx`` and ``cy = 32 (py + 4) + dy``, in units of 1/32
+  pixel (11 bits, 112 to 1,936),
+
+and carries the polarity and orientation of its map entry. Corners leave in
+raster order, followed by an end-of-frame token.
+
+The corner signature is the same CRC as the map signature, over one 32-bit
+word ``{5'b0, cx[10:0], cy[10:0], polarity, orientation[3:0]}`` a corner, bits
+31 down to 0. It and the corner count are copied to CORNER_SIGNATURE and
+CORNER_COUNT when the frame's peak finding ends.
+
+Lattice fitter
+--------------
+
+Index assignment
+~~~~~~~~~~~~~~~~
+
+The fitter gives each corner lattice indices ``(i, j)``, so that corner
+``(i, j)`` lies near ``o + i a + j b`` with ``a`` mostly along +x and ``b``
+mostly along +y. It works from already indexed neighbours, in the order the
+corners arrive.
+
+The first corner of the frame is the anchor. It gets index ``(0, 0)``, its
+polarity is the frame's anchor polarity, and its orientation ``k`` selects
+the predicted lattice vectors
+
+* ``ax = (P COS_k) >>> 17``, ``ay = (P SIN_k) >>> 17``,
+* ``bx = -ay``, ``by = ax``, in 1/32 pixel,
+
+with ``P`` the frame's PITCH (8.8 fixed point, pixels) and the tolerance
+``T = (3 P) >>> 6`` (3/8 of the pitch, in 1/32 pixel). ``COS_k`` and
+``SIN_k`` are ``cos theta_k`` and ``sin theta_k`` times 16,384, rounded to
+the nearest integer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ORIENTATIONS
+     - COS_k for k = 0, 1, ...
+     - SIN_k for k = 0, 1, ...
+   * - 4
+     - 13623 16069 16069 13623
+     - -9102 -3196 3196 9102
+   * - 5
+     - 13255 15582 16384 15582 13255
+     - -9630 -5063 0 5063 9630
+   * - 6
+     - 12998 15137 16244 16244 15137 12998
+     - -9974 -6270 -2139 2139 6270 9974
+   * - 7
+     - 12810 14761 15973 16384 15973 14761 12810
+     - -10215 -7109 -3646 0 3646 7109 10215
+   * - 8
+     - 12665 14449 15679 16305 16305 15679 14449 12665
+     - -10394 -7723 -4756 -1606 1606 4756 7723 10394
+
+A corner ``c`` matches an indexed corner ``e`` when their polarities differ
+and the offset ``d = c - e`` lies within ``T`` of a predicted step in both
+coordinates, ``|dx - sx| <= T`` and ``|dy - sy| <= T``. The steps are tried in
+the order ``+a``, ``-a``, ``+b``, ``-b`` and give ``c`` the index of ``e``
+plus ``(1, 0)``, ``(-1, 0)``, ``(0, 1)`` or ``(0, -1)``. Predictions use the
+anchor's orientation for the whole frame, so that corners of neighbouring
+orientations near +-45 degrees cannot swap the roles of ``a`` and ``b``.
+
+The fitter keeps two stores:
+
+* the indexed store, the 32 corners indexed last, searched from the newest to
+  the oldest,
+* the pending store, up to 32 corners not yet indexed, in arrival order.
+  A 33rd pending corner pushes out the oldest, which is lost.
+
+Each arriving corner after the anchor is matched against the indexed store.
+The first match indexes it. A corner without a match joins the pending store.
+Every corner that gets an index (the anchor too) is pushed into the indexed
+store and then into a queue. For each corner taken from the queue, the
+pending store is searched in arrival order against that corner alone, and
+every pending corner that matches it is indexed, removed, pushed into the
+indexed store and appended to the queue. The next arriving corner is taken
+only when the queue is empty. Corners still pending at the end of the frame
+are dropped. This order is the rule; the RTL may search several entries a
+cycle as long as it finds the same matches.
+
+Normal equations
+~~~~~~~~~~~~~~~~
+
+Every indexed corner with both indices in -32 to 31 is accumulated, up to 255
+corners a frame (later ones are indexed and stored but not accumulated). With
+``n`` the count, ``cx`` and ``cy`` in 1/32 pixel, the sums are ``Si``,
+``Sj``, ``Sii``, ``Sij``, ``Sjj``, ``Sx``, ``Six``, ``Sjx``, ``Sy``, ``Siy``
+and ``Sjy``, each over the accumulated corners (for example
+``Six = sum of i cx``). There are two banks of sums: one frame is solved while
+the next accumulates.
+
+Solve
+~~~~~
+
+With the cofactors
+
+* ``C00 = Sii Sjj - Sij^2``, ``C01 = Sij Sj - Si Sjj``,
+  ``C02 = Si Sij - Sii Sj``,
+* ``C11 = n Sjj - Sj^2``, ``C12 = Si Sj - n Sij``, ``C22 = n Sii - Si^2``,
+* ``det = n C00 + Si C01 + Sj C02``,
+
+and, for each coordinate ``q`` in x and y,
+
+* ``ox = div(256 (C00 Sx + C01 Six + C02 Sjx), det)``,
+* ``ax = div(256 (C01 Sx + C11 Six + C12 Sjx), det)``,
+* ``bx = div(256 (C02 Sx + C12 Six + C22 Sjx), det)``,
+
+and alike for ``oy``, ``ay`` and ``by`` from ``Sy``, ``Siy`` and ``Sjy``, the
+origin and both lattice vectors are in units of 1/8192 pixel. The fit fails
+when ``n < 9``, when ``det <= 0``, or when any of the six results has a
+magnitude of ``2^21`` or more.
+
+Normalisation. The anchor's orientation can lie a bin beyond +-45 degrees
+from the lattice, and the fitted ``a`` then runs along the stage's Y axis.
+Where ``ay > ax``, the vectors become ``(a, b) = (-b, a)``, and where
+``ay < -ax`` they become ``(a, b) = (b, -a)``. Either turn makes ``a`` the
+vector within 45 degrees of +x and flips the anchor polarity, because cell
+``(0, 0)`` of the turned lattice is a neighbour of the old one. The origin
+stays.
+
+The frame centre, pixel edge ``(32, 32)``, is ``262144`` in these units. With
+``ex = 262144 - ox``, ``ey = 262144 - oy`` and ``A = ax by - ay bx``, the fit
+fails when ``A <= 0``. Otherwise the lattice coordinates of the centre are
+
+* ``u = div(65536 (by ex - bx ey), A)`` and
+  ``v = div(65536 (ax ey - ay ex), A)``, in cells with a 16-bit fraction.
+
+The fit also fails when ``|u|`` or ``|v|`` is ``2^23`` or more. The centre
+cell is ``ic = u >>> 16`` and ``jc = v >>> 16``.
+
+The fit result carries: ok, ``ox``, ``oy``, ``ax``, ``ay``, ``bx``, ``by``,
+``u``, ``v``, ``ic``, ``jc``, the anchor polarity and ``n``.
+
+Stage pattern code
+------------------
+
+The stage carries a checkerboard of cells in stage coordinates ``(X, Y)``,
+0 to 1,022 on each axis. Cell ``(X, Y)`` is light where ``X + Y`` is even and
+dark where it is odd. A light cell carries the bit ``m[X]`` and a dark cell
+``m[Y]``, where ``m`` is the maximal-length sequence with ``m[0] = 1``,
+``m[1..9] = 0`` and ``m[n + 10] = m[n + 3] xor m[n]`` (x^10 + x^3 + 1,
+period 1,023). Parity is taken on stage coordinates, so one printed pattern
+serves every stage position.
+
+A bit of 1 is a dot at the cell centre in the contrasting colour: dark in a
+light cell, bright in a dark cell. A bit of 0 leaves the centre in the cell's
+colour.
+
+Each pair of vertically neighbouring cells holds one light and one dark cell,
+so two neighbouring cell rows give ten consecutive bits of ``m[X]`` over ten
+columns, a complete X window. Two neighbouring columns give a Y window alike.
+
+Frame cell ``(i, j)`` is stage cell ``(X0 + i, Y0 + j)``. The anchor corner's
+polarity tells the colour of cell ``(0, 0)``, the cell between the anchor and
+``o + a + b``: with the template sign above, polarity 0 means that cell is
+light. Frame cell ``(i, j)`` is therefore light where ``i + j +
+polarity`` is even. This ties the cell colour, and with it the choice of the X
+or Y bit, to the stage rather than to the frame.
+
+Bit sampler
+-----------
+
+For the 13 x 13 cells ``i = ic - 6 + ri`` and ``j = jc - 6 + rj`` (``ri``,
+``rj`` 0 to 12), the cell centre in units of 1/16384 pixel is
+``Q = 2 o + (2i + 1) a + (2j + 1) b``. The centre pixel is
+``x = Qx >>> 14``, ``y = Qy >>> 14``, and the sample is valid when both lie
+in 0 to 63. The sample is bright when the pixel is at least the frame's pixel
+threshold. The bit is ``bright xor light``, with ``light`` as in the stage
+pattern code, so that a dot reads 1 in both colours. Bit ``ri + 13 rj`` of the
+matrix and of its valid mask holds cell ``(ri, rj)``.
+
+The sampler reads the frame's buffer through port 0 of the frame banks, one
+pixel a read, in a cycle in which ingest is not writing that bank; ingest
+always wins and the sampler tries again. The order of reads is free. When the
+matrix is complete the buffer is released.
+
+Log table
+---------
+
+After every core reset the builder starts with ``w = 1`` (the window
+``m[0..9]``) and for ``p`` from 0 to 1,022 writes ``{21'b0, 1'b1, p[9:0]}`` at
+entry ``w`` and steps ``w = (w >> 1) | (((w xor (w >> 3)) and 1) << 9)``. It
+then writes 0 at entry 0, which never occurs in ``m``, so that every entry is
+defined. Entry ``w`` lies in log bank ``w[9]`` at word ``w[8:0]``. The table
+takes 1,024 cycles, and STATUS.table_ready is 1 from then until the next core
+reset. The window decoder waits for it.
+
+Window ``p`` of the sequence is ``w(p) = sum over t of m[p + t] 2^t`` for
+``t`` 0 to 9, so that a table entry maps a window value to its place.
+
+Window decoder
+--------------
+
+X windows. For each row pair ``rj`` (rows ``rj`` and ``rj + 1``, 0 to 11) and
+start ``r0`` (0 to 3), bit ``t`` (0 to 9) is the bit of the light cell of
+column ``ri = r0 + t`` in the pair, valid when that sample is valid. A window
+with ten valid bits has the value ``w = sum of bit_t 2^t`` and is looked up;
+an entry with bit 10 clear (``w = 0``) makes the window invalid. A valid
+window at place ``p`` gives the candidate ``X0 = (p - i0) mod 1023``, with
+``i0 = ic - 6 + r0``. The window order is ``4 rj + r0``.
+
+Y windows. For each column pair ``ri`` (0 to 11) and start ``r0`` (0 to 3),
+bit ``t`` is the bit of the dark cell of row ``rj = r0 + t`` in the pair, and
+a valid window gives ``Y0 = (p - j0) mod 1023`` with ``j0 = jc - 6 + r0``. The
+window order is ``4 ri + r0``.
+
+Vote. For each axis the winner is the candidate with the greatest count, the
+one seen first in window order on a tie. The runner-up count is the greatest
+count of any other value, 0 if there is none. The vote margin is the winner's
+count minus the runner-up count. An axis without a valid window gives 0 and a
+margin of 0.
+
+Position word
+-------------
+
+When the fit failed, the position word is all zeros. Otherwise
+
+* ``x = (65536 X0 + u) mod (1023 x 65536)`` and
+  ``y = (65536 Y0 + v) mod (1023 x 65536)``, stage cells with a 16-bit
+  fraction,
+* ``yaw`` is the CORDIC angle of ``(ax, ay)`` in units of pi/32768 radians
+  (signed, 8,192 for 45 degrees),
+* ``quality = {min(x margin, 15)[3:0], min(y margin, 15)[3:0],
+  min(n, 255)[7:0]}``.
+
+The CORDIC starts from ``(x, y, z) = (ax, ay, 0)`` and runs 16 iterations.
+In iteration ``i`` (0 to 15), where ``y >= 0``:
+``(x, y, z) = (x + (y >>> i), y - (x >>> i), z + A_i)``, and otherwise
+``(x, y, z) = (x - (y >>> i), y + (x >>> i), z - A_i)``, with the angles
+``A_i = floor(atan(2^-i) 32768 / pi + 0.5)``: 8192, 4836, 2555, 1297, 651,
+326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0. The yaw is ``z`` after the last
+iteration, as 16 bits.
+
+The word is ``pos_data = {x, y, yaw, quality}``, presented with a one-cycle
+``pos_valid`` and held until the next word. Each word adds one to
+STATUS.frame_count, and a failed fit adds one to STATUS.error_count.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SDC name
+     - port
+     - func
+     - scan
+   * - core
+     - clk
+     - clk
+     - 9.615 ns (104 MHz)
+     - 40 ns
+   * - AXI4-Lite
+     - axi_clk
+     - axi_clk
+     - 19.23 ns, clk divided by two outside the block, rising with every
+       other clk edge
+     - 40 ns
+
+* The two clocks are synchronous, so paths between them are timed and need no
+  synchronizer. The chip delivers both pins aligned within 100 ps at every
+  corner, the block balances the two trees inside, and the constraints add
+  the 100 ps to the setup and hold uncertainty of every path between them.
+* Only the AXI4-Lite protocol logic is in the AXI domain. Every programmable
+  register, templates included, is a core-domain flop written by a one-cycle
+  strobe and read through the read mux.
+* ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each pin
+  passes a two-flop synchronizer in its own domain for both edges, so a domain
+  enters and leaves reset on its own clock edge. Under ``test_mode`` the
+  synchronizers are bypassed and the pins reset their domains directly.
+
+Core reset sequence. The synchronized core reset request is stretched to at
+least four clk cycles (two axi_clk cycles), so that a request of one clk cycle
+is seen by the AXI domain too. The AXI domain closes the port at its next
+edge, and the core enters reset three clk cycles after the request, which is
+after that edge. The core leaves reset when the stretched request ends, and
+the AXI domain opens the port again at its first edge after that. A transfer
+that the port accepted before it closed, and that the core had not answered,
+gets SLVERR. A ``rst_n`` pulse shorter than one clk cycle may be missed; one
+of two clk cycles or more always gives a full core reset.
+
+A core reset alone resets every core register to its reset value, drops every
+frame in flight, frees both buffers, clears the counts and the position word
+read-back, and rebuilds the log table. ``pix_ready`` and ``pos_valid`` are low
+during it and ``pos_data`` reads 0. The AXI domain keeps running.
+
+An AXI reset alone clears the AXI protocol state. Its ready and valid outputs
+are low during it, a transfer in flight is lost without a response, and the
+core keeps running. A register operation that had already reached the core
+completes there, and its response is discarded.
+
+Modes: ``func`` (test_mode 0, scan_en 0) and ``scan`` (test_mode 1, scan_en
+free, both clock pins driven by the 25 MHz tester clock, so that shift and
+slow capture are timed together). Full scan, 16 chains (``scan_in[15:0]`` to
+``scan_out[15:0]``), no chain mixes the two domains and none ends on a
+synchronizer's first stage. Clock gates are ``sdlclkp`` cells behind
+``clock_gate``, their test enable driven by ``scan_en``: one per template tile
+group (the tiles' window registers), one for each tile's template registers,
+one per back-end unit (peak finder, lattice fitter, bit sampler, window
+decoder, position output), and the register write enables.
+
+Floorplan
+---------
+
+Die 3,016 x 2,320 um (7.0 mm2, 1.30:1, long edge north), core inset 10 um.
+
+.. code-block:: text
+
+    north:   pix_*                     s_axi_*                         pos_*
+    +---------------------------------------------------------------------------+
+    | ingest, bank write          AXI slave, registers        output, CORDIC    |
+    | [F0] [F1] [F2] [F3]   MX: write port north, read port south  | [L0] MX     |
+    | ===== correlator: column reader, tiles, compare (east) =======| decoder    |
+    | [F4] [F5] [F6] [F7]   R0: read port north, write port south  | [L1] R0     |
+    | ---- channel: map write control, peak finder, lattice fitter --- sampler - |
+    | [M0]        [M1]        [M2]        [M3]   R0: read port north, write south|
+    +---------------------------------------------------------------------------+
+    west: clocks, resets, test                                      south: none
+
+* Frame rows: four 480 um banks with 60 um gaps from x = 40 um. The
+  correlator band between them is about 620 um tall. The map row sits on a
+  40 um south channel, which carries the compare's write bus. The log banks
+  stand in the east column with the window decoder between their read ports.
+* Wide read ports face the logic that consumes them, and narrow write ports
+  take the longer route.
+* Halo 10 um around each macro. Channels between macros are at least 60 um,
+  and no standard-cell row beside a macro is narrower than 14 um.
+* The compare and the status register logic keep placement density at 60% or
+  less, so that the ECO cells fit without moving more than 1% of the placed
+  cells.
+
+Utilization is standard cells and taps plus macros over the core, as
+sign-off counts it, on the placed scan netlist before the clock tree. The
+macros take 3.23 mm2 of the 6.90 mm2 core. The 53% start would leave 0.42 mm2
+for cells, about 4.9 um2 a cell at 85,000 cells, where a scan flop alone is
+26.3 um2. A realistic 0.70 mm2 gives about 57% at the 7.0 mm2 cap, and the map
+row (2,952 um wide) already sets the die near that size. The cap binds, so the
+outline stays 3,016 x 2,320 um, area is recovered in the RTL and synthesis,
+and the measured start is recorded in the run records.
+
+Power grid
+----------
+
+* met1 rails, met4 vertical straps over the standard cells, met5 horizontal
+  straps over the whole die. The met5 straps cross every macro and drop via4
+  onto its met4 ``vccd1`` and ``vssd1`` pins.
+* The block pins are the met5 strap ends on the west and east edges. Sign-off
+  feeds only there, which is how the chip top connects.
+* Static drop within 3% per rail at the workload power, counting 5 mW per SRAM
+  macro. The total is about 140 mW at typical, 70 mW of it in the SRAMs, about
+  78 mA per rail.
+
+Timing budgets
+--------------
+
+* Setup uncertainty 0.3 ns and hold 50 ps, plus 100 ps between the two
+  clocks. 5% OCV on cells and nets, 10% on the SRAMs (typical Liberty only).
+  Slow corner ss_100C_1v60, fast ff_n40C_1v95.
+* At the slow corner a full adder or mux4 costs about 1.2 ns, so one core
+  cycle holds about six adder levels with wire. The tile tree is split over
+  three register stages for that reason, and every multiply and divide of the
+  fitter, the solve and the CORDIC is sequential or pipelined.
+* The frame-bank output arrives about 0.5 ns after the falling edge, so its
+  capture flop has half a cycle and must sit at the macro's pins.
+* Port budgets: pixel stream inputs and ``pix_ready`` 3.8 ns, position word
+  4.3 ns, AXI4-Lite 9.6 ns both ways against axi_clk, scan ports 10 ns in scan
+  mode, counted from the mean clock arrival at the port registers. Every port
+  is registered at the block edge.
+
+ECO provisions
+--------------
+
+* CONTROL bit 8 is reserved for the first ECO's enable (tie hold), and STATUS
+  bit 24 for the second ECO's sticky vote-margin flag. Both read 0 in the base
+  revision.
+* The compare is written as one key comparison per orientation, so that the
+  first ECO adds one bit (the tie bit) to each key. The frame orientation is
+  tracked during the sweep, so that its history register loads at sweep end.
+* Both vote margins reach the position word, so that the second ECO can
+  compare the smaller with 2.
+
+Departures from the architecture plan
+-------------------------------------
+
+* A unit ``frame_control`` owns the buffer states and the sweep start, which
+  the plan spread over ingest and the correlator.
+* Cell parity is taken on stage coordinates, and the anchor corner's polarity
+  gives the frame's parity, so that one fixed stage pattern decodes at every
+  position. The plan's frame-relative parity cannot be printed on a stage.
+* A dot means 1 in both colours, so the sampler inverts the thresholded value
+  in light cells.
+* A read of POSITION_X copies the rest of the word into a holding register,
+  so that the three reads of one word never mix two frames.
+* The core reset request is stretched and the AXI port closes before the core
+  enters reset, so that no transfer is accepted while the core is in reset and
+  a short reset is seen by both domains.
+* Clearing enable discards a partly received frame, so that disabling always
+  leads to idle.
+* MAP_SIGNATURE, CORNER_SIGNATURE and CORNER_COUNT registers give the map
+  entries and the corner list of each frame at the register port, for
+  bring-up and for the testbench.
+* The pixel threshold of the bit sampler is a register field (THRESHOLD
+  bits 23:16).
