@@ -193,7 +193,7 @@ Registers
      - THRESHOLD
      - read/write
      - [10:0] corner threshold, [23:16] pixel threshold
-     - 0x0080_0100
+     - 0x0080_0050
    * - 0x00C
      - PITCH
      - read/write
@@ -228,8 +228,8 @@ Registers
    * - 0x024
      - CORNER_COUNT
      - read
-     - [15:0] corners of the last frame's peak finding, [23:16] indexed
-       corners of the last fit (saturated at 255)
+     - [15:0] corners of the last frame's peak finding, [23:16] corners
+       accumulated by the last fit (``n``, at most 255)
      - 0
    * - 0x028
      - INFO

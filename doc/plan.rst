@@ -288,7 +288,14 @@ correlator checks this for every position.
 
 Each tile is its own kept hierarchy, and its window registers are kept, so
 that synthesis cannot merge the equal windows back into one broadcast of 4,096
-loads. The compare keeps at least 1 ns of setup slack at the slow corner, so
+loads. What remains broadcast is the column bus, 64 nets with
+ORIENTATIONS loads each, spread over the correlator band. The slides
+*TSteiner: Timing-driven Steiner Point Refinement* show that moving the
+Steiner points of such nets before routing recovers sign-off slack, at an
+average gain of about a tenth of the worst slack on their benchmarks. We
+first rely on the placer's timing-driven mode, buffering and the tiles'
+placement in the band, and keep that refinement in reserve for the column
+bus if its nets set the worst paths after global routing. The compare keeps at least 1 ns of setup slack at the slow corner, so
 that the first ECO's tie bit fits.
 
 Peak finder
@@ -365,8 +372,13 @@ the nearest integer:
      - 12665 14449 15679 16305 16305 15679 14449 12665
      - -10394 -7723 -4756 -1606 1606 4756 7723 10394
 
-A corner ``c`` matches an indexed corner ``e`` when their polarities differ
-and the offset ``d = c - e`` lies within ``T`` of a predicted step in both
+Each corner is seen with a folded polarity: its polarity bit, inverted where
+its orientation ``k`` lies more than half the orientations from the anchor's
+(``2 |k - k_anchor| > ORIENTATIONS``). Near +-45 degrees the corners of one
+frame split between the two edge orientations, whose templates see the
+lattice turned by about 90 degrees and therefore with the opposite sign. The
+anchor's folded polarity is its own. A corner ``c`` matches an indexed corner
+``e`` when their folded polarities differ and the offset ``d = c - e`` lies within ``T`` of a predicted step in both
 coordinates, ``|dx - sx| <= T`` and ``|dy - sy| <= T``. The steps are tried in
 the order ``+a``, ``-a``, ``+b``, ``-b`` and give ``c`` the index of ``e``
 plus ``(1, 0)``, ``(-1, 0)``, ``(0, 1)`` or ``(0, -1)``. Predictions use the
@@ -442,7 +454,8 @@ The fit also fails when ``|u|`` or ``|v|`` is ``2^23`` or more. The centre
 cell is ``ic = u >>> 16`` and ``jc = v >>> 16``.
 
 The fit result carries: ok, ``ox``, ``oy``, ``ax``, ``ay``, ``bx``, ``by``,
-``u``, ``v``, ``ic``, ``jc``, the anchor polarity and ``n``.
+``u``, ``v``, ``ic``, ``jc``, the anchor polarity and ``n``. When the fit fails
+only ok and ``n`` are defined.
 
 Stage pattern code
 ------------------
@@ -453,7 +466,9 @@ dark where it is odd. A light cell carries the bit ``m[X]`` and a dark cell
 ``m[Y]``, where ``m`` is the maximal-length sequence with ``m[0] = 1``,
 ``m[1..9] = 0`` and ``m[n + 10] = m[n + 3] xor m[n]`` (x^10 + x^3 + 1,
 period 1,023). Parity is taken on stage coordinates, so one printed pattern
-serves every stage position.
+serves every stage position. The print continues the checkerboard beyond
+both ends of the 1,023 cells, with cell ``X`` carrying ``m[X mod 1023]``, so
+that a frame within a few cells of an end still sees the code.
 
 A bit of 1 is a dot at the cell centre in the contrasting colour: dark in a
 light cell, bright in a dark cell. A bit of 0 leaves the centre in the cell's
@@ -479,7 +494,8 @@ For the 13 x 13 cells ``i = ic - 6 + ri`` and ``j = jc - 6 + rj`` (``ri``,
 ``x = Qx >>> 14``, ``y = Qy >>> 14``, and the sample is valid when both lie
 in 0 to 63. The sample is bright when the pixel is at least the frame's pixel
 threshold. The bit is ``bright xor light``, with ``light`` as in the stage
-pattern code, so that a dot reads 1 in both colours. Bit ``ri + 13 rj`` of the
+pattern code, so that a dot reads 1 in both colours. The bit of an invalid
+sample is 0. Bit ``ri + 13 rj`` of the
 matrix and of its valid mask holds cell ``(ri, rj)``.
 
 The sampler reads the frame's buffer through port 0 of the frame banks, one
@@ -715,3 +731,8 @@ Departures from the architecture plan
   bring-up and for the testbench.
 * The pixel threshold of the bit sampler is a register field (THRESHOLD
   bits 23:16).
+* The fitter folds corner polarities across the +-45 degree edge of the
+  orientation range, because the model showed that frames near 44.5 degrees
+  otherwise fail to index.
+* The corner threshold resets to 80, because the plan's 256 lies above the
+  weakest corner scores near +-44 degrees (about 160 at a score shift of 3).

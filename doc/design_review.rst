@@ -1,0 +1,203 @@
+Design review
+=============
+
+The architecture plan was reviewed twice before design work, each time by
+readers who had only the requirements and the plan and who reported faults
+with a failing case. The first round gave R1 to R15, the second S1 to S6. P1 was found later,
+while the reference model decoded frames near the edge of the yaw range. The
+table keeps each finding, the fix now in the specification, and the test or
+run that covers it. Bench runs are named by their plusargs (``test=...``),
+and unit benches by their folder under ``tests/unit``. A cover marked open is
+not yet run; the README lists what is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - At yaw 0 with 5 px cells, neighbouring corners score +8,160 and
+       -8,160, so a zero-clamped score finds every other corner and the
+       lattice found is 7.07 px at 45 degrees.
+     - high
+     - The tile score is the absolute sum, its sign the polarity bit of the
+       map entry, and the orientation bins cover 90 degrees.
+     - Model test of both polarities at yaw 0; model cases at yaw 0 in which
+       every corner of the rendered lattice is found; ``test=workload``
+       checks the corner list of each frame through CORNER_SIGNATURE.
+   * - R2
+     - A sampler read of F3 between column reads replaces the captured word
+       while columns are still being selected, and rows 11 to 18 of the next
+       frame take old pixels.
+     - high
+     - The column reader reads all eight banks every cycle through port 1,
+       and the sampler reads port 0, which ingest leaves free.
+     - ``test=workload`` at a saturated stream checks every map entry of
+       every frame through MAP_SIGNATURE; the correlator unit bench checks
+       each entry.
+   * - R3
+     - Position 8 needs column 15, reaches the packer at cycle 12 and waits
+       for position 9 until 13, against the 10-cycle limit.
+     - high
+     - All eight banks are read every cycle, one column a read, and each
+       entry is written alone with a two-byte mask at cycle 9.
+     - Assertion in the correlator on the read-to-write latency of every
+       position, active in every bench run.
+   * - R4
+     - With the top lattice row tilted 0.5 degrees, corners of the next map
+       row arrive before any neighbour is indexed, and two thirds of the
+       corners get no index.
+     - medium
+     - A 32-entry pending store, searched again against every corner that
+       gets an index, in a fixed queue order.
+     - Model cases at yaw 0.5, 10, 30 and -44 degrees, checked against the
+       rendered truth; the fitter unit bench compares every case with the
+       model; ``test=workload`` checks the indexed count in CORNER_COUNT.
+   * - R5
+     - One column moves per cycle, so a row takes 64 cycles, not about 60.
+     - low
+     - The specification states 3,648 cycles a sweep and about 3,800 a
+       frame.
+     - ``FIGURE frame_cycles`` of ``test=workload`` and its goal of 5,000.
+   * - R6
+     - axi_rst_n falling 0.6 ns before the core captures a template write
+       mixes old bits and zeros, and a core reset during a read can drop
+       arready while the host saw it high.
+     - high
+     - Each reset is synchronized for both edges in its own domain, bypassed
+       in test mode, and a transfer accepted before a core reset gets
+       SLVERR.
+     - ``test=reset_core`` and ``test=reset_axi`` at several phases, with an
+       access in the first cycle after each reset ends.
+   * - R7
+     - With zero corners the fit divides by zero, the buffer is never
+       released and pix_ready stays low; a core reset at beat 500 makes beat
+       501 row 0 of the next frame.
+     - high
+     - Ingest drops beats until a frame start and discards frames with wrong
+       markers; a failed fit releases its buffer and sends quality 0.
+     - ``test=bad_frames`` (blank, short, missing line end, frame start in
+       mid-frame) and ``test=reset_core`` (reset mid-frame), each followed by
+       a good frame.
+   * - R8
+     - Clearing enable and writing a template 12 cycles later is accepted
+       while the sweep is at row 30.
+     - medium
+     - TEMPLATE writes are refused while busy, disable lets frames in flight
+       finish, and THRESHOLD, PITCH and the shift are copied at the sweep
+       start.
+     - ``test=templates`` and ``test=settings``.
+   * - R9
+     - Frame N+1's corners reach the fitter about 180 cycles after sweep N
+       ends, while the 600-cycle solve runs on the only set of sums.
+     - medium
+     - Two banks of sums; the next sweep waits for a free bank.
+     - ``test=workload`` at a saturated stream, every position word against
+       the model.
+   * - R10
+     - The compare had no timing room for the first ECO, frame N's yaw is
+       known only at row 23 of sweep N+1, and the runner-up vote count
+       reached no output.
+     - medium
+     - The compare keeps 1 ns of setup slack, the frame orientation is
+       tracked in the sweep, and quality carries both vote margins.
+     - Placed timing report of the compare stage (run records);
+       ``test=workload`` checks STATUS.frame_orientation and quality.
+   * - R11
+     - The 53% start inside 7.0 mm2 leaves 0.42 mm2 for cells after 3.23 mm2
+       of macros, 4.9 um2 a cell.
+     - high
+     - Utilization is counted as sign-off counts it, the 7.0 mm2 cap binds,
+       and the measured start is recorded and listed where above 53%.
+     - The floorplan check script on the placed scan netlist; a pending row
+       with the figure.
+   * - R12
+     - Read-to-write latency over ten cycles.
+     - high
+     - As R3.
+     - As R3.
+   * - R13
+     - Flat synthesis merges the equal window registers, and the 4,096-load
+       broadcast returns.
+     - medium
+     - Each tile is a kept hierarchy with kept window registers.
+     - Flop count per tile in the first netlist, in the run records.
+   * - R14
+     - The unit estimates add up to 90k, not 85k.
+     - low
+     - ORIENTATIONS is set at the first synthesis to land nearest 85,000
+       placed cells.
+     - First synthesis count and the sizing record in the run records.
+   * - R15
+     - Four columns a cycle cannot pass a 64-bit bus.
+     - low
+     - As R5.
+     - As R5.
+   * - S1
+     - Parity taken on frame indices cannot be printed: a stage moved by one
+       cell changes which cells carry X bits, and an X window then alternates
+       between two Y bits.
+     - high
+     - Parity is defined on stage coordinates, and the anchor corner's
+       polarity gives the colour of frame cell (0, 0). Test frames are drawn
+       from one fixed stage map.
+     - Model test that decodes two frames one cell apart and fails a
+       frame-relative variant; the X and X-1 cases in ``test=workload``.
+   * - S2
+     - A skew of 200 ps between the clock pins at the fast corner breaks hold
+       on a path signed off with zero slack, and the chip-level Liberty model
+       hides it.
+     - high
+     - The pins may differ by up to 100 ps at every corner; the constraints
+       add this to the setup and hold uncertainty between the two clocks,
+       and the integration notes require the top to hold it.
+     - Sign-off timing in both modes at both corners with the added
+       uncertainty; the integration notes.
+   * - S3
+     - A dot is dark in a light cell and bright in a dark one, so a plain
+       threshold reads every bit of one axis inverted, and the vote agrees
+       on a wrong position with a full margin.
+     - high
+     - A 1 is a dot in the contrasting colour; the sampler inverts the
+       thresholded value in light cells.
+     - Model test of a dot in each colour; every decoded case against the
+       rendered truth; ``test=workload`` position words.
+   * - S4
+     - The three reads of the 96-bit word can come from two frames when a
+       word arrives between them.
+     - medium
+     - A read of POSITION_X copies the rest of the word into a holding
+       register, and the interface document gives the read order.
+     - ``test=registers`` with a new word arriving between the reads.
+   * - S5
+     - The AXI port can accept a write at 19.23 ns after the core entered
+       reset at 9.615 ns, and a core reset of one clk cycle is seen by no
+       AXI edge.
+     - high
+     - The core reset request is stretched to two axi_clk cycles, the AXI
+       port closes at an axi_clk edge, and the core enters reset after it.
+     - ``test=reset_short`` and ``test=reset_core``; an assertion in the AXI
+       slave that no transfer is accepted while the core is unavailable.
+   * - S6
+     - A stream that stops in mid-frame leaves busy set, so every TEMPLATE
+       write is refused until the sensor restarts or the core is reset.
+     - medium
+     - Clearing enable discards a partly received frame and frees its
+       buffer; only frames received whole hold busy.
+     - ``test=disable``.
+   * - P1
+     - At yaw 44.5 degrees the corners of one frame split between
+       orientations 0 and 6, whose templates see the lattice turned by about
+       90 degrees and give inverted polarity bits, so true neighbours fail the
+       polarity test: 8 of 12 frames decoded at 44.5 degrees and 2 of 12 at
+       44.9 (model sweep).
+     - high
+     - The fitter folds the polarity of a corner whose orientation lies more
+       than half the orientations from the anchor's. With the fold every
+       frame decoded from 40 to 44.9 degrees of either sign.
+     - Model cases ``yaw44p5_split`` and ``yaw_m44p9_split``; the fitter unit
+       bench against the model.
