@@ -301,8 +301,9 @@ Requests that meet
      - the port opens at the first axi_clk edge after the core leaves reset;
        registers hold their reset values and table_ready is 0 for 1,024 cycles
    * - the first beat after a core reset ends
-     - ``pix_ready`` rises one cycle after the core leaves reset, and a beat
-       with ``pix_frame_start`` is then accepted as a frame start
+     - ``pix_ready`` rises one cycle after the core leaves reset; CONTROL.enable
+       is then 0, so beats are taken and dropped until firmware sets it, and
+       the first beat with ``pix_frame_start`` after that starts a frame
 
 Resets
 ------

@@ -238,7 +238,7 @@ module position_decoder #(
   frame_control u_frame_control (
       .clk                   (clk),
       .reset                 (core_reset),
-      .enable                (enable),
+      .scan_en               (scan_en),
       .score_shift           (score_shift),
       .corner_threshold      (corner_threshold),
       .pitch                 (pitch),
