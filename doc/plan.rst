@@ -627,7 +627,9 @@ synchronizer's first stage. Clock gates are ``sdlclkp`` cells behind
 ``clock_gate``, their test enable driven by ``scan_en``: one per template tile
 group (the tiles' window registers), one for each tile's template registers,
 one per back-end unit (peak finder, lattice fitter, bit sampler, window
-decoder, position output), and the register write enables.
+decoder, position output), and the register write enables. The lattice
+fitter also gates its indexed store, each pending slot and its solving bank,
+because a gate there replaces about 2,100 cells of hold multiplexers.
 
 Floorplan
 ---------
