@@ -65,10 +65,10 @@ def case_list(orientations=7):
              "yaw 15 with noise of 10 grey levels"),
         Case("blank", View(500.0, 500.0, 0.0, code="blank", noise=4.0, seed=21), "no corners, the fit fails",
              good=False),
-        Case("few_corners", View(600.9, 300.6, 0.0, patch=(600, 300, 2, 2), field=125, noise=3.0, seed=23),
-             "a patch of four cells on grey, 7 corners, the fit fails", good=False),
-        Case("nine_corners", View(600.9, 300.6, 0.0, patch=(600, 300, 2, 2), field=200, noise=3.0, seed=23),
-             "a patch of four cells on white, exactly 9 corners, the fit passes", good=False),
+        Case("few_corners", View(600.9, 300.6, 0.0, patch=(600, 300, 1, 2), field=125, noise=3.0, seed=23),
+             "a patch of two cells on grey, too few corners, the fit fails", good=False),
+        Case("patch_corners", View(600.9, 300.6, 0.0, patch=(600, 300, 2, 2), field=200, noise=3.0, seed=23),
+             "a patch of four cells on white, just enough corners, the fit passes", good=False),
         Case("scrambled", View(310.5, 420.25, 8.0, code="scrambled", seed=29),
              "random dots on the checkerboard, low vote margins", good=False),
         Case("tie", View(700.3, 360.8, 2.0), f"template {middle + 1} equal to template {middle}, ties at every corner",
@@ -135,7 +135,7 @@ def case_figures(case, result):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--orientations", type=int, default=7)
+    parser.add_argument("--orientations", type=int, default=8)
     parser.add_argument("--output", default=os.path.join(REPOSITORY, "tests", "cases"))
     parser.add_argument("--report", default=os.path.join(REPOSITORY, "build", "model", "cases_report.txt"))
     arguments = parser.parse_args()

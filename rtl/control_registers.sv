@@ -1,6 +1,6 @@
 // Programmable registers, counters and read mux of the register port.
 module control_registers #(
-    parameter int ORIENTATIONS = 7
+    parameter int ORIENTATIONS = 8
 ) (
     input  logic                      clk,
     // The checks are disabled in reset, which lint takes for a synchronous use.

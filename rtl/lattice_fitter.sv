@@ -1,6 +1,6 @@
 // Lattice fitter: index assignment, normal sums in two banks and the exact solve.
 module lattice_fitter #(
-    parameter int ORIENTATIONS = 7
+    parameter int ORIENTATIONS = 8
 ) (
     input  logic               clk,
     input  logic               reset,

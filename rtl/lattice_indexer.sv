@@ -1,6 +1,6 @@
 // Lattice index assignment of the corner stream through the indexed and pending stores.
 module lattice_indexer #(
-    parameter int ORIENTATIONS = 7
+    parameter int ORIENTATIONS = 8
 ) (
     input  logic              clk,
     input  logic              reset,

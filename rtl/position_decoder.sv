@@ -1,6 +1,6 @@
 // Absolute position decoder, top level.
 module position_decoder #(
-    parameter int ORIENTATIONS = 7
+    parameter int ORIENTATIONS = 8
 ) (
     input  logic        clk,
     input  logic        axi_clk,
