@@ -114,3 +114,32 @@ early: $(PLACED_DEF)
 
 clean:
 	rm -rf $(FLOW_BUILD)
+
+# MODEL, BENCHES AND CI
+MODEL_BUILD := build/model
+CASE_FILES := $(wildcard tests/cases/*.hex) tests/cases/cases.svh tests/cases/README.rst
+
+.PHONY: model model-test cases cases-check unit function ci
+model: model-test cases-check
+
+model-test:
+	cd model && python3 -m unittest
+
+cases:
+	python3 model/make_cases.py
+
+# The committed cases must be what the model writes today.
+cases-check:
+	rm -rf $(MODEL_BUILD)/cases
+	python3 model/make_cases.py --output $(MODEL_BUILD)/cases --report $(MODEL_BUILD)/cases_check_report.txt
+	for file in $(notdir $(CASE_FILES)); do cmp tests/cases/$$file $(MODEL_BUILD)/cases/$$file || exit 1; done
+
+unit:
+	for bench in tests/unit/*/run.sh; do sh $$bench || exit 1; done
+
+function:
+	signoff run signoff/position_decoder.toml --only lock,design,bench --out build/signoff/function
+
+CI_TARGETS ?= model-test cases-check unit function place check-floorplan check-floorplan-case early
+ci:
+	scripts/run_checks.sh $(CI_TARGETS)

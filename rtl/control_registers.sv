@@ -143,7 +143,7 @@ module control_registers #(
 
   clock_gate u_control_gate (
       .clk        (clk),
-      .enable     (control_write),
+      .enable     (control_write || reset),
       .test_enable(scan_en),
       .gated_clk  (control_clock)
   );
@@ -151,7 +151,7 @@ module control_registers #(
   for (genvar b = 0; b < 3; b++) begin : threshold_gates
     clock_gate u_gate (
         .clk        (clk),
-        .enable     (threshold_write[b]),
+        .enable     (threshold_write[b] || reset),
         .test_enable(scan_en),
         .gated_clk  (threshold_clock[b])
     );
@@ -160,7 +160,7 @@ module control_registers #(
   for (genvar b = 0; b < 2; b++) begin : pitch_gates
     clock_gate u_gate (
         .clk        (clk),
-        .enable     (pitch_write[b]),
+        .enable     (pitch_write[b] || reset),
         .test_enable(scan_en),
         .gated_clk  (pitch_clock[b])
     );
@@ -168,35 +168,35 @@ module control_registers #(
 
   clock_gate u_hold_gate (
       .clk        (clk),
-      .enable     (hold_load),
+      .enable     (hold_load || reset),
       .test_enable(scan_en),
       .gated_clk  (hold_clock)
   );
 
   clock_gate u_frame_count_gate (
       .clk        (clk),
-      .enable     (word_sent),
+      .enable     (word_sent || reset),
       .test_enable(scan_en),
       .gated_clk  (frame_count_clock)
   );
 
   clock_gate u_error_count_gate (
       .clk        (clk),
-      .enable     (frame_discarded || word_failed),
+      .enable     (frame_discarded || word_failed || reset),
       .test_enable(scan_en),
       .gated_clk  (error_count_clock)
   );
 
   clock_gate u_indexed_gate (
       .clk        (clk),
-      .enable     (indexed_count_valid),
+      .enable     (indexed_count_valid || reset),
       .test_enable(scan_en),
       .gated_clk  (indexed_clock)
   );
 
   clock_gate u_response_gate (
       .clk        (clk),
-      .enable     (perform),
+      .enable     (perform || reset),
       .test_enable(scan_en),
       .gated_clk  (response_clock)
   );

@@ -140,7 +140,7 @@ module frame_control (
 
   clock_gate u_copy_gate (
       .clk        (clk),
-      .enable     (start_sweep),
+      .enable     (start_sweep || reset),
       .test_enable(scan_en),
       .gated_clk  (copy_clock)
   );

@@ -44,7 +44,7 @@ module lattice_fitter #(
 
   clock_gate u_clock_gate (
       .clk        (clk),
-      .enable     (frame_start || !idle),
+      .enable     (frame_start || !idle || reset),
       .test_enable(scan_en),
       .gated_clk  (datapath_clock)
   );
@@ -221,16 +221,16 @@ module lattice_fitter #(
 
   // CHECKS
   frame_start_needs_bank : assert property (
-      @(posedge clk) frame_start |-> bank_free
+      @(posedge clk) disable iff (reset) frame_start |-> bank_free
   );
 
   fit_held_until_accepted : assert property (
-      @(posedge clk) (fit_valid && !fit_ready) |=> fit_valid && $stable(fit_origin_x)
+      @(posedge clk) disable iff (reset) (fit_valid && !fit_ready) |=> fit_valid && $stable(fit_origin_x)
                                            && $stable(fit_u) && $stable(fit_v) && $stable(fit_count)
   );
 
   orientations_supported : assert property (
-      @(posedge clk) (ORIENTATIONS >= 4) && (ORIENTATIONS <= 8)
+      @(posedge clk) disable iff (reset) (ORIENTATIONS >= 4) && (ORIENTATIONS <= 8)
   );
 
 endmodule

@@ -301,7 +301,7 @@ module lattice_indexer #(
 
   clock_gate u_store_gate (
       .clk        (clk),
-      .enable     (push),
+      .enable     (push || reset),
       .test_enable(scan_en),
       .gated_clk  (store_clock)
   );
@@ -343,7 +343,7 @@ module lattice_indexer #(
 
     clock_gate u_slot_gate (
         .clk        (clk),
-        .enable     (shift_up[k]),
+        .enable     (shift_up[k] || reset),
         .test_enable(scan_en),
         .gated_clk  (slot_clock)
     );
@@ -528,27 +528,27 @@ module lattice_indexer #(
 
   // CHECKS
   frame_start_when_waiting : assert property (
-      @(posedge clk) frame_start |-> (state == WAITING) && !frame_open
+      @(posedge clk) disable iff (reset) frame_start |-> (state == WAITING) && !frame_open
   );
 
   corner_in_range : assert property (
-      @(posedge clk)
+      @(posedge clk) disable iff (reset)
       (take_corner && !corner_end) |-> (corner_x >= 11'd112) && (corner_x <= 11'd1936)
                                        && (corner_y >= 11'd112) && (corner_y <= 11'd1936)
   );
 
   orientation_in_range : assert property (
-      @(posedge clk)
+      @(posedge clk) disable iff (reset)
       (take_corner && anchor_wanted && !corner_end) |-> (corner_orientation < 4'(ORIENTATIONS))
   );
 
   // The peak finder sends a frame's corners only after its frame_start.
   corners_within_frame : assert property (
-      @(posedge clk) corner_valid |-> frame_open
+      @(posedge clk) disable iff (reset) corner_valid |-> frame_open
   );
 
   queue_within_store : assert property (
-      @(posedge clk) queue_count <= 6'(DEPTH)
+      @(posedge clk) disable iff (reset) queue_count <= 6'(DEPTH)
   );
 
 endmodule

@@ -421,15 +421,15 @@ module lattice_solver (
   // The bounds of the specification keep every total within 59 bits, det
   // and the area within 44, and the numerators handed over within 58.
   divisor_fits : assert property (
-      @(posedge clk) divisor_load |-> (total[59:44] == '0)
+      @(posedge clk) disable iff (reset) divisor_load |-> (total[59:44] == '0)
   );
 
   numerator_fits : assert property (
-      @(posedge clk) divide_start |-> (total[59:58] == '0)
+      @(posedge clk) disable iff (reset) divide_start |-> (total[59:58] == '0)
   );
 
   start_when_idle : assert property (
-      @(posedge clk) start |-> (state == IDLE)
+      @(posedge clk) disable iff (reset) start |-> (state == IDLE)
   );
 
 endmodule

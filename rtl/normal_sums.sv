@@ -191,7 +191,7 @@ module normal_sums (
 
   clock_gate u_bank_gate (
       .clk        (clk),
-      .enable     (copy),
+      .enable     (copy || reset),
       .test_enable(scan_en),
       .gated_clk  (solving_clock)
   );
@@ -213,11 +213,11 @@ module normal_sums (
 
   // CHECKS
   copy_when_settled : assert property (
-      @(posedge clk) copy |-> collect_idle && !index_valid
+      @(posedge clk) disable iff (reset) copy |-> collect_idle && !index_valid
   );
 
   take_when_ready : assert property (
-      @(posedge clk) index_valid |-> index_ready
+      @(posedge clk) disable iff (reset) index_valid |-> index_ready
   );
 
 endmodule

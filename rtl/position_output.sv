@@ -80,21 +80,21 @@ module position_output (
 
   clock_gate u_capture_gate (
       .clk        (clk),
-      .enable     (take),
+      .enable     (take || reset),
       .test_enable(scan_en),
       .gated_clk  (capture_clock)
   );
 
   clock_gate u_run_gate (
       .clk        (clk),
-      .enable     (take || running),
+      .enable     (take || running || reset),
       .test_enable(scan_en),
       .gated_clk  (run_clock)
   );
 
   clock_gate u_word_gate (
       .clk        (clk),
-      .enable     (last),
+      .enable     (last || reset),
       .test_enable(scan_en),
       .gated_clk  (word_clock)
   );

@@ -75,17 +75,17 @@ module serial_divider (
 
   // CHECKS
   start_when_idle : assert property (
-      @(posedge clk) start |-> !busy && !load_divisor
+      @(posedge clk) disable iff (reset) start |-> !busy && !load_divisor
   );
 
   divisor_not_zero : assert property (
-      @(posedge clk) start |-> (divisor != '0)
+      @(posedge clk) disable iff (reset) start |-> (divisor != '0)
   );
 
   // The six lattice numerators stay below 2^58 and the centre numerators
   // below 2^44, so no set bit is lost at the start.
   magnitude_in_range : assert property (
-      @(posedge clk) (start && centre) |-> (magnitude[57:44] == '0)
+      @(posedge clk) disable iff (reset) (start && centre) |-> (magnitude[57:44] == '0)
   );
 
 endmodule

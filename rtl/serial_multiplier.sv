@@ -89,11 +89,11 @@ module serial_multiplier (
 
   // CHECKS
   start_when_idle : assert property (
-      @(posedge clk) (start || invert) |-> !running
+      @(posedge clk) disable iff (reset) (start || invert) |-> !running
   );
 
   invert_when_settled : assert property (
-      @(posedge clk) invert |-> settled && !start
+      @(posedge clk) disable iff (reset) invert |-> settled && !start
   );
 
 endmodule

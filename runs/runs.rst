@@ -1,0 +1,43 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at ss_100C_1v60
+with 5% OCV and 0.3 ns setup uncertainty, before the clock tree unless the
+stage says otherwise. Area is standard-cell area without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+     - record
+   * - 01
+     - b96180f
+     - synthesis
+     - -2.24 (estimate)
+     - -964
+     - n/a
+     - n/a
+     - n/a
+     - 48,681
+     - 533,757
+     - *First synthesis and sizing*
+   * - 02
+     - b96180f
+     - placement
+     - -0.126
+     - -0.153
+     - n/a
+     - not routed
+     - n/a
+     - 67,677
+     - 792,443 (with taps)
+     - *First placement*

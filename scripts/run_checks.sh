@@ -1,0 +1,30 @@
+#!/usr/bin/env bash
+# Runs each named make target in turn, logs it, and ends with a count.
+set -u
+cd "$(dirname "$0")/.."
+logs=build/checks/logs
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+for target in "$@"; do
+    start=$(date +%s)
+    if make --no-print-directory "$target" > "$logs/$target.log" 2>&1; then
+        status=PASS
+        passed=$((passed + 1))
+    else
+        status=FAIL
+        failed=$((failed + 1))
+        failures+=("$target")
+    fi
+    echo "$status $target ($(( $(date +%s) - start )) s)"
+    if [ "$status" = FAIL ]; then
+        tail -n 30 "$logs/$target.log" | sed 's/^/    /'
+    fi
+done
+
+echo
+[ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
