@@ -273,14 +273,25 @@ register (512 flops), which holds columns ``c-7 .. c`` and gives position
      - column select and rotate, column bus register
    * - 3
      - tile window shift register
-   * - 4 to 6
-     - term select and carry-save tree, three register stages
+   * - 4
+     - term select and six carry-save levels (72-bit register)
+   * - 5
+     - last three levels and the final adder (15-bit register)
+   * - 6
+     - absolute value, shift and saturation, tile score register
    * - 7
-     - final adder, absolute value, shift and saturation, tile score register
+     - scores registered again beside the compare
    * - 8
      - compare, map entry register
    * - 9
      - map write
+
+Subtracted terms enter the tree as the inverted pixel, and their +1
+corrections ride in as extra tree bits. The extra score register of cycle 7
+keeps the long wires from the tiles out of the compare's cycle. The compare
+checks side by side, for each orientation, that its key beats every lower
+index and that no higher index beats it, which is one key comparison per
+orientation pair and reached 4.4 ns where a balanced tree reached 7.7 ns.
 
 Each position is written exactly 9 cycles after the read of its last column,
 so the read-to-map-write latency never exceeds 10 cycles. An assertion in the
@@ -624,8 +635,8 @@ free, both clock pins driven by the 25 MHz tester clock, so that shift and
 slow capture are timed together). Full scan, 16 chains (``scan_in[15:0]`` to
 ``scan_out[15:0]``), no chain mixes the two domains and none ends on a
 synchronizer's first stage. Clock gates are ``sdlclkp`` cells behind
-``clock_gate``, their test enable driven by ``scan_en``: one per template tile
-group (the tiles' window registers), one for each tile's template registers,
+``clock_gate``, their test enable driven by ``scan_en``: one for each tile's
+window and tree registers, one for each tile's template registers,
 one per back-end unit (peak finder, lattice fitter, bit sampler, window
 decoder, position output), and the register write enables. The lattice
 fitter also gates its indexed store, each pending slot and its solving bank,
@@ -716,6 +727,14 @@ Departures from the architecture plan
 
 * A unit ``frame_control`` owns the buffer states and the sweep start, which
   the plan spread over ingest and the correlator.
+* The tile's tree takes two register stages and the score a third, and the
+  scores are registered again beside the compare, in place of the plan's
+  three tree stages and one final adder stage; the latency stays at 9
+  cycles and about 45 flops a tile are saved. Each tile has its own window
+  clock gate, not one per group.
+* Every clock gate with reset registers behind it is also enabled during
+  reset, so that those registers see a clock edge while the reset is high in
+  simulation from any start state.
 * Cell parity is taken on stage coordinates, and the anchor corner's polarity
   gives the frame's parity, so that one fixed stage pattern decodes at every
   position. The plan's frame-relative parity cannot be printed on a stage.
