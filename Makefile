@@ -143,3 +143,128 @@ function:
 CI_TARGETS ?= model-test cases-check unit function place check-floorplan check-floorplan-case early
 ci:
 	scripts/run_checks.sh $(CI_TARGETS)
+
+# PROJECT CHECKS
+CHECK_BUILD := build/checks
+CHECK_THREADS := 4
+CHECK_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+CHECK_LIBRARIES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    $(sort $(wildcard $(FLOW_BUILD)/macros/*.lib))
+CHECK_FINAL_NETLIST ?= $(FLOW_BUILD)/final.v
+CHECK_PLACED_NETLIST := $(CHECK_BUILD)/netlists/placed.v
+SCAN_CHAINS := $(FLOW_BUILD)/scan_chains.txt
+EQUIV_BUDGET ?= 1800
+
+.PHONY: equiv scan-shift scan-shift-case reset-x reset-x-case clock-report
+
+# The latest netlist of the flow: the final one, else the placed one written
+# from its database, else the synthesized one.
+ifneq ($(wildcard $(CHECK_FINAL_NETLIST)),)
+CHECK_LATEST := $(CHECK_FINAL_NETLIST)
+else ifneq ($(wildcard $(FLOW_BUILD)/place_detail.odb),)
+CHECK_LATEST := $(CHECK_PLACED_NETLIST)
+else
+CHECK_LATEST := $(SYNTH_NETLIST)
+endif
+NETLIST ?= $(CHECK_LATEST)
+SCAN_NETLIST ?= $(if $(filter $(SYNTH_NETLIST),$(CHECK_LATEST)),$(CHECK_PLACED_NETLIST),$(CHECK_LATEST))
+
+$(CHECK_PLACED_NETLIST): FORCE
+	@test -f $(FLOW_BUILD)/place_detail.odb || { echo "no placed database $(FLOW_BUILD)/place_detail.odb"; exit 1; }
+	@if [ ! -f $@ ] || [ $(FLOW_BUILD)/place_detail.odb -nt $@ ]; then \
+	    echo "writing $@ from $(FLOW_BUILD)/place_detail.odb"; \
+	    mkdir -p $(@D); \
+	    CHECK_DATABASE=$(FLOW_BUILD)/place_detail.odb CHECK_NETLIST=$@ \
+	        $(call layout,scripts/equiv_write_netlist.tcl,$(@D)/placed.log) || { tail -20 $(@D)/placed.log; exit 1; }; \
+	fi
+
+# EQUIVALENCE
+# NETLIST=path proves another netlist. Scan is compared in functional mode.
+equiv_folder = $(CHECK_BUILD)/equiv/$(if $(filter $(SYNTH_NETLIST),$(NETLIST)),synth,$(basename $(notdir $(NETLIST))))
+
+equiv: $(filter $(CHECK_PLACED_NETLIST),$(NETLIST))
+	@test -n "$(wildcard $(FLOW_BUILD)/macros/*.lib)" || { echo "no SRAM views in $(FLOW_BUILD)/macros"; exit 1; }
+	@folder=$$(realpath -m $(equiv_folder)); \
+	python3 scripts/equiv_prepare.py --template $(EQUIV_JOB) --netlist $(NETLIST) --folder $$folder \
+	    $(addprefix --library ,$(CHECK_LIBRARIES)) --remove-port scan_out --constant scan_en=0 \
+	    --threads $(CHECK_THREADS) --budget $(EQUIV_BUDGET) || exit 1; \
+	start=$$(date +%s); \
+	if ! $(call equivalence_reference,$$folder/inputs/reference.v,$(CHECK_TOP),$(addprefix $$folder/inputs/,$(notdir $(CHECK_LIBRARIES))),$(RTL_FILES),scan_out,$(CHECK_THREADS),$$folder/reference.log); then \
+	    tail -20 $$folder/reference.log; echo "EQUIVALENCE FAIL: the RTL reference was not written"; exit 1; \
+	fi; \
+	$(call equivalence,$$folder,$$folder/proof.log); \
+	status=$$?; \
+	python3 scripts/equiv_report.py $$folder --status $$status --seconds $$(( $$(date +%s) - start )) \
+	    || { tail -5 $$folder/proof.log; exit 1; }
+
+# SCAN SHIFT
+scan_shift_run = $(call simulate,$(1) tests/scan/scan_shift_tb.sv,scan_shift_tb,+chains=$(SCAN_CHAINS),$(CHECK_THREADS),$(2))
+
+scan-shift: $(filter $(CHECK_PLACED_NETLIST),$(SCAN_NETLIST))
+	@test -f $(SCAN_CHAINS) || { echo "no chain list $(SCAN_CHAINS)"; exit 1; }
+	@mkdir -p $(CHECK_BUILD)/scan
+	@echo "scan shift through $(SCAN_NETLIST), chains of $(SCAN_CHAINS)"
+	@$(call scan_shift_run,$(SCAN_NETLIST),$(CHECK_BUILD)/scan/shift.log); \
+	status=$$?; \
+	grep -E '^(read|pass|FAIL|SCAN SHIFT)' $(CHECK_BUILD)/scan/shift.log; \
+	[ $$status -eq 0 ] && grep -q '^SCAN SHIFT PASS' $(CHECK_BUILD)/scan/shift.log \
+	    || { tail -5 $(CHECK_BUILD)/scan/shift.log; exit 1; }
+
+# A copy of the netlist in which chain 5 skips its last flop must fail on that
+# chain alone, one bit short.
+scan-shift-case: $(filter $(CHECK_PLACED_NETLIST),$(SCAN_NETLIST))
+	@test -f $(SCAN_CHAINS) || { echo "no chain list $(SCAN_CHAINS)"; exit 1; }
+	@mkdir -p $(CHECK_BUILD)/scan
+	python3 tests/cases/scan/shorten_chain.py --netlist $(SCAN_NETLIST) --chain 5 --output $(CHECK_BUILD)/scan/short_chain.v
+	@if $(call scan_shift_run,$(CHECK_BUILD)/scan/short_chain.v,$(CHECK_BUILD)/scan/short_chain.log); then \
+	    echo "the scan shift passed a chain that is one flop short"; exit 1; \
+	fi
+	@grep -E '^(FAIL|SCAN SHIFT)' $(CHECK_BUILD)/scan/short_chain.log
+	@grep -q '^SCAN SHIFT FAIL (1 chains)' $(CHECK_BUILD)/scan/short_chain.log
+	@awk '$$1 == "FAIL" && $$3 == 5 && $$9 + 0 == $$7 - 1 { found = 1 } END { exit !found }' $(CHECK_BUILD)/scan/short_chain.log
+	@echo "the scan shift failed the short chain, as it must"
+
+# UNKNOWN OUTPUTS AFTER RESET
+# $(call reset_x_run,NAME,SOURCES,ARGUMENTS,WHAT)
+reset_x_run = echo "reset-x on $(4)"; \
+    $(call simulate,$(2) tests/reset_x/reset_x_tb.sv,reset_x_tb,$(3),$(CHECK_THREADS),$(CHECK_BUILD)/reset_x/$(1).log); \
+    status=$$?; \
+    grep -E '^(cycle|pass|FAIL|RESET X)' $(CHECK_BUILD)/reset_x/$(1).log | sed 's/^/    /'; \
+    grep -q '^RESET X' $(CHECK_BUILD)/reset_x/$(1).log || tail -5 $(CHECK_BUILD)/reset_x/$(1).log | sed 's/^/    /'; \
+    [ $$status -eq 0 ] && grep -q '^RESET X PASS' $(CHECK_BUILD)/reset_x/$(1).log
+
+RESET_X_NETLIST ?= $(SYNTH_NETLIST)
+
+reset-x:
+	@test -f $(RESET_X_NETLIST) || { echo "no synthesized netlist $(RESET_X_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECK_BUILD)/reset_x
+	@failed=0; \
+	{ $(call reset_x_run,rtl,$(RTL_FILES),,the RTL); } || failed=1; \
+	{ $(call reset_x_run,synth,$(RESET_X_NETLIST),,$(RESET_X_NETLIST)); } || failed=1; \
+	exit $$failed
+
+# The same bench with both reset pins held high from the start must find
+# unknown outputs.
+reset-x-case:
+	@mkdir -p $(CHECK_BUILD)/reset_x
+	@if $(call reset_x_run,rtl_no_reset,$(RTL_FILES),+reset=none,the RTL without reset); then \
+	    echo "reset-x passed a design that was never reset"; exit 1; \
+	fi
+	@grep -q '^FAIL pix_ready unknown' $(CHECK_BUILD)/reset_x/rtl_no_reset.log
+	@grep -q '^FAIL s_axi_arready unknown' $(CHECK_BUILD)/reset_x/rtl_no_reset.log
+	@echo "reset-x found unknown outputs without a reset, as it must"
+
+# CLOCK TREES
+check_clock_database = $(firstword $(wildcard $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/cts.odb))
+
+clock-report:
+	@if [ -z "$(check_clock_database)" ]; then \
+	    echo "clock-report: no clock tree yet, neither $(FLOW_BUILD)/final.odb nor $(FLOW_BUILD)/cts.odb exists"; exit 1; \
+	fi
+	@mkdir -p $(CHECK_BUILD)/clock
+	@CHECK_DATABASE=$(check_clock_database) CHECK_THREADS=$(CHECK_THREADS) \
+	    $(call layout,scripts/clock_report.tcl,$(CHECK_BUILD)/clock/clock_report.log); \
+	status=$$?; \
+	grep -E '^(database|corner|slow|fast|pass|FAIL|note|CLOCK REPORT)' $(CHECK_BUILD)/clock/clock_report.log; \
+	grep -q '^CLOCK REPORT' $(CHECK_BUILD)/clock/clock_report.log || tail -20 $(CHECK_BUILD)/clock/clock_report.log; \
+	exit $$status
