@@ -6,7 +6,8 @@ synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(4) 2>&1
 # PLACEMENT AND ROUTING
 PNR := laypnr
 # $(call layout,SCRIPT,LOG)
-layout = $(PNR) -exit $(1) > $(2) 2>&1
+LAYOUT_OPTIONS := tools/layout_options.tcl
+layout = LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) $(PNR) -exit $(1) > $(2) 2>&1
 
 # SIMULATION AND EQUIVALENCE
 SIM := poppy
@@ -14,3 +15,15 @@ EQUIV := eqcheck
 
 # Versions, which every build stage hashes with its inputs.
 tool_versions = $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV) --version
+
+# CHECKS
+# $(call equivalence_reference,REFERENCE,TOP,LIBRARIES,SOURCES,REMOVED_OUTPUTS,THREADS,LOG)
+equivalence_reference = $(SYNTH) ref --top $(2) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(5)) \
+    --threads $(6) --findings $(1).findings -o $(1) $(4) > $(7) 2>&1
+# $(call equivalence,FOLDER,LOG) runs the job that FOLDER holds, inside it.
+EQUIV_JOB := tools/equiv_job.yaml
+equivalence = (cd $(1) && $(EQUIV) --config job.yaml > $(2) 2>&1)
+# $(call simulate,SOURCES,TOP,ARGUMENTS,THREADS,LOG) in four states, with the
+# kit's cell and SRAM models.
+SIM_MODELS := tools/sim_models.f
+simulate = $(SIM) sim --threads $(4) --build-threads $(4) -f $(SIM_MODELS) $(1) --top $(2) $(3) > $(5) 2>&1
