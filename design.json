@@ -21,6 +21,7 @@
     "rtl/normal_sums.sv",
     "rtl/lattice_solver.sv",
     "rtl/lattice_fitter.sv",
+    "rtl/sample_axis.sv",
     "rtl/bit_sampler.sv",
     "rtl/log_table_builder.sv",
     "rtl/window_decoder.sv",
@@ -29,16 +30,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.615, "target_ns": 9.615},
-    {"port": "axi_clk", "period_ns": 19.23, "target_ns": 19.23}
+    {
+      "port": "clk",
+      "period_ns": 9.615,
+      "target_ns": 9.615
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 19.23,
+      "target_ns": 19.23
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "position_decoder_tb",
-    "files": ["tb/position_decoder_tb.sv"],
-    "inc": ["tests/cases"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/position_decoder_tb.sv"
+    ],
+    "inc": [
+      "tests/cases"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -56,9 +81,23 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/position_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

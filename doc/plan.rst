@@ -274,21 +274,23 @@ register (512 flops), which holds columns ``c-7 .. c`` and gives position
    * - 3
      - tile window shift register
    * - 4
-     - term select and six carry-save levels (72-bit register)
+     - term select and five carry-save levels
    * - 5
-     - last three levels and the final adder (15-bit register)
+     - last five levels, three rows registered
    * - 6
-     - absolute value, shift and saturation, tile score register
+     - final adder with its negation beside it, magnitude register
    * - 7
-     - scores registered again beside the compare
+     - shift and saturation beside the compare, score register
    * - 8
      - compare, map entry register
    * - 9
      - map write
 
 Subtracted terms enter the tree as the inverted pixel, and their +1
-corrections ride in as extra tree bits. The extra score register of cycle 7
-keeps the long wires from the tiles out of the compare's cycle. The compare
+corrections ride in as extra tree bits. The final adder forms the sum and
+its negation side by side, so that the magnitude is a select rather than an
+increment behind an adder. The shift and saturation of cycle 7 share their
+cycle with the long wires from the tiles to the compare. The compare
 checks side by side, for each orientation, that its key beats every lower
 index and that no higher index beats it, which is one key comparison per
 orientation pair and reached 4.4 ns where a balanced tree reached 7.7 ns.
@@ -727,11 +729,15 @@ Departures from the architecture plan
 
 * A unit ``frame_control`` owns the buffer states and the sweep start, which
   the plan spread over ingest and the correlator.
-* The tile's tree takes two register stages and the score a third, and the
-  scores are registered again beside the compare, in place of the plan's
-  three tree stages and one final adder stage; the latency stays at 9
-  cycles and about 45 flops a tile are saved. Each tile has its own window
-  clock gate, not one per group.
+* The tile's tree takes two register stages of five carry-save levels each,
+  the final adder a third, and the shift and saturation sit beside the
+  compare, in place of the plan's three tree stages and one final adder
+  stage. The latency stays at 9 cycles. Each tile has its own window clock
+  gate, not one per group.
+* The CORDIC takes two cycles an iteration, the shifts in the first and the
+  adds in the second, and the fitter's multiplier registers its operands
+  before the first digit, because placed timing showed both as single-cycle
+  paths of more than 9.6 ns.
 * Every clock gate with reset registers behind it is also enabled during
   reset, so that those registers see a clock edge while the reset is high in
   simulation from any start state.

@@ -122,7 +122,7 @@ module correlator #(
   end
 
   // TILES
-  logic [ORIENTATIONS-1:0][10:0] tile_score;
+  logic [ORIENTATIONS-1:0][13:0] tile_magnitude;
   logic [ORIENTATIONS-1:0]       tile_polarity;
 
   for (genvar k = 0; k < ORIENTATIONS; k++) begin : tiles
@@ -132,26 +132,31 @@ module correlator #(
         .scan_en              (scan_en),
         .sweep_active         (~idle),
         .column               (column_bus),
-        .score_shift          (score_shift),
         .template_write       (template_write[k]),
         .template_word        (template_word),
         .template_write_data  (template_write_data),
         .template_write_strobe(template_write_strobe),
         .template_terms       (template_terms[128*k+:128]),
-        .score                (tile_score[k]),
+        .magnitude            (tile_magnitude[k]),
         .polarity             (tile_polarity[k])
     );
   end
 
-  // COMPARE
-  // The tiles' scores are registered again beside the compare, so that the
-  // wires from the tiles stay out of the compare's cycle.
+  // SCORES
+  // The shift and saturation of each tile's magnitude sit beside the compare,
+  // in the cycle that carries the long wires from the tiles.
   logic [ORIENTATIONS-1:0][10:0] compare_score;
   logic [ORIENTATIONS-1:0]       compare_polarity;
 
-  always_ff @(posedge clk) begin
-    compare_score    <= tile_score;
-    compare_polarity <= tile_polarity;
+  for (genvar k = 0; k < ORIENTATIONS; k++) begin : scores
+    logic [13:0] shifted;
+
+    assign shifted = tile_magnitude[k] >> score_shift;
+
+    always_ff @(posedge clk) begin
+      compare_score[k]    <= (|shifted[13:11]) ? 11'h7FF : shifted[10:0];
+      compare_polarity[k] <= tile_polarity[k];
+    end
   end
 
   // Each orientation has one key, compared once with every other key. An

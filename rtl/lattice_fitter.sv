@@ -3,7 +3,10 @@ module lattice_fitter #(
     parameter int ORIENTATIONS = 8
 ) (
     input  logic               clk,
+    // The checks are disabled in reset, which lint takes for a synchronous use.
+    /* verilator lint_off SYNCASYNCNET */
     input  logic               reset,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic               scan_en,
     input  logic               frame_start,
     input  logic               frame_buffer,

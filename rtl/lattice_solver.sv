@@ -1,7 +1,10 @@
 // Exact solve of the lattice normal equations and of the frame centre's lattice coordinates.
 module lattice_solver (
     input  logic               clk,
+    // The checks are disabled in reset, which lint takes for a synchronous use.
+    /* verilator lint_off SYNCASYNCNET */
     input  logic               reset,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic               start,
     input  logic [7:0]         count,
     input  logic signed [13:0] sum_i,

@@ -1,7 +1,10 @@
 // Normal-equation sums of the lattice fit in two banks, one Booth digit of i and j a cycle.
 module normal_sums (
     input  logic               clk,
+    // The checks are disabled in reset, which lint takes for a synchronous use.
+    /* verilator lint_off SYNCASYNCNET */
     input  logic               reset,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic               scan_en,
     input  logic               clear,
     input  logic               index_valid,

@@ -40,19 +40,23 @@ module position_output (
   logic signed [7:0] v_cells;
 
   // CONTROL
-  // decode_ready is low for exactly the 16 iterations of one word.
+  // decode_ready is low for the 16 iterations of one word, two cycles each:
+  // the shifts are registered in the first and added in the second, to keep
+  // a barrel shifter and an adder out of one cycle.
   logic       take;
   logic       running;
   logic       last;
+  logic       add_phase;
   logic [3:0] iteration;
 
   assign take    = decode_valid && decode_ready;
   assign running = !decode_ready;
-  assign last    = running && (iteration == 4'd15);
+  assign last    = running && add_phase && (iteration == 4'd15);
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       decode_ready <= 1'b1;
+      add_phase    <= 1'b0;
       iteration    <= 4'd0;
       pos_valid    <= 1'b0;
       word_failed  <= 1'b0;
@@ -63,6 +67,9 @@ module position_output (
         decode_ready <= 1'b1;
       end
       if (running) begin
+        add_phase <= !add_phase;
+      end
+      if (running && add_phase) begin
         iteration <= iteration + 4'd1;
       end
       pos_valid   <= last;
@@ -145,8 +152,10 @@ module position_output (
     endcase
   end
 
-  assign x_step = cordic_y >>> iteration;
-  assign y_step = cordic_x >>> iteration;
+  always_ff @(posedge run_clock) begin
+    x_step <= cordic_y >>> iteration;
+    y_step <= cordic_x >>> iteration;
+  end
 
   always_comb begin
     if (!cordic_y[23]) begin
@@ -183,7 +192,7 @@ module position_output (
       angle    <= '0;
       x_cell   <= {2'b00, decode_x_offset};
       y_cell   <= {2'b00, decode_y_offset};
-    end else begin
+    end else if (add_phase) begin
       cordic_x <= cordic_x_next;
       cordic_y <= cordic_y_next;
       angle    <= angle_next;
@@ -223,7 +232,7 @@ module position_output (
 
   // CHECKS
   iterations_start_at_zero : assert property (
-      @(posedge clk) disable iff (reset) take |-> iteration == 4'd0
+      @(posedge clk) disable iff (reset) take |-> (iteration == 4'd0) && !add_phase
   );
 
   offsets_in_period : assert property (

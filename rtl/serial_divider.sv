@@ -1,7 +1,10 @@
 // Restoring divider of a magnitude by the fit's divisor, one quotient bit a cycle.
 module serial_divider (
     input  logic        clk,
+    // The checks are disabled in reset, which lint takes for a synchronous use.
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        reset,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic        load_divisor,
     input  logic [43:0] divisor_value,
     input  logic        start,

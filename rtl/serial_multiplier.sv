@@ -1,7 +1,10 @@
 // Radix-4 Booth multiplier that adds one digit a cycle into a running total.
 module serial_multiplier (
     input  logic               clk,
+    // The checks are disabled in reset, which lint takes for a synchronous use.
+    /* verilator lint_off SYNCASYNCNET */
     input  logic               reset,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic               start,
     input  logic               accumulate,
     input  logic               negate,
@@ -13,6 +16,31 @@ module serial_multiplier (
     output logic signed [59:0] total
 );
 
+  // INPUT REGISTERS
+  // The operands are registered before the first digit is decoded, because
+  // the solver selects them from many registers and the decode of the first
+  // digit would otherwise follow that select in one cycle.
+  logic               begun;
+  logic               begun_accumulate;
+  logic               begun_negate;
+  logic signed [36:0] begun_multiplicand;
+  logic signed [24:0] begun_multiplier;
+
+  always_ff @(posedge clk) begin
+    begun_accumulate   <= accumulate;
+    begun_negate       <= negate;
+    begun_multiplicand <= multiplicand;
+    begun_multiplier   <= multiplier;
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      begun <= 1'b0;
+    end else begin
+      begun <= start;
+    end
+  end
+
   // OPERANDS
   logic        [59:0] shifted;      // multiplicand times 4^digit
   logic signed [24:0] digits;       // multiplier bits not yet used
@@ -20,10 +48,12 @@ module serial_multiplier (
   logic               subtract;     // product is taken with a minus sign
   logic               carry;        // from the low half, one cycle late
 
+  logic digits_left;     // digits left in this cycle
   logic running_next;    // digits left after this cycle's digit
 
-  assign running      = !((digits == '0) && !previous) && !((digits == '1) && previous);
-  assign running_next = running && !(((digits >>> 2) == '0) && !digits[1]) && !(((digits >>> 2) == '1) && digits[1]);
+  assign digits_left  = !((digits == '0) && !previous) && !((digits == '1) && previous);
+  assign running      = begun || digits_left;
+  assign running_next = digits_left && !(((digits >>> 2) == '0) && !digits[1]) && !(((digits >>> 2) == '1) && digits[1]);
 
   // BOOTH DIGIT
   // The digit is decoded a cycle ahead, from the bits it will come from, so
@@ -34,7 +64,7 @@ module serial_multiplier (
   logic        minus;
   logic [59:0] partial;
 
-  assign code_next = start ? {multiplier[1], multiplier[0], 1'b0} : {digits[3], digits[2], digits[1]};
+  assign code_next = begun ? {begun_multiplier[1], begun_multiplier[0], 1'b0} : {digits[3], digits[2], digits[1]};
 
   assign partial = zero ? '0 : ((twice ? {shifted[58:0], 1'b0} : shifted) ^ {60{minus}});
 
@@ -46,16 +76,16 @@ module serial_multiplier (
   logic        [29:0] high_sum;
   logic               carry_in;
 
-  assign base     = (start && !accumulate) ? '0 : (invert ? ~total : total);
+  assign base     = (begun && !begun_accumulate) ? '0 : (invert ? ~total : total);
   assign carry_in = minus || invert;
   assign low_sum  = {1'b0, base[29:0]} + {1'b0, partial[29:0]} + 31'(carry_in);
-  assign high_sum = base[59:30] + partial[59:30] + 30'(carry && !(start && !accumulate));
+  assign high_sum = base[59:30] + partial[59:30] + 30'(carry && !(begun && !begun_accumulate));
 
   always_ff @(posedge clk) begin
     total <= {high_sum, low_sum[29:0]};
-    if (start) begin
-      shifted  <= 60'(multiplicand);
-      subtract <= negate;
+    if (begun) begin
+      shifted  <= 60'(begun_multiplicand);
+      subtract <= begun_negate;
     end else begin
       shifted <= {shifted[57:0], 2'b00};
     end
@@ -71,14 +101,14 @@ module serial_multiplier (
       minus    <= 1'b0;
     end else begin
       carry <= low_sum[30];
-      zero  <= !(start || running_next) || (code_next == 3'b000) || (code_next == 3'b111);
+      zero  <= !(begun || running_next) || (code_next == 3'b000) || (code_next == 3'b111);
       twice <= (code_next == 3'b011) || (code_next == 3'b100);
-      minus <= (start || running_next) && (code_next != 3'b000) && (code_next != 3'b111)
-               && (code_next[2] ^ (start ? negate : subtract));
-      if (start) begin
-        digits   <= multiplier;
+      minus <= (begun || running_next) && (code_next != 3'b000) && (code_next != 3'b111)
+               && (code_next[2] ^ (begun ? begun_negate : subtract));
+      if (begun) begin
+        digits   <= begun_multiplier;
         previous <= 1'b0;
-      end else if (running) begin
+      end else if (digits_left) begin
         digits   <= digits >>> 2;
         previous <= digits[1];
       end

@@ -5,13 +5,12 @@ module template_tile (
     input  logic         scan_en,
     input  logic         sweep_active,
     input  logic [63:0]  column,
-    input  logic [3:0]   score_shift,
     input  logic         template_write,
     input  logic [1:0]   template_word,
     input  logic [31:0]  template_write_data,
     input  logic [3:0]   template_write_strobe,
     output logic [127:0] template_terms,
-    output logic [10:0]  score,
+    output logic [13:0]  magnitude,
     output logic         polarity
 );
 
@@ -20,7 +19,7 @@ module template_tile (
   // ends, and only the final adder sets bit 14.
   localparam int COLUMNS    = 15;
   localparam int TOP        = COLUMNS - 1;
-  localparam int CUT_LEVEL  = 6;   // heap levels before the first register
+  localparam int CUT_LEVEL  = 5;   // heap levels before the first register
   localparam int MAX_LEVELS = 15;
   localparam int STRIDE     = COLUMNS + 1;
 
@@ -220,9 +219,11 @@ module template_tile (
     end
   end
 
-  // FINAL ADDER
+  // HEAP ROWS
+  // The last levels end on three rows, which are registered before the final
+  // adder, so that neither register stage holds more than five heap levels.
   logic [2:0][COLUMNS-1:0] rows;
-  logic [COLUMNS-1:0]      heap_sum;
+  logic [2:0][COLUMNS-1:0] rows_held;
 
   always_comb begin
     rows = '0;
@@ -236,23 +237,24 @@ module template_tile (
   end
 
   always_ff @(posedge window_clock) begin
-    heap_sum <= rows[0] + rows[1] + rows[2];
+    rows_held <= rows;
   end
 
-  // SCORE
-  // S is negative when the heap sum lies below 16384, and |S| is then
-  // 16384 minus the heap sum.
-  logic        negative;
-  logic [13:0] magnitude;
-  logic [13:0] shifted;
+  // MAGNITUDE
+  // The rows hold S + 16384. The negated sum ~r0 + ~r1 + ~r2 + 3 is formed
+  // beside the sum, so that |S| is a select rather than an adder behind an
+  // adder: where S < 0, |S| is the negated sum less 16384, its low 14 bits.
+  logic [COLUMNS-1:0] heap_sum;
+  logic [13:0]        heap_negated;
+  logic               negative;
 
-  assign negative  = ~heap_sum[14];
-  assign magnitude = negative ? ~heap_sum[13:0] + 14'd1 : heap_sum[13:0];
-  assign shifted   = magnitude >> score_shift;
+  assign heap_sum     = rows_held[0] + rows_held[1] + rows_held[2];
+  assign heap_negated = ~rows_held[0][13:0] + ~rows_held[1][13:0] + ~rows_held[2][13:0] + 14'd3;
+  assign negative     = ~heap_sum[TOP];
 
   always_ff @(posedge window_clock) begin
-    score    <= (|shifted[13:11]) ? 11'h7FF : shifted[10:0];
-    polarity <= negative;
+    magnitude <= negative ? heap_negated[13:0] : heap_sum[13:0];
+    polarity  <= negative;
   end
 
 endmodule

@@ -227,7 +227,8 @@ module position_output_tb;
     end
   end
 
-  // The word is ready 16 cycles after the decode is taken.
+  // The word is ready 32 cycles after the decode is taken, two for each of
+  // the 16 iterations.
   int busy_cycles = 0;
 
   always @(posedge clk) begin
@@ -235,7 +236,7 @@ module position_output_tb;
       if (!decode_ready) begin
         busy_cycles++;
       end else if (busy_cycles != 0) begin
-        if (busy_cycles != 16 || !pos_valid) begin
+        if (busy_cycles != 32 || !pos_valid) begin
           fail($sformatf("decode_ready low for %0d cycles", busy_cycles));
         end
         busy_cycles = 0;
