@@ -43,8 +43,13 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sd
 
 # BUILD
 # High effort took a placed run of one RTL snapshot from -0.31 to -0.13 ns of
-# slack with 3% fewer cells, for about 20 s more.
-synthesize -effort high
+# slack with 3% fewer cells, for about 20 s more. Built for the SDC's period
+# alone, the estimate put the clock out of reach (FLOW-042), and gatesyn then
+# built every path for area, with ripple adders in the fitter and slow tile
+# trees; placed slack was -0.92 ns. A free period at a trade-off of 0.05 (1%
+# of period worth 0.05% of all area, the macros included) reaches 8.56 ns by
+# the estimate for 2% more cells, and placed slack came to -0.20 ns.
+synthesize -effort high -tradeoff 0.05
 
 file mkdir $output
 report_results > $output/results.txt
