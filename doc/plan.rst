@@ -508,7 +508,8 @@ For the 13 x 13 cells ``i = ic - 6 + ri`` and ``j = jc - 6 + rj`` (``ri``,
 in 0 to 63. The sample is bright when the pixel is at least the frame's pixel
 threshold. The bit is ``bright xor light``, with ``light`` as in the stage
 pattern code, so that a dot reads 1 in both colours. The bit of an invalid
-sample is 0. Bit ``ri + 13 rj`` of the
+sample is 0. When the fit failed, the sampler reads nothing, releases the buffer at
+once, and the matrix is not defined. Bit ``ri + 13 rj`` of the
 matrix and of its valid mask holds cell ``(ri, rj)``.
 
 The sampler reads the frame's buffer through port 0 of the frame banks, one

@@ -67,7 +67,7 @@ module bit_sampler (
 
   clock_gate u_clock_gate (
       .clk        (clk),
-      .enable     (!idle || fit_valid),
+      .enable     (!idle || fit_valid || reset),
       .test_enable(scan_en),
       .gated_clk  (gated_clk)
   );
@@ -462,7 +462,7 @@ module bit_sampler (
 
   // CHECKS
   fit_held_while_sampling : assert property (
-      @(posedge clk)
+      @(posedge clk) disable iff (reset)
       (state != WAITING) |-> fit_valid && $stable(fit_origin_x) && $stable(fit_origin_y)
                              && $stable(fit_a_x) && $stable(fit_a_y) && $stable(fit_b_x) && $stable(fit_b_y)
                              && $stable(fit_u) && $stable(fit_v) && $stable(fit_buffer)
@@ -470,7 +470,7 @@ module bit_sampler (
 
   // A returned pixel comes from a read that ingest did not displace.
   read_never_meets_ingest : assert property (
-      @(posedge clk) stage2_valid && stage2_in_frame |-> $past(read && !(ingest_write && ingest_write_bank == read_bank))
+      @(posedge clk) disable iff (reset) stage2_valid && stage2_in_frame |-> $past(read && !(ingest_write && ingest_write_bank == read_bank))
   );
 
 endmodule

@@ -3,7 +3,10 @@ module correlator #(
     parameter int ORIENTATIONS = 8
 ) (
     input  logic                        clk,
+    // The checks are disabled in reset, which lint takes for a synchronous use.
+    /* verilator lint_off SYNCASYNCNET */
     input  logic                        reset,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic                        scan_en,
     input  logic                        sweep_start,
     input  logic                        sweep_buffer,
@@ -324,25 +327,25 @@ module correlator #(
 
   // ASSERTIONS
   // The next sweep starts only after this one has ended.
-  assert property (@(posedge clk) sweep_start |-> idle);
+  assert property (@(posedge clk) disable iff (reset) sweep_start |-> idle);
 
   // Templates and the score shift hold still while positions are in flight.
-  assert property (@(posedge clk) !idle |-> template_write == '0);
-  assert property (@(posedge clk) !idle && $past(!idle) |-> $stable(score_shift));
+  assert property (@(posedge clk) disable iff (reset) !idle |-> template_write == '0);
+  assert property (@(posedge clk) disable iff (reset) !idle && $past(!idle) |-> $stable(score_shift));
 
   // Every position is written exactly nine cycles after the read of its last
   // column, at the bank, word and half of its map entry. A reset leaves idle
   // at 1, so the forward check skips the positions that a reset dropped.
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (reset)
       $past(completes_position, 9) && !idle |-> map_write != 4'b0000);
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (reset)
       map_write != 4'b0000 |-> $past(completes_position, 9));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (reset)
       map_write != 4'b0000 |-> map_write == $past(4'b0001 << read_row[1:0], 9));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (reset)
       map_write != 4'b0000 |->
       map_write_address == $past(9'(WORDS_PER_ROW) * 9'(read_row[5:2]) + 9'(read_column[5:1]) + 9'(read_column[0]) - 9'd4, 9));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (reset)
       map_write != 4'b0000 |-> map_write_mask == $past(read_column[0] ? 4'b0011 : 4'b1100, 9));
 
 endmodule

@@ -30,7 +30,7 @@ module peak_finder (
 
   clock_gate u_clock_gate (
       .clk        (clk),
-      .enable     (!idle || frame_start),
+      .enable     (!idle || frame_start || reset),
       .test_enable(scan_en),
       .gated_clk  (gated_clk)
   );
@@ -459,31 +459,31 @@ module peak_finder (
 
   // CHECKS
   sweep_waits_for_idle : assert property (
-      @(posedge clk) frame_start |-> idle
+      @(posedge clk) disable iff (reset) frame_start |-> idle
   );
 
   rows_count_from_sweep_start : assert property (
-      @(posedge clk) frame_start |=> (rows_written == 6'd0)
+      @(posedge clk) disable iff (reset) frame_start |=> (rows_written == 6'd0)
   );
 
   // The map write and a read of the same word never meet, because only
   // written rows are read.
   reads_only_written_rows : assert property (
-      @(posedge clk) read_valid |-> (rows_written >= row + 6'd2)
+      @(posedge clk) disable iff (reset) read_valid |-> (rows_written >= row + 6'd2)
   );
 
   curvature_positive : assert property (
-      @(posedge gated_clk)
+      @(posedge gated_clk) disable iff (reset)
       divider_load |-> ({candidate_score, 1'b0} > 12'(candidate_left) + 12'(candidate_right))
                        && ({candidate_score, 1'b0} > 12'(candidate_up) + 12'(candidate_down))
   );
 
   step_within_sixteen : assert property (
-      @(posedge clk) divider_done |-> (quotient_x <= 5'd16) && (quotient_y <= 5'd16)
+      @(posedge clk) disable iff (reset) divider_done |-> (quotient_x <= 5'd16) && (quotient_y <= 5'd16)
   );
 
   signature_done_before_next_corner : assert property (
-      @(posedge clk) corner_load |-> !crc_busy
+      @(posedge clk) disable iff (reset) corner_load |-> !crc_busy
   );
 
 endmodule

@@ -111,14 +111,14 @@ module template_tile (
 
   clock_gate u_window_clock_gate (
       .clk        (clk),
-      .enable     (sweep_active),
+      .enable     (sweep_active || reset),
       .test_enable(scan_en),
       .gated_clk  (window_clock)
   );
 
   clock_gate u_template_clock_gate (
       .clk        (clk),
-      .enable     (template_write),
+      .enable     (template_write || reset),
       .test_enable(scan_en),
       .gated_clk  (template_clock)
   );

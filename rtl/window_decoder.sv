@@ -57,7 +57,7 @@ module window_decoder (
 
   clock_gate u_clock_gate (
       .clk        (clk),
-      .enable     (!idle || cells_valid),
+      .enable     (!idle || cells_valid || reset),
       .test_enable(scan_en),
       .gated_clk  (gated_clk)
   );
@@ -333,13 +333,13 @@ module window_decoder (
 
   // CHECKS
   cells_held_while_decoding : assert property (
-      @(posedge clk)
+      @(posedge clk) disable iff (reset)
       running |-> cells_valid && $stable(cell_bits) && $stable(cell_valid) && $stable(cells_u) && $stable(cells_v)
                   && $stable(cells_polarity)
   );
 
   table_built_before_lookup : assert property (
-      @(posedge clk) (log_read_enable != 2'b00) |-> table_ready
+      @(posedge clk) disable iff (reset) (log_read_enable != 2'b00) |-> table_ready
   );
 
 endmodule

@@ -41,3 +41,25 @@ stage says otherwise. Area is standard-cell area without taps.
      - 67,677
      - 792,443 (with taps)
      - *First placement*
+   * - 03
+     - f1faf21
+     - placement
+     - -0.915
+     - -15.789
+     - n/a
+     - not routed
+     - n/a
+     - 75,939
+     - 875,408 (with taps)
+     - *Eight orientations and shorter stages*
+   * - 04
+     - dfc4f2d
+     - placement
+     - -0.204
+     - -0.483
+     - n/a
+     - not routed
+     - n/a
+     - 76,866
+     - 873,750 (with taps)
+     - *Synthesis with a free period*
