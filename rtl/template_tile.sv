@@ -124,15 +124,26 @@ module template_tile (
   );
 
   // TEMPLATE
+  // Each byte is decoded from the word number at a fixed place, because a
+  // part select at a variable place is read wrongly by some front ends.
+  logic [127:0] template_next;
+
+  always_comb begin
+    template_next = template_terms;
+    for (int w = 0; w < 4; w++) begin
+      for (int b = 0; b < 4; b++) begin
+        if ((template_word == 2'(w)) && template_write_strobe[b]) begin
+          template_next[32*w+8*b+:8] = template_write_data[8*b+:8];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge template_clock or posedge reset) begin
     if (reset) begin
       template_terms <= '0;
     end else begin
-      for (int b = 0; b < 4; b++) begin
-        if (template_write_strobe[b]) begin
-          template_terms[32*template_word+8*b+:8] <= template_write_data[8*b+:8];
-        end
-      end
+      template_terms <= template_next;
     end
   end
 
