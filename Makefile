@@ -5,7 +5,7 @@ FLOW_THREADS ?= 8
 SYNTH_THREADS ?= 4
 export FLOW_BUILD FLOW_THREADS SYNTH_THREADS
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-case early clean FORCE
+.PHONY: all synth floorplan place cts route final gds picture check-floorplan check-floorplan-case early clean FORCE
 all: place
 
 # SOURCES
@@ -13,7 +13,7 @@ RTL_FILES := $(shell if [ -f design.json ]; then \
     python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
     else ls rtl/*.sv 2>/dev/null; fi)
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/common.tcl $(wildcard flow/settings/*.tcl)
+FLOW_COMMON := flow/common.tcl flow/settings/floorplan.tcl $(LAYOUT_OPTIONS)
 
 # CONTENT HASHES
 # A stage is redone when the hash of its inputs changes, so results that build/
@@ -58,8 +58,10 @@ $(SYNTH_NETLIST): $(FLOW_BUILD)/synth.hash $(FLOW_BUILD)/macros/views.done
 synth: $(SYNTH_NETLIST)
 
 # LAYOUT STAGES
-# Each stage starts from the database of the one before it.
-LAYOUT_STAGES := floorplan grid scan_swap place_initial scan_stitch place_global place_repair place_detail
+# Each stage starts from the database of the one before it, and reads its own
+# settings beside the floorplan's.
+LAYOUT_STAGES := floorplan grid scan_swap place_initial scan_stitch place_global place_repair place_detail \
+    cts route route_detail
 previous_floorplan := synth
 previous_grid := floorplan
 previous_scan_swap := grid
@@ -69,13 +71,40 @@ previous_place_global := scan_stitch
 previous_place_repair := place_global
 previous_place_detail := place_repair
 previous_place_report := place_detail
+previous_cts := place_detail
+previous_route := cts
+previous_route_detail := route
+previous_final := route_detail
 result_synth := $(SYNTH_NETLIST)
+
+settings_grid := grid
+settings_scan_swap := scan
+settings_scan_stitch := scan
+settings_place_initial := place
+settings_place_global := place
+settings_place_repair := place
+settings_place_detail := place
+settings_place_report := place
+settings_cts := place cts
+settings_route := place cts route
+settings_route_detail := place cts route
+settings_final := route
+
+# From the clock tree on, the stages also read the fast corner's Liberty.
+FAST_LIBRARY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+kit_cts := $(FAST_LIBRARY)
+kit_route := $(FAST_LIBRARY)
+kit_route_detail := $(FAST_LIBRARY)
+kit_final := $(FAST_LIBRARY) $(wildcard $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre)
+
+stage_inputs = flow/$(1).tcl $(FLOW_COMMON) $(addprefix flow/settings/,$(addsuffix .tcl,$(settings_$(1)))) \
+    $(kit_$(1)) $(SDC_FILES) $(FLOW_BUILD)/$(previous_$(1)).hash $(FLOW_BUILD)/tools.txt
 
 define layout_stage
 result_$(1) := $(FLOW_BUILD)/$(1).odb
 
 $(FLOW_BUILD)/$(1).hash: FORCE $(FLOW_BUILD)/$(previous_$(1)).hash $(FLOW_BUILD)/tools.txt
-	$$(call hash_inputs,flow/$(1).tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/$(previous_$(1)).hash $(FLOW_BUILD)/tools.txt)
+	$$(call hash_inputs,$$(call stage_inputs,$(1)))
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).hash $$(result_$(previous_$(1))) $(FLOW_BUILD)/macros/views.done
 	$$(call layout,flow/$(1).tcl,$(FLOW_BUILD)/$(1).log)
@@ -87,13 +116,67 @@ $(PLACED_DEF): $(FLOW_BUILD)/place_detail.odb flow/place_export.tcl
 	$(call layout,flow/place_export.tcl,$(FLOW_BUILD)/place_export.log)
 
 $(FLOW_BUILD)/place_report.hash: FORCE $(FLOW_BUILD)/place_detail.hash $(FLOW_BUILD)/tools.txt
-	$(call hash_inputs,flow/place_report.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/place_detail.hash $(FLOW_BUILD)/tools.txt)
+	$(call hash_inputs,$(call stage_inputs,place_report))
 
 $(FLOW_BUILD)/place_report.txt: $(FLOW_BUILD)/place_report.hash $(FLOW_BUILD)/place_detail.odb
 	$(call layout,flow/place_report.tcl,$(FLOW_BUILD)/place_report.log)
 
+# FINAL VIEWS
+# The final stage times the routed layout at both corners on extracted wires
+# and writes the database, the DEF and the netlist.
+FINAL_DEF := $(FLOW_BUILD)/final.def
+FINAL_NETLIST := $(FLOW_BUILD)/final.v
+
+$(FLOW_BUILD)/final.hash: FORCE $(FLOW_BUILD)/route_detail.hash $(FLOW_BUILD)/tools.txt
+	$(call hash_inputs,$(call stage_inputs,final))
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/route_detail.odb
+	$(call layout,flow/final.tcl,$(FLOW_BUILD)/final.log)
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(FLOW_BUILD)/final.odb
+	@test -f $@ || { echo "$@ is missing after the final stage"; exit 1; }
+
+# GDS AND PICTURE
+# KLayout merges the cells' and the SRAMs' layouts into the routed DEF, and
+# draws the picture for the README.
+KLAYOUT := klayout
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/, \
+    sky130_sram_1kbyte_1rw1r_32x256_8.gds sky130_sram_2kbyte_1rw1r_32x512_8.gds)
+LAYER_PROPERTIES := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp
+FINAL_GDS := $(FLOW_BUILD)/final.gds
+PICTURE := runs/layout.png
+PICTURE_WIDTH := 800
+# $(call gds_merge,DEF,GDS,LOG)
+gds_merge = $(KLAYOUT) -zz -r flow/gds_merge.py -rd def=$(1) -rd output=$(2) \
+    -rd tech_lef=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+    -rd cell_lef=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+    -rd macro_lefs="$(wildcard $(FLOW_BUILD)/macros/*.lef)" \
+    -rd layouts="$(CELL_GDS) $(SRAM_GDS)" > $(3) 2>&1
+# $(call draw,GDS,PNG,LOG)
+draw = $(KLAYOUT) -zz -r flow/picture.py -rd gds=$(1) -rd output=$(2) -rd layers=$(LAYER_PROPERTIES) \
+    -rd width=$(PICTURE_WIDTH) > $(3) 2>&1
+
+$(FLOW_BUILD)/gds.hash: FORCE $(FLOW_BUILD)/final.hash
+	$(call hash_inputs,flow/gds_merge.py $(CELL_GDS) $(SRAM_GDS) $(FLOW_BUILD)/final.hash)
+
+$(FINAL_GDS): $(FLOW_BUILD)/gds.hash $(FINAL_DEF)
+	$(call gds_merge,$(FINAL_DEF),$@.tmp,$(FLOW_BUILD)/gds.log) && mv $@.tmp $@
+
+$(FLOW_BUILD)/picture.hash: FORCE $(FLOW_BUILD)/gds.hash
+	$(call hash_inputs,flow/picture.py $(LAYER_PROPERTIES) $(FLOW_BUILD)/gds.hash)
+
+$(PICTURE): $(FLOW_BUILD)/picture.hash $(FINAL_GDS)
+	$(call draw,$(FINAL_GDS),$(FLOW_BUILD)/layout.png,$(FLOW_BUILD)/picture.log)
+	cp $(FLOW_BUILD)/layout.png $@
+
 floorplan: $(FLOW_BUILD)/grid.odb
 place: $(FLOW_BUILD)/place_report.txt $(PLACED_DEF)
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/route.odb
+final: $(FINAL_DEF) $(FINAL_NETLIST)
+gds: $(FINAL_GDS)
+picture: $(PICTURE)
 
 # CHECKS
 check-floorplan: $(PLACED_DEF)

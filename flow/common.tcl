@@ -6,12 +6,28 @@ set sdc constraints/func.sdc
 
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
+# TOOL OPTIONS
+# Options that only the installed layout tool takes come from its own file,
+# which the make include names, so that the stages stay portable.
+proc tool_options {command} { return {} }
+if {[info exists ::env(LAYOUT_OPTIONS)]} { source $::env(LAYOUT_OPTIONS) }
+
 # LIBRARIES
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 foreach lef [lsort [glob $views/*.lef]] { read_lef $lef }
-read_liberty $kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-foreach lib [lsort [glob $views/*.lib]] { read_liberty $lib }
+# Stages from the clock tree on set two_corners and also time the fast corner,
+# where hold is repaired. The SRAMs have the typical view at both.
+if {[info exists two_corners] && $two_corners} {
+    define_corners slow fast
+    foreach {corner library} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+        read_liberty -corner $corner $kit/lib/sky130_fd_sc_hd__$library.lib
+        foreach lib [lsort [glob $views/*.lib]] { read_liberty -corner $corner $lib }
+    }
+} else {
+    read_liberty $kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+    foreach lib [lsort [glob $views/*.lib]] { read_liberty $lib }
+}
 
 source [file join [file dirname [info script]] settings floorplan.tcl]
 
@@ -19,9 +35,10 @@ proc open_stage {name} {
     global build sdc platform signal_layers clock_layers
     read_db $build/$name.odb
     read_sdc $sdc
-    # scan_en is left free in the flow, so that its tree is built and the shift
-    # paths are repaired with the functional ones.
-    unset_case_analysis [get_ports scan_en]
+    # scan_en and test_mode are left free in the flow, so that the shift paths
+    # and the reset pins' bypass of the synchronisers, which sign-off bounds in
+    # scan mode, are repaired with the functional ones.
+    unset_case_analysis [get_ports {scan_en test_mode}]
     source $platform/setRC.tcl
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
@@ -30,4 +47,22 @@ proc save_stage {name} {
     global build
     write_db $build/$name.odb.tmp
     file rename -force $build/$name.odb.tmp $build/$name.odb
+}
+
+# Worst slack, total negative slack and failing endpoints of each corner.
+proc corner_summary {} {
+    set lines {}
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        foreach {side check} {max setup min hold} {
+            set failing [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 \
+                             -endpoint_path_count 1 -slack_max 0]
+            set total 0.0
+            foreach path $failing { set total [expr {$total + [get_property $path slack]}] }
+            set worst [get_property [lindex [find_timing_paths -path_delay $side -scenes $corner \
+                                                 -group_path_count 1 -sort_by_slack] 0] slack]
+            lappend lines [format "%-5s %-5s worst %8.3f ns  total %10.3f ns  failing %6d" \
+                               $corner $check $worst $total [llength $failing]]
+        }
+    }
+    return [join $lines \n]
 }

@@ -103,6 +103,33 @@ foreach {row first last} {frame 0 3 frame 4 7 map 0 3} {
     }
 }
 
+# The channels between the frame rows and the log banks carry the wires from
+# the correlator band to the north edge. Filled with the lattice fitter, the
+# northern one overflowed at its mouth in global routing, so both stay clear.
+foreach {frame log} {3 0 7 1} {
+    set west [[dict get $banks frame $frame] getBBox]
+    set east [[dict get $banks log $log] getBBox]
+    soft_blockage [expr {double([$west xMax]) / $micron}] [expr {double(min([$west yMin], [$east yMin])) / $micron}] \
+        [expr {double([$east xMin]) / $micron}] [expr {double(max([$west yMax], [$east yMax])) / $micron}]
+}
+
+# The strips between the outer banks and the core's west and east edges are
+# the outer ways from the band to the north edge and the south channel. Tile
+# and scan cells placed there overflowed them.
+set core [$block getCoreArea]
+foreach {row bank side} {frame 0 west frame 4 west log 0 east log 1 east} {
+    set box [[dict get $banks $row $bank] getBBox]
+    if {$side eq "west"} {
+        set x1 [$core xMin]
+        set x2 [$box xMin]
+    } else {
+        set x1 [$box xMax]
+        set x2 [$core xMax]
+    }
+    soft_blockage [expr {double($x1) / $micron}] [expr {double([$box yMin]) / $micron}] \
+        [expr {double($x2) / $micron}] [expr {double([$box yMax]) / $micron}]
+}
+
 # PINS
 set die_width [expr {$die_ux - $die_lx}]
 set third [expr {$die_width / 3.0}]

@@ -41,8 +41,11 @@ set north_pins {
         {pos_data 96} pos_valid
     }
 }
-# West edge, south to north, with the clocks together at the middle.
-set west_pins {rst_n axi_rst_n test_mode scan_en {scan_in 16} {scan_out 16}}
+# West edge, south to north, with the clocks together at the middle. The reset
+# pins come last, nearest the middle, because in scan mode they bypass the
+# synchronisers and sign-off bounds their way to every register by 8 ns. With
+# rst_n at 200 um that way missed by 0.3 ns.
+set west_pins {test_mode scan_en {scan_in 16} {scan_out 16} rst_n axi_rst_n}
 set west_pin_start 200
 set west_pin_pitch 20
 set clock_pins {clk axi_clk}

@@ -4,6 +4,12 @@
 # so that the busiest 1% of the routing estimate stood at 1.41 of its target,
 # against 1.24 at 0.5, and placed slack came out no better.
 set place_density 0.50
+# Sites kept free on either side of each tile cell. With none, the tiles'
+# horizontal routes overflowed across the west half of the band. With two,
+# logic was pushed out of the band, and more nets had to cross the frame rows
+# than their gaps have tracks.
+set padded_cells {u_correlator.tiles*}
+set cell_padding 1
 
 # REPAIR
 set slew_margin 10

@@ -1,0 +1,19 @@
+# CLOCK TREES
+# The clocks check allows port registers 3% of the period off the mean, which
+# is 0.29 ns of clk.
+set clock_skew_limit 0.15
+
+# GATE TREES
+set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
+set gate_tree_buffer sky130_fd_sc_hd__clkbuf_4
+
+# CLOCK BALANCE
+# axi_clk reaches about a hundred registers against thirteen thousand of clk,
+# so its tree comes out 0.7 to 3 ns earlier at the slow corner. Delay cells go
+# in at its pin, large ones first, while each brings the mean arrivals closer.
+set balance_cells {sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_2}
+set balance_limit 24
+
+# REPAIR
+set setup_margin 0.05
+set hold_margin 0.10

@@ -1,0 +1,35 @@
+# GLOBAL ROUTING
+# Capacity kept back on each layer for what detailed routing needs beyond the
+# global routes, most on met1 and met2, where the cell pins are. With 0.45,
+# 0.35, 0.1 and 0.1 the global routes overflowed 1,291 gcell edges, yet the
+# detailed router closed in five iterations, so less is kept back.
+set layer_adjustments {met1 0.3 met2 0.25 met3 0.05 met4 0.05}
+set congestion_iterations 100
+
+# REPAIR
+# The kit's extraction at the slow corner read the tiles' adder paths 0.38 ns
+# later than the estimate from the global routes, so the repair there keeps
+# that much setup slack in hand.
+set route_setup_margin 0.4
+
+# ANTENNAS
+# Diodes go in with 30% of each ratio kept in hand, because the detailed
+# routes come out longer than the global ones.
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# FILL
+# Decap cells fill the larger gaps, fill cells the rest.
+set filler_cells {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+    sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+
+# DETAILED ROUTING
+set bottom_layer met1
+set top_layer met4
+
+# FINAL NETLIST
+# Cells without logic stay out of the netlist.
+set physical_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_1}
