@@ -36,7 +36,7 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # The compare keeps 1 ns of setup slack for the first ECO's tie bit, which
 # area recovery would otherwise spend.
-set_path_margin 1.2 -from [get_cells {u_correlator.compare_score* u_correlator.compare_polarity*}] -to [get_cells u_correlator.entry*]
+set_path_margin 2.2 -from [get_cells {u_correlator.compare_score* u_correlator.compare_polarity*}] -to [get_cells u_correlator.entry*]
 
 # An always-enabled clock gate would otherwise go.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
