@@ -202,7 +202,7 @@ clean:
 MODEL_BUILD := build/model
 CASE_FILES := $(wildcard tests/cases/*.hex) tests/cases/cases.svh tests/cases/README.rst
 
-.PHONY: model model-test cases cases-check unit function ci
+.PHONY: model model-test cases cases-check unit function layout-check ci
 model: model-test cases-check
 
 model-test:
@@ -221,9 +221,16 @@ unit:
 	for bench in tests/unit/*/run.sh; do sh $$bench || exit 1; done
 
 function:
-	signoff run signoff/position_decoder.toml --only lock,design,bench --out build/signoff/function
+	signoff run signoff/position_decoder.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/function
 
-CI_TARGETS ?= model-test cases-check unit function place check-floorplan check-floorplan-case early
+# Sign-off's own layout checks on the routed database: slack, routing, grid,
+# macros, placement and constraints, each failing unless signoff/pending
+# lists it.
+layout-check: final gds
+	signoff run signoff/position_decoder.toml --only slack,routing,grid,macros,placement,constrained,exceptions -j 8 --out build/signoff/layout
+
+CI_TARGETS ?= model-test cases-check unit function final gds check-floorplan check-floorplan-case early \
+    layout-check equiv scan-shift scan-shift-case reset-x reset-x-case clock-report
 ci:
 	scripts/run_checks.sh $(CI_TARGETS)
 

@@ -76,7 +76,8 @@
       "+test=bad_frames",
       "+test=settings",
       "+test=disable",
-      "+test=vote"
+      "+test=vote",
+      "+test=cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -63,3 +63,14 @@ stage says otherwise. Area is standard-cell area without taps.
      - 76,866
      - 873,750 (with taps)
      - *Synthesis with a free period*
+   * - 05
+     - 93db40d
+     - detailed routing, GDS
+     - +0.342
+     - 0
+     - +0.101
+     - 1,260 edges over adjusted capacity
+     - 0
+     - 125,097 with taps
+     - 946,426 (with taps)
+     - *Clock trees and routing*

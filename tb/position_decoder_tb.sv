@@ -387,6 +387,9 @@ module position_decoder_tb;
   int model_discards = 0;
   bit in_frame_registered = 1'b0;
   int frames_whole = 0;
+  int frame_start_cycle = 0;
+  int whole_start[$];          // first and last beat of every whole frame
+  int whole_end[$];
   int ready_low_between_frames = 0;
 
   function automatic int expected_error_count();
@@ -770,6 +773,7 @@ module position_decoder_tb;
         model_case = job.case_index;
         model_variant = job.variant;
         model_serial = job_serial;
+        frame_start_cycle = cycle;
         if (index != 0) fail("bench: a frame starts at a beat other than beat 0");
       end
     end else if (first) begin
@@ -781,6 +785,7 @@ module position_decoder_tb;
         model_case = job.case_index;
         model_variant = job.variant;
         model_serial = job_serial;
+        frame_start_cycle = cycle;
       end
     end else if (line_end != (model_beat % 16 == 15)) begin
       model_discards++;
@@ -791,6 +796,8 @@ module position_decoder_tb;
       if (model_beat == BEATS) begin
         model_in_frame = 1'b0;
         frames_whole++;
+        whole_start.push_back(frame_start_cycle);
+        whole_end.push_back(cycle);
         expectations.push_back(with_injection(expectation_of(model_case, model_variant)));
       end
     end
@@ -1954,6 +1961,54 @@ module position_decoder_tb;
     check_counts();
   endtask
 
+  // Every good case that no other run decodes, and then the saturated case with its own settings.
+  // The first frame runs alone and gives the latency from the end of a frame to its word. From the
+  // third frame on, each frame starts so that its ingest meets the sampling of the frame before it
+  // on port 0 of the frame banks, at a phase that moves from frame to frame.
+  task automatic test_cases();
+    int order [11];
+    int latency;
+    int lead;
+    int phase;
+    order = '{CASE_YAW0_ALIGNED, CASE_YAW44, CASE_YAW44P5_SPLIT, CASE_YAW_M44P9_SPLIT, CASE_YAW_M30_NOISE,
+              CASE_PITCH5P15, CASE_WRAP_Y, CASE_WRAP_BOTH, CASE_PARITY_X_MINUS_1, CASE_YAW0_HALF, CASE_PATCH_CORNERS};
+    foreach (order[i]) begin
+      if (settings_threshold(order[i]) != settings_threshold(order[0]) || CASE_PITCH[order[i]] != CASE_PITCH[order[0]]
+          || CASE_SCORE_SHIFT[order[i]] != CASE_SCORE_SHIFT[order[0]]
+          || CASE_TEMPLATE_SET[order[i]] != CASE_TEMPLATE_SET[order[0]])
+        fail($sformatf("bench: case %0d needs settings of its own", order[i]));
+    end
+    configure(order[0]);
+    wait_table_ready();
+    queue_frame(order[0]);
+    check_words_until(1, WORD_LATENCY);
+    latency = seen_cycle[0] - whole_end[0];
+    queue_frame(order[1]);
+    for (int k = 2; k < $size(order); k++) begin
+      phase = 20 + (37 * k) % 280;  // 20 to 299 cycles
+      lead = latency - BEATS - phase;
+      while (frames_whole < k) @(posedge clk);
+      while (cycle < whole_end[k - 1] + lead) @(posedge clk);
+      queue_frame(order[k]);
+      check_words_until(k, WORD_LATENCY);
+      // The budgets of the sampler (400) and of the decoder and output (300) put the sampling
+      // between 700 and 300 cycles before the word.
+      while (frames_whole < k + 1) @(posedge clk);
+      if (whole_start[k] > seen_cycle[k - 1] - 300 || whole_end[k] < seen_cycle[k - 1] - 700)
+        fail($sformatf("bench: the ingest of frame %0d (cycles %0d to %0d) missed the sampling before word %0d at %0d",
+                       k, whole_start[k], whole_end[k], k - 1, seen_cycle[k - 1]));
+    end
+    check_words_until($size(order), WORD_LATENCY);
+    wait_idle(WORD_LATENCY);
+    check_counts();
+
+    configure(CASE_SATURATED);
+    queue_frame(CASE_SATURATED);
+    check_words_until($size(order) + 1, WORD_LATENCY);
+    wait_idle(WORD_LATENCY);
+    check_counts();
+  endtask
+
   // MAIN
   initial begin : main
     int seed;
@@ -1975,6 +2030,7 @@ module position_decoder_tb;
       "settings":     watchdog_cycles = 60000;
       "disable":      watchdog_cycles = 50000;
       "vote":         watchdog_cycles = 40000;
+      "cases":        watchdog_cycles = 80000;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_bench();
@@ -1996,6 +2052,7 @@ module position_decoder_tb;
       "settings":     test_settings();
       "disable":      test_disable();
       "vote":         test_vote();
+      "cases":        test_cases();
       default: ;
     endcase
     repeat (20) @(posedge clk);
