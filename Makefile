@@ -202,7 +202,7 @@ clean:
 MODEL_BUILD := build/model
 CASE_FILES := $(wildcard tests/cases/*.hex) tests/cases/cases.svh tests/cases/README.rst
 
-.PHONY: model model-test cases cases-check unit function layout-check ci
+.PHONY: model model-test cases cases-check cases-check-case unit function layout-check ci
 model: model-test cases-check
 
 model-test:
@@ -212,10 +212,23 @@ cases:
 	python3 model/make_cases.py
 
 # The committed cases must be what the model writes today.
-cases-check:
+# $(call compare_cases,COMMITTED_FOLDER)
+compare_cases = for file in $(notdir $(CASE_FILES)); do cmp $(1)/$$file $(MODEL_BUILD)/cases/$$file || exit 1; done
+
+$(MODEL_BUILD)/cases/cases.svh: FORCE
 	rm -rf $(MODEL_BUILD)/cases
 	python3 model/make_cases.py --output $(MODEL_BUILD)/cases --report $(MODEL_BUILD)/cases_check_report.txt
-	for file in $(notdir $(CASE_FILES)); do cmp tests/cases/$$file $(MODEL_BUILD)/cases/$$file || exit 1; done
+
+cases-check: $(MODEL_BUILD)/cases/cases.svh
+	$(call compare_cases,tests/cases)
+
+# A copy with one expected word changed must fail the comparison.
+cases-check-case: $(MODEL_BUILD)/cases/cases.svh
+	rm -rf $(MODEL_BUILD)/cases_bad
+	cp -r tests/cases $(MODEL_BUILD)/cases_bad
+	sed -i '1s/^./f/' $(MODEL_BUILD)/cases_bad/expected.hex
+	if ($(call compare_cases,$(MODEL_BUILD)/cases_bad)); then echo "the case check passed a changed file"; exit 1; fi
+	echo "the case check failed the changed file, as it must"
 
 unit:
 	for bench in tests/unit/*/run.sh; do sh $$bench || exit 1; done
@@ -229,7 +242,7 @@ function:
 layout-check: final gds
 	signoff run signoff/position_decoder.toml --only slack,routing,grid,macros,placement,constrained,exceptions -j 8 --out build/signoff/layout
 
-CI_TARGETS ?= model-test cases-check unit function final gds check-floorplan check-floorplan-case early \
+CI_TARGETS ?= model-test cases-check cases-check-case unit function final gds check-floorplan check-floorplan-case early \
     layout-check equiv scan-shift scan-shift-case reset-x reset-x-case clock-report
 ci:
 	scripts/run_checks.sh $(CI_TARGETS)

@@ -1,0 +1,112 @@
+Absolute position decoder: verification
+=======================================
+
+The block is verified against its reference model at three levels: the
+model's own tests, unit testbenches for each group of units, and the
+top-level testbench, which sees only the ports. The machine's sign-off
+command then runs the top-level testbench on the RTL and on the netlists,
+measures coverage and draws mutants. The project adds its own checks for
+what sign-off does not measure.
+
+Reference model
+---------------
+
+The model follows the specification to the bit and gives every intermediate
+result. Its renderer draws frames of one fixed stage map, and the case
+generator writes the test inputs and expected results to ``tests/cases``
+(its README lists each case). ``make model`` runs the model's tests and
+checks that the committed cases are what the generator writes today.
+
+Top-level testbench
+-------------------
+
+The testbench was written from the specification and the interface document
+by someone who did not write the RTL. It checks every position word, and
+after each word the map and corner signatures and counts, against the
+model. Its twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``test=workload``
+     - eight good frames at a saturated stream, ``FIGURE frame_cycles``
+   * - ``test=cases``
+     - the other good cases and the saturated one, with each frame's ingest
+       overlapping the previous frame's sampling
+   * - ``test=backpressure``
+     - gaps in the stream and frames faster than the decode
+   * - ``test=reset_core``, ``test=reset_axi``, ``test=reset_short``
+     - each reset alone in mid-traffic, short resets, and an access in the
+       first cycle after each reset ends
+   * - ``test=registers``
+     - reset values, strobes, read-only and unmapped addresses, a read and a
+       write meeting, the position word's holding register
+   * - ``test=templates``, ``test=settings``, ``test=disable``
+     - template writes while busy, settings written mid-frame, disabling with
+       a half-received frame
+   * - ``test=bad_frames``, ``test=vote``
+     - blank, short and broken frames, few corners and scrambled dots
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic. The
+last draw caught 28 of 30 and 18 of 20. The four survivors cannot change
+anything that the specification defines at the ports or registers, so they
+stay listed here rather than answered by a test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no port shows it
+   * - ``bit_sampler`` idle stuck at 1
+     - idle feeds only busy and the sampler's own clock gate; while the
+       sampler holds a frame its buffer is held, so busy is 1 anyway, and
+       the gate stays open through ``fit_valid`` until the last load
+   * - frame bank 1 ``port1_read_pending`` stuck at 1
+     - the correlator reads port 1 of every bank in every cycle of a sweep;
+       the extra loads outside sweeps reach only window positions that are
+       never marked valid
+   * - ``window_decoder`` ``decode_ok`` stuck at 1 outside its load cycle
+     - the position output reads it only when it takes a result, and two
+       results are always a sweep apart, long after the output's 33 cycles
+   * - ``position_output`` ``word_failed`` never reset
+     - the core reset is synchronized and stretched, so a clock edge inside
+       every reset loads it with 0; only a reset pulse without a clock edge,
+       possible under ``test_mode`` alone, could show it
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - check
+     - seen to fail on
+   * - ``make equiv``
+     - the latest netlist of the flow is proved equal to the RTL, scan held
+       off
+     - a netlist copy with an output buffer turned into an inverter
+   * - ``make scan-shift``
+     - a pattern shifted through each of the 16 chains arrives after exactly
+       the chain's length
+     - ``make scan-shift-case``, a copy with chain 5 one flop short
+   * - ``make reset-x``
+     - no control output is unknown after reset, in a four-state simulation
+       of the RTL and the synthesized netlist
+     - ``make reset-x-case``, the same bench with no reset
+   * - ``make clock-report``
+     - insertion delay and skew of both trees at both corners, the skew
+       between them, and the port registers' spread
+     - a database without a tree
+   * - ``make check-floorplan``
+     - die, utilization, macro places and halos, pin sides and order,
+       routing layers, scan chains
+     - ``make check-floorplan-case``, committed bad settings
+   * - ``make cases-check``
+     - the committed cases equal what the model writes
+     - ``make cases-check-case``, a copy with one expected word changed
