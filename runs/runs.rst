@@ -74,3 +74,14 @@ stage says otherwise. Area is standard-cell area without taps.
      - 125,097 with taps
      - 946,426 (with taps)
      - *Clock trees and routing*
+   * - 06
+     - 93db40d
+     - whole sign-off
+     - +0.388
+     - 0
+     - +0.088
+     - 1,260 edges over adjusted capacity
+     - 39 (npc.2, KLayout deck); 0 router
+     - 80,441
+     - 890,553
+     - *First whole sign-off*
