@@ -664,9 +664,11 @@ Die 3,016 x 2,320 um (7.0 mm2, 1.30:1, long edge north), core inset 10 um.
     west: clocks, resets, test                                      south: none
 
 * Frame rows: four 480 um banks with 60 um gaps from x = 40 um. The
-  correlator band between them is about 620 um tall. The map row sits on a
-  40 um south channel, which carries the compare's write bus. The log banks
-  stand in the east column with the window decoder between their read ports.
+  correlator band between them is about 870 um tall. The channel above the
+  map row is about 70 um and the strip north of F0..F3 about 100 um. The map
+  row sits on a 40 um south channel, which carries the compare's write bus.
+  The log banks stand in the east column with the window decoder between
+  their read ports.
 * Wide read ports face the logic that consumes them, and narrow write ports
   take the longer route.
 * Halo 10 um around each macro. Channels between macros are at least 60 um,
@@ -674,6 +676,18 @@ Die 3,016 x 2,320 um (7.0 mm2, 1.30:1, long edge north), core inset 10 um.
 * The compare and the status register logic keep placement density at 60% or
   less, so that the ECO cells fit without moving more than 1% of the placed
   cells.
+
+The band height is what the outline leaves once the other strips have what
+their logic and the edge's pins need. Almost every cell is placed in the
+band: the tiles, the compare and, at its east end between the log banks, the
+back-end units. With a 620 um band, a 190 um map channel and a 225 um north
+strip, the placer filled the band to its density target of 0.5 (42 to 52% cell
+area in every 200 um square) while both strips stayed at 1 to 7%. The tiles'
+trees then overflowed global routing on 1,260 gcell edges, all inside the
+band. Moving the frame rows out by about 250 um in total, with three sites of
+padding on the tile cells and a density target of 0.45, brings the tiles
+down to about 35% and the route-stage overflow below 100 edges. Taller bands
+are not possible without narrowing the strips below what they carry.
 
 Utilization is standard cells and taps plus macros over the core, as
 sign-off counts it, on the placed scan netlist before the clock tree. The
@@ -725,6 +739,36 @@ ECO provisions
 * Both vote margins reach the position word, so that the second ECO can
   compare the smaller with 2.
 
+Sizing and RTL freeze
+---------------------
+
+ORIENTATIONS was set at the first synthesis. Seven orientations gave 48,681
+synthesized cells, 3,257 a tile, well under the 85,000 placed cells that the
+plan estimated, so the block takes eight, the most that the first ECO's
+3-bit history allows. The RTL is frozen at the commit tagged ``rtl-freeze``,
+with these figures from the flow and the first whole sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - synthesized cells (sign-off's count)
+     - 54,321, of which 13,787 registers
+   * - placed cells without taps, before the clock tree
+     - 77,299
+   * - placed cells after routing (sign-off's count)
+     - 80,441
+   * - standard-cell area after routing
+     - 890,553 um2
+   * - starting utilization, placed scan netlist before the tree
+     - 59.7%
+   * - die
+     - 3,016 x 2,320 um, 7.0 mm2
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
+
 Departures from the architecture plan
 -------------------------------------
 
@@ -762,5 +806,10 @@ Departures from the architecture plan
 * The fitter folds corner polarities across the +-45 degree edge of the
   orientation range, because the model showed that frames near 44.5 degrees
   otherwise fail to index.
+* The correlator band is about 870 um tall, not 620 um. The channel above
+  the map row and the strip north of the frame rows give up the difference,
+  because at 620 um the band held the tiles at the placer's density target
+  and global routing overflowed 1,260 gcell edges there, while those two
+  strips were almost empty.
 * The corner threshold resets to 80, because the plan's 256 lies above the
   weakest corner scores near +-44 degrees (about 160 at a score shift of 3).
