@@ -684,10 +684,13 @@ back-end units. With a 620 um band, a 190 um map channel and a 225 um north
 strip, the placer filled the band to its density target of 0.5 (42 to 52% cell
 area in every 200 um square) while both strips stayed at 1 to 7%. The tiles'
 trees then overflowed global routing on 1,260 gcell edges, all inside the
-band. Moving the frame rows out by about 250 um in total, with three sites of
-padding on the tile cells and a density target of 0.45, brings the tiles
-down to about 35% and the route-stage overflow below 100 edges. Taller bands
-are not possible without narrowing the strips below what they carry.
+band. We moved the frame rows out by 250 um in total, which leaves 72 um
+above the map row and 101 um north of F0..F3, and spread the logic over the
+taller band with three sites of padding on the tile cells and a density
+target of 0.42. The tiles then place at 27 to 34% and the back-end units at
+41 to 43%, and the route stage ends with 51 edges over in place of 1,260 to
+1,330. At 800 um the same density pushed logic south of the frame rows, and
+1,602 nets could not cross them.
 
 Utilization is standard cells and taps plus macros over the core, as
 sign-off counts it, on the placed scan netlist before the clock tree. The

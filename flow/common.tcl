@@ -66,3 +66,15 @@ proc corner_summary {} {
     }
     return [join $lines \n]
 }
+
+# Extra setup uncertainty at the compare's endpoints while repairs run. It is
+# taken off again before any report.
+proc compare_margin {on} {
+    global compare_endpoints compare_uncertainty
+    set clocks [get_pins -of_objects [get_cells $compare_endpoints] -filter "direction == input && is_clock"]
+    if {$on} {
+        set_clock_uncertainty -setup $compare_uncertainty $clocks
+    } else {
+        unset_clock_uncertainty -setup $clocks
+    }
+}

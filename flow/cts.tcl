@@ -73,7 +73,9 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+compare_margin 1
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+compare_margin 0
 detailed_placement -max_displacement $max_displacement
 check_placement
 

@@ -20,7 +20,9 @@ estimate_parasitics -global_routing
 puts "routed\n[corner_summary]"
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+compare_margin 1
 repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $hold_margin
+compare_margin 0
 detailed_placement -max_displacement $max_displacement
 check_placement
 global_route -end_incremental

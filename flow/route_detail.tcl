@@ -43,7 +43,9 @@ remove_fillers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+compare_margin 1
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+compare_margin 0
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental
 

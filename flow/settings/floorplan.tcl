@@ -8,8 +8,13 @@ set bank_west_x 40
 set macro_gap 60
 set macro_halo 10
 set south_channel 40
-set map_channel 190
-set correlator_band 620
+# The band takes what the other strips leave. At 620 um, with 190 um above the
+# map row and 225 um north of the frame rows, the placer filled the band to its
+# density target and left both strips almost empty, and the tiles overflowed
+# global routing on 1,260 gcell edges. The strips keep what their logic and the
+# edge's pins need.
+set map_channel 70
+set correlator_band 866
 # SRAM pins route cleanly with the macro's top edge 0.8 um above a multiple of
 # 6.9 um, where offsets of 2.5 and 3.6 um overflowed, so every macro row is
 # moved up to that grid.

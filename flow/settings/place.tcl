@@ -2,14 +2,16 @@
 # Target density of the placer. The compare and the status registers need room
 # at 60% or less for the ECO cells. At 0.6 the placer packed the correlator band
 # so that the busiest 1% of the routing estimate stood at 1.41 of its target,
-# against 1.24 at 0.5, and placed slack came out no better.
-set place_density 0.50
-# Sites kept free on either side of each tile cell. With none, the tiles'
-# horizontal routes overflowed across the west half of the band. With two,
-# logic was pushed out of the band, and more nets had to cross the frame rows
-# than their gaps have tracks.
+# against 1.24 at 0.5, and placed slack came out no better. Below 0.5 the
+# back-end units between the log banks, at the band's east end, spread out
+# too. With the band at 800 um, 0.42 pushed logic south of the frame rows and
+# global routing failed with 1,602 nets across them.
+set place_density 0.42
+# Sites kept free on either side of each tile cell. With fewer than three, the
+# tiles filled their part of the band to the density target, and their trees'
+# routes overflowed it. With four, logic was pushed south of the frame rows.
 set padded_cells {u_correlator.tiles*}
-set cell_padding 1
+set cell_padding 3
 
 # REPAIR
 set slew_margin 10
@@ -24,3 +26,8 @@ set report_paths 20
 # The compare must keep this much setup slack for the first ECO's tie bit.
 set compare_registers {u_correlator.compare_score* u_correlator.compare_polarity*}
 set compare_slack 1.0
+# Repairs see this setup uncertainty at the compare's endpoints in place of the
+# SDC's 0.3 ns, so that the slack above survives routing and extraction. Without
+# it the routed compare kept 0.61 to 0.85 ns.
+set compare_endpoints {u_correlator.entry*}
+set compare_uncertainty 1.4
