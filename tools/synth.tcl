@@ -16,7 +16,10 @@ read_lef [glob $views/*.lef]
 
 # Scan flops come in after the floorplan, and flops with an enable pin would
 # become the slower sedfxtp there, so synthesis uses plain flops.
+# and2_0 breaks the kit's npc.2 spacing beside some neighbours (39 markers in
+# the first whole sign-off), so it is barred here and in the layout's repair.
 set_dont_use {
+    sky130_fd_sc_hd__and2_0
     sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
     sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
     sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
