@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 FLOW_BUILD := build/flow
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 4
 SYNTH_THREADS ?= 4
 export FLOW_BUILD FLOW_THREADS SYNTH_THREADS
 

@@ -47,9 +47,11 @@ The first whole run of the sign-off command, on the routed layout of run 05
    * - mutants caught
      - 27 of 30, 17 of 20 (90% and 85%)
 
-The npc.2 markers sit beside ``conb_1`` tie cells, which break the rule next
-to some cells; the closing notes for the kit give such cells a site of
-padding at each legalisation, which the flow did not yet do. The record check
+The npc.2 markers each sit at an ``and2_0`` cell beside a buffer or decap
+cell (the first ten markers were looked up in the routed database; every one
+had an ``and2_0``). The flow already padded ``conb_1``, which the kit's
+notes name for the same rule. ``and2_0`` is now barred in synthesis and in
+the layout's repair. The record check
 needs a first run with ``--record``. The power figure is above the 140 mW of
 the plan because the plan counted 5 mW for each SRAM and the sign-off power
 takes the SRAMs' typical Liberty; the IR drop is well within 3% either way.

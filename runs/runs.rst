@@ -85,3 +85,14 @@ stage says otherwise. Area is standard-cell area without taps.
      - 80,441
      - 890,553
      - *First whole sign-off*
+   * - 07
+     - 0512629
+     - detailed routing
+     - +0.270
+     - 0
+     - +0.107
+     - 51 edges over adjusted capacity
+     - 0 router
+     - 127,961 with taps
+     - not recorded
+     - *Correlator band and global-route overflow*
