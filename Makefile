@@ -178,6 +178,109 @@ final: $(FINAL_DEF) $(FINAL_NETLIST)
 gds: $(FINAL_GDS)
 picture: $(PICTURE)
 
+# HAND-OFF VIEWS
+# The views for the chip top are built from the routed results in build/flow,
+# which they only read. Their stages hash those results instead of naming
+# them as prerequisites, so that making the views never reruns a flow stage.
+VIEWS_BUILD := build/views
+VIEWS_THREADS := 4
+VIEWS_CORNERS := slow typical fast
+VIEWS_OPEN := flow/views_open.tcl
+VIEWS_KIT_FILES := $(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__, \
+        ss_100C_1v60.lib tt_025C_1v80.lib ff_n40C_1v95.lib) \
+    $(wildcard $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre) \
+    $(addprefix $(FLOW_HOME)/platforms/sky130hd/, lef/sky130_fd_sc_hd.tlef lef/sky130_fd_sc_hd_merged.lef setRC.tcl)
+VIEWS_ENVIRONMENT := VIEWS_ROUTED=$(FLOW_BUILD) VIEWS_MACROS=$(FLOW_BUILD)/macros VIEWS_BUILD=$(VIEWS_BUILD) \
+    VIEWS_THREADS=$(VIEWS_THREADS)
+VIEWS := $(addprefix $(VIEWS_BUILD)/position_decoder, .gds .lef .v _func.sdc _scan.sdc \
+    $(addsuffix .lib,$(addprefix _,$(VIEWS_CORNERS))) $(addsuffix .spef,$(addprefix _,$(VIEWS_CORNERS))))
+
+.PHONY: views views-check
+
+$(VIEWS_BUILD)/tools.txt: FORCE
+	@mkdir -p $(@D)
+	@{ ($(tool_versions)) 2>&1 | sed '/^generated-by/d'; sha256sum $(VIEWS_KIT_FILES); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS_BUILD)/database.hash: FORCE
+	$(call hash_inputs,$(FLOW_BUILD)/final.odb $(wildcard $(FLOW_BUILD)/macros/*.lef $(FLOW_BUILD)/macros/*.lib))
+
+# SDC
+# Each mode's constraints with the block's part inlined and without the
+# driving cells.
+$(VIEWS_BUILD)/sdc.hash: FORCE
+	$(call hash_inputs,flow/views_sdc.tcl $(SDC_FILES))
+
+$(VIEWS_BUILD)/position_decoder_func.sdc $(VIEWS_BUILD)/position_decoder_scan.sdc &: $(VIEWS_BUILD)/sdc.hash
+	tclsh flow/views_sdc.tcl constraints/func.sdc $(VIEWS_BUILD)/position_decoder_func.sdc
+	tclsh flow/views_sdc.tcl constraints/scan.sdc $(VIEWS_BUILD)/position_decoder_scan.sdc
+
+# PARASITICS
+$(VIEWS_BUILD)/spef.hash: FORCE $(VIEWS_BUILD)/database.hash $(VIEWS_BUILD)/tools.txt
+	$(call hash_inputs,flow/views_spef.tcl $(VIEWS_OPEN) $(VIEWS_BUILD)/database.hash $(VIEWS_BUILD)/tools.txt)
+
+$(addsuffix .spef,$(addprefix $(VIEWS_BUILD)/position_decoder_,$(VIEWS_CORNERS))) &: $(VIEWS_BUILD)/spef.hash
+	$(VIEWS_ENVIRONMENT) $(call layout,flow/views_spef.tcl,$(VIEWS_BUILD)/spef.log)
+
+# TIMING MODELS
+# One session for each corner, so that no corner's delays reach another's
+# model.
+define views_model
+$(VIEWS_BUILD)/model_$(1).hash: FORCE $(VIEWS_BUILD)/spef.hash $(VIEWS_BUILD)/sdc.hash
+	$$(call hash_inputs,flow/views_model.tcl $(VIEWS_OPEN) $(VIEWS_BUILD)/spef.hash $(VIEWS_BUILD)/sdc.hash)
+
+$(VIEWS_BUILD)/position_decoder_$(1).lib: $(VIEWS_BUILD)/model_$(1).hash $(VIEWS_BUILD)/position_decoder_$(1).spef \
+        $(VIEWS_BUILD)/position_decoder_func.sdc
+	VIEWS_CORNER=$(1) $(VIEWS_ENVIRONMENT) $$(call layout,flow/views_model.tcl,$(VIEWS_BUILD)/model_$(1).log)
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(corner))))
+
+# ABSTRACT
+$(VIEWS_BUILD)/lef.hash: FORCE $(VIEWS_BUILD)/database.hash $(VIEWS_BUILD)/tools.txt
+	$(call hash_inputs,flow/views_lef.tcl $(VIEWS_OPEN) $(VIEWS_BUILD)/database.hash $(VIEWS_BUILD)/tools.txt)
+
+$(VIEWS_BUILD)/position_decoder.lef: $(VIEWS_BUILD)/lef.hash
+	$(VIEWS_ENVIRONMENT) $(call layout,flow/views_lef.tcl,$(VIEWS_BUILD)/lef.log)
+
+# GDS
+# The merge has already drawn the pin shapes on the drawing datatype. The copy
+# fails unless every pin shape is drawn.
+$(VIEWS_BUILD)/gds.hash: FORCE
+	$(call hash_inputs,flow/views_gds.py $(FINAL_GDS))
+
+$(VIEWS_BUILD)/position_decoder.gds: $(VIEWS_BUILD)/gds.hash
+	$(KLAYOUT) -zz -r flow/views_gds.py -rd gds=$(FINAL_GDS) -rd output=$@ -rd top=position_decoder \
+	    > $(VIEWS_BUILD)/gds.log 2>&1 || { tail -5 $(VIEWS_BUILD)/gds.log; exit 1; }
+	@grep '^views_gds' $(VIEWS_BUILD)/gds.log
+
+# NETLIST
+# The final netlist holds no fill, decap or tap cells and no supply pins.
+$(VIEWS_BUILD)/netlist.hash: FORCE
+	$(call hash_inputs,$(FINAL_NETLIST))
+
+$(VIEWS_BUILD)/position_decoder.v: $(VIEWS_BUILD)/netlist.hash
+	@if grep -q -E 'sky130_fd_sc_hd__(fill|decap|tapvpwrvgnd)_' $(FINAL_NETLIST); then \
+	    echo "$(FINAL_NETLIST) holds fill, decap or tap cells"; exit 1; fi
+	@if grep -q -E '\.(VPWR|VGND|VPB|VNB|vccd1|vssd1)\(' $(FINAL_NETLIST); then \
+	    echo "$(FINAL_NETLIST) has supply pins"; exit 1; fi
+	cp $(FINAL_NETLIST) $@.tmp && mv $@.tmp $@
+
+views: $(VIEWS)
+
+# CHECKS OF THE VIEWS
+# OpenROAD reads the abstract and each corner's model, compares their pins and
+# times the models in a wrapper, then reads every SPEF back onto the netlist.
+OPENROAD := openroad
+# $(call views_check_run,SCRIPT,LOG)
+views_check_run = $(VIEWS_ENVIRONMENT) $(OPENROAD) -no_init -exit $(1) > $(2) 2>&1; \
+    status=$$?; grep -E '^(lef|pins|corner|model|spef|FAIL|VIEWS CHECK)' $(2); \
+    [ $$status -eq 0 ] && grep -q '^VIEWS CHECK PASS' $(2) || { tail -5 $(2); exit 1; }
+
+views-check: views
+	@$(call views_check_run,flow/views_check.tcl,$(VIEWS_BUILD)/check.log)
+	@$(foreach corner,$(VIEWS_CORNERS),VIEWS_CORNER=$(corner) \
+	    $(call views_check_run,flow/views_check_spef.tcl,$(VIEWS_BUILD)/check_spef_$(corner).log);)
+
 # CHECKS
 check-floorplan: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) $(call layout,scripts/check_floorplan.tcl,$(FLOW_BUILD)/check_floorplan.log); \
