@@ -345,7 +345,7 @@ function:
 layout-check: final gds
 	signoff run signoff/position_decoder.toml --only slack,routing,grid,macros,placement,constrained,exceptions -j 8 --out build/signoff/layout
 
-CI_TARGETS ?= model-test cases-check cases-check-case unit function final gds check-floorplan check-floorplan-case early \
+CI_TARGETS ?= model-test cases-check cases-check-case unit function final gds views views-check check-floorplan check-floorplan-case early \
     layout-check equiv scan-shift scan-shift-case reset-x reset-x-case clock-report
 ci:
 	scripts/run_checks.sh $(CI_TARGETS)
