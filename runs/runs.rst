@@ -96,3 +96,14 @@ stage says otherwise. Area is standard-cell area without taps.
      - 127,961 with taps
      - not recorded
      - *Correlator band and global-route overflow*
+   * - 08
+     - 906076f (layout), 5f0a738
+     - whole sign-off
+     - see runs/signoff.csv
+     - 0
+     - see runs/signoff.csv
+     - 1,145 edges over adjusted capacity (5 at the last re-route)
+     - 0 router; KLayout deck in the record
+     - 130,645 with taps
+     - 962,766 (with taps)
+     - *Second whole sign-off*
