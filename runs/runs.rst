@@ -99,11 +99,11 @@ stage says otherwise. Area is standard-cell area without taps.
    * - 08
      - 906076f (layout), 5f0a738
      - whole sign-off
-     - see runs/signoff.csv
+     - +0.319
      - 0
-     - see runs/signoff.csv
+     - +0.093
      - 1,145 edges over adjusted capacity (5 at the last re-route)
-     - 0 router; KLayout deck in the record
-     - 130,645 with taps
-     - 962,766 (with taps)
+     - 0 router; 30 npc.2 (KLayout deck)
+     - 85,833 (130,645 with taps)
+     - 906,697
      - *Second whole sign-off*
