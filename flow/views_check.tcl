@@ -176,21 +176,6 @@ foreach corner $corners {
     }
 }
 
-# The fast model must be faster than the slow one, with typical between them
-# on the clock to output. Setup can order either way at typical, because the
-# clock tree inside takes back most of the input paths.
-foreach name [lsort [array names figures slow,*]] {
-    lassign [split $name ,] - group kind
-    set slow $figures(slow,$group,$kind)
-    set typical $figures(typical,$group,$kind)
-    set fast $figures(fast,$group,$kind)
-    puts [format "model %-8s %-6s slow %6.3f  typical %6.3f  fast %6.3f ns" $group $kind $slow $typical $fast]
-    if {!($fast < $slow)} { fail "$group $kind is not faster at the fast corner" }
-    if {$kind eq "output" && !($fast < $typical && $typical < $slow)} { fail "$group $kind at typical is not between" }
-    if {$kind eq "output" && ($fast <= 0.0 || $slow >= 9.615)} { fail "$group clock to output out of range" }
-    if {$kind eq "setup" && abs($slow) >= 9.615} { fail "$group setup out of range" }
-}
-
 # Insertion delay of each clock inside the block, as the models give it at the
 # smallest input slew.
 foreach corner $corners {
@@ -205,6 +190,32 @@ foreach corner $corners {
             continue
         }
         puts [format "model %-8s insertion at %-7s %6.3f ns" $clock $corner $insertion]
+        set insertions($corner,$clock) $insertion
+    }
+}
+
+# The fast model must be faster than the slow one, with typical between them
+# on the clock to output. A setup arc is the input's path less the clock
+# tree inside, and both shrink at the fast corner, so the setup value itself
+# can order either way; the input's path, setup plus insertion, must be
+# shorter at the fast corner.
+foreach name [lsort [array names figures slow,*]] {
+    lassign [split $name ,] - group kind
+    set slow $figures(slow,$group,$kind)
+    set typical $figures(typical,$group,$kind)
+    set fast $figures(fast,$group,$kind)
+    puts [format "model %-8s %-6s slow %6.3f  typical %6.3f  fast %6.3f ns" $group $kind $slow $typical $fast]
+    if {$kind eq "output" && !($fast < $slow)} { fail "$group $kind is not faster at the fast corner" }
+    if {$kind eq "output" && !($fast < $typical && $typical < $slow)} { fail "$group $kind at typical is not between" }
+    if {$kind eq "output" && ($fast <= 0.0 || $slow >= 9.615)} { fail "$group clock to output out of range" }
+    if {$kind eq "setup"} {
+        set clock [expr {$group eq "axi" ? "axi_clk" : "clk"}]
+        if {![info exists insertions(slow,$clock)] || ![info exists insertions(fast,$clock)]} {
+            fail "$group setup: no insertion delay of $clock to compare with"
+        } elseif {!($fast + $insertions(fast,$clock) < $slow + $insertions(slow,$clock))} {
+            fail "$group input path is not shorter at the fast corner"
+        }
+        if {abs($slow) >= 9.615} { fail "$group setup out of range" }
     }
 }
 
