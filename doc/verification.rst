@@ -110,3 +110,13 @@ Own checks
    * - ``make cases-check``
      - the committed cases equal what the model writes
      - ``make cases-check-case``, a copy with one expected word changed
+   * - ``make views-check``
+     - the hand-off views read back: LEF outline and pins, the models' pins
+       against the LEF, clock to output and input paths shorter at the fast
+       corner, every loaded net annotated by each SPEF
+     - the models of run 08 under its first criterion, which compared setup
+       values across corners (since corrected)
+
+A check whose make target stands as a key in ``signoff/pending`` still runs
+in CI and prints its findings, as a listed miss; today that is the clock
+report, whose figures are in that row.
