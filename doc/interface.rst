@@ -179,15 +179,15 @@ Registers
    * - 0x000
      - CONTROL
      - read/write
-     - [0] enable, [7:4] score_shift, [8] reserved for the tie-hold enable
-       (reads 0)
+     - [0] enable, [7:4] score_shift, [8] tie_hold (revision B; reads 0 in
+       the base revision)
      - 0x0000_0030
    * - 0x004
      - STATUS
      - read
      - [0] table_ready, [1] busy, [7:4] frame_orientation, [15:8]
-       frame_count, [23:16] error_count, [24] reserved for the vote-margin
-       flag (reads 0)
+       frame_count, [23:16] error_count, [24] margin_flag (revision B, write
+       1 to clear; reads 0 in the base revision)
      - 0 (table_ready rises after the table is built)
    * - 0x008
      - THRESHOLD
@@ -234,7 +234,8 @@ Registers
    * - 0x028
      - INFO
      - read
-     - [3:0] ORIENTATIONS, [15:8] revision (1 for the base revision)
+     - [3:0] ORIENTATIONS, [15:8] revision code (0x01 for the base revision,
+       0x03 with the tie hold alone, 0x07 for revision B)
      - constant
    * - 0x100 + 16k + 4w
      - TEMPLATE[k][w]
@@ -248,8 +249,8 @@ OKAY. Unused bits read 0. frame_count and error_count wrap at 256.
 
 Register rules:
 
-* THRESHOLD, PITCH and CONTROL.score_shift are copied at the start of each
-  frame's sweep. A write takes effect from the next sweep, never in the middle
+* THRESHOLD, PITCH, CONTROL.score_shift and CONTROL.tie_hold are copied at
+  the start of each frame's sweep. A write takes effect from the next sweep, never in the middle
   of one.
 * Clearing CONTROL.enable discards a partly received frame, lets every frame
   that was received whole finish, and then leaves the block idle with
@@ -264,6 +265,13 @@ Register rules:
   CORNER_COUNT[15:0] at the end of each frame's peak finding, so they belong to
   the frame whose position word comes next. Read them before the following
   sweep ends, which is at least 3,648 cycles after that word.
+
+* CONTROL.tie_hold 1 makes a frame's tied scores take the previous swept
+  frame's orientation where it is among them (the specification's section
+  *Revisions*). It is written when ``s_axi_wstrb[1]`` is 1, and resets to 0.
+* STATUS.margin_flag is set by every position word whose fit succeeded and
+  whose x or y vote margin is less than 2, and stays set until a write of
+  STATUS with ``s_axi_wstrb[3]`` and ``s_axi_wdata[24]`` both 1 clears it.
 
 Requests that meet
 ------------------
@@ -287,8 +295,13 @@ Requests that meet
      - cannot happen: the peak finder reads only rows that have been written,
        and the next sweep waits for the peak finder to end; an assertion
        checks it
-   * - a write of THRESHOLD, PITCH or score_shift during a sweep
+   * - a write of THRESHOLD, PITCH, score_shift or tie_hold during a sweep
      - the register changes at once, the frame in flight keeps its copy
+   * - a position word that sets margin_flag and a STATUS write that clears
+       it in one ``clk`` cycle
+     - the flag is 1 afterwards
+   * - a clear of margin_flag while it is 0
+     - nothing changes
    * - an AXI reset while a transfer is in flight
      - the transfer is lost without a response; a register write that had
        reached the core may have taken effect
@@ -314,7 +327,10 @@ Resets
   are 0, ``pos_data`` is 0, and the AXI port accepts nothing. The AXI domain
   keeps answering transfers it had accepted.
 * ``axi_rst_n`` low resets the AXI protocol logic only. Its ready and valid
-  outputs are 0 during it, and the core keeps running.
+  outputs are 0 during it, and the core keeps running. Every register,
+  margin_flag and tie_hold among them, keeps its value.
+* A core reset clears margin_flag and tie_hold with every other core register,
+  and the first frame after it ties to orientation 0 as in the base revision.
 * Both resets are synchronized inside, so they may be asserted and released at
   any time. Under ``test_mode`` both pins act directly.
 

@@ -730,17 +730,75 @@ Timing budgets
   mode, counted from the mean clock arrival at the port registers. Every port
   is registered at the block edge.
 
-ECO provisions
---------------
+Revisions
+---------
 
-* CONTROL bit 8 is reserved for the first ECO's enable (tie hold), and STATUS
-  bit 24 for the second ECO's sticky vote-margin flag. Both read 0 in the base
-  revision.
-* The compare is written as one key comparison per orientation, so that the
-  first ECO adds one bit (the tie bit) to each key. The frame orientation is
-  tracked during the sweep, so that its history register loads at sweep end.
-* Both vote margins reach the position word, so that the second ECO can
-  compare the smaller with 2.
+Two revisions ship. The base revision is the RTL frozen at commit 9150d2e
+(tag ``rtl-freeze``). Revision B adds two functional changes to it by ECO,
+first the tie hold and then the vote-margin flag. Each change is a patch to
+the frozen RTL, model and testbench, and a scripted change of the previous
+revision's routed layout. INFO's revision code reads 0x01 in the base revision, 0x03 with
+the tie hold alone and 0x07 with both changes. Bit 1 of the code marks the
+tie hold and bit 2 the flag, so that each change only adds terms to the read
+mux of the frozen netlist.
+
+The base revision leaves room for both. CONTROL bit 8 and STATUS bit 24 read
+0 there, the compare is one key comparison per orientation with a selected
+entry register behind it, and both vote margins reach the position word.
+
+Tie hold (ECO 1)
+~~~~~~~~~~~~~~~~
+
+A position's scores tie when two or more orientations share the greatest
+``score_k``. The base revision takes the lowest of them. With the tie hold on,
+the compare takes the history orientation ``h`` where ``h`` is one of them,
+and the lowest index otherwise:
+
+* ``k* = h`` where ``hold = 1`` and ``score_h`` equals the greatest score,
+* ``k*`` as in the base revision otherwise.
+
+The map entry is ``{score[10:0], polarity, orientation[3:0]}`` of that
+``k*``, with the polarity of ``h`` where ``h`` is taken. The frame
+orientation, the map signature and every later unit follow from the map as
+in the base revision.
+
+``hold`` and ``h`` are the frame's copies, taken at the sweep start with the
+frame's other settings:
+
+* ``hold`` is CONTROL.tie_hold (bit 8), so a write takes effect from the next
+  sweep, never in the middle of one.
+* ``h`` is STATUS.frame_orientation[2:0], which is the frame orientation of
+  the previous sweep. A frame whose fit fails has still been swept, so the
+  next frame holds its orientation. A discarded frame is never swept and
+  changes nothing. After a core reset ``h`` is 0, and the first frame ties
+  to orientation 0, the lowest index, exactly as the base revision does.
+
+The history is a 3-bit register beside the frame's settings copy, on the
+same clock gate, so that the enable and the history of one frame come from
+one edge. The plan had it load at the sweep end. Both give the same ``h``
+during a sweep, and the copy at the start keeps it beside the other copies.
+Since the greatest score is known only at the end of the compare, the
+history orientation's score is selected from the score registers and
+compared for equality with the compare's result, and a tie then replaces the
+entry's polarity and orientation. This adds an 11-bit equality and a 2-input
+select to the compare's cycle, which the base revision keeps 1 ns of setup
+slack for.
+
+Vote-margin flag (ECO 2)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+STATUS.margin_flag (bit 24) is a sticky flag for firmware. It is set in the
+cycle in which ``pos_valid`` is 1 for a word whose fit succeeded and whose x
+or y vote margin is less than 2. A word whose fit failed is all zeros and
+sets nothing. An axis without a valid window has a margin of 0, so it sets
+the flag. The margins are those of the position word's quality field, which
+saturates at 15 and so decides ``< 2`` exactly.
+
+A write of STATUS with ``s_axi_wstrb[3] = 1`` and ``s_axi_wdata[24] = 1``
+clears the flag. The write's other bits are ignored. Where a set and a clear
+fall in one ``clk`` cycle, the set wins and the flag stays 1, so that no
+event is lost. A core reset clears the flag, and an AXI reset alone leaves it
+as it is.
 
 Sizing and RTL freeze
 ---------------------
