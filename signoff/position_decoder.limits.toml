@@ -76,3 +76,11 @@ load_ff = 10
 [[goal]]
 figure = "bench_frame_cycles"  # workload bench, cycles between position words
 max = 5000
+
+# OUTLINE
+# At the starting utilization of 53%, the frozen design's 0.91 mm2 of cells and
+# taps and 3.23 mm2 of macros would need a 7.8 mm2 core, so the 7 mm2 cap binds.
+
+[[goal]]
+figure = "die_area_um2"        # whole die, about 1.3:1, long edge north
+max = 7000000
