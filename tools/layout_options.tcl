@@ -5,7 +5,7 @@ proc tool_options {command} {
         clock_tree_synthesis {
             # Without a limit the tree builder spends skew on timing, which
             # moves the port registers off the mean arrival.
-            return [list -max_skew $::clock_skew_limit]
+            return [list -max_skew $::clock_skew_limit -max_slew $::clock_slew_limit]
         }
         default { return {} }
     }
