@@ -27,15 +27,12 @@ if {[info exists two_corners] && $two_corners} {
 } else {
     read_liberty $kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
     foreach lib [lsort [glob $views/*.lib]] { read_liberty $lib }
-
-    # and2_0 breaks npc.2 beside some neighbours in the kit's DRC deck, and
-    # probe and low-power cells have no place in this block. The bar holds
-    # through placement only: from the tree on, where both corners' libraries
-    # are read, hold repair may still choose and2_0 (130 cells in run 08). A
-    # bar there too moved one map bank's read capture to -2.0 ns of setup in
-    # its run, so it waits for the capture flops to be placed by the flow.
-    set_dont_use {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
 }
+
+# and2_0 breaks npc.2 beside some neighbours in the kit's DRC deck, and probe
+# and low-power cells have no place in this block. Hold repair after the tree
+# chose and2_0 130 times while the bar held through placement only.
+set_dont_use {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
 
 source [file join [file dirname [info script]] settings floorplan.tcl]
 

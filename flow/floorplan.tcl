@@ -84,24 +84,37 @@ place_bank [dict get $banks log 1] $log_x [on_grid $frame_south_y [dict get $hei
 # HALOS AND CHANNELS
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
 
-# Soft blockages keep global placement out of the gaps inside a bank row, whose
-# mouths overflowed in routing once the placer had filled them. Buffers can
-# still be legalised there.
-proc soft_blockage {x1 y1 x2 y2} {
+proc blockage {x1 y1 x2 y2 soft} {
     global block micron
     set blockage [odb::dbBlockage_create $block \
                       [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}] \
                       [expr {round($x2 * $micron)}] [expr {round($y2 * $micron)}]]
-    $blockage setSoft
+    if {$soft} { $blockage setSoft }
 }
+
+# The gaps inside a bank row carry every wire between the correlator band and
+# the map row, so their rows are removed and no cell can stand there. With
+# soft blockages in the gaps, the repairs after the tree legalised some 375 more
+# cells into them and carried tile cells through them to the map channel, and
+# global routing overflowed over 1,000 gcell edges on met2 in the gaps between
+# frame banks 5, 6 and 7 (run 08). A hard blockage would cover taps.
+set removed_rows 0
 foreach {row first last} {frame 0 3 frame 4 7 map 0 3} {
     for {set bank $first} {$bank < $last} {incr bank} {
         set west [[dict get $banks $row $bank] getBBox]
         set east [[dict get $banks $row [expr {$bank + 1}]] getBBox]
-        soft_blockage [expr {double([$west xMax]) / $micron}] [expr {double([$west yMin]) / $micron}] \
-            [expr {double([$east xMin]) / $micron}] [expr {double([$west yMax]) / $micron}]
+        foreach site_row [$block getRows] {
+            set box [$site_row getBBox]
+            if {[$box xMin] >= [$west xMax] && [$box xMax] <= [$east xMin] &&
+                [$box yMin] >= [$west yMin] - $macro_halo * $micron &&
+                [$box yMax] <= [$west yMax] + $macro_halo * $micron} {
+                odb::dbRow_destroy $site_row
+                incr removed_rows
+            }
+        }
     }
 }
+puts "floorplan: $removed_rows rows removed from the gaps inside the bank rows"
 
 # The channels between the frame rows and the log banks carry the wires from
 # the correlator band to the north edge. Filled with the lattice fitter, the
@@ -109,8 +122,8 @@ foreach {row first last} {frame 0 3 frame 4 7 map 0 3} {
 foreach {frame log} {3 0 7 1} {
     set west [[dict get $banks frame $frame] getBBox]
     set east [[dict get $banks log $log] getBBox]
-    soft_blockage [expr {double([$west xMax]) / $micron}] [expr {double(min([$west yMin], [$east yMin])) / $micron}] \
-        [expr {double([$east xMin]) / $micron}] [expr {double(max([$west yMax], [$east yMax])) / $micron}]
+    blockage [expr {double([$west xMax]) / $micron}] [expr {double(min([$west yMin], [$east yMin])) / $micron}] \
+        [expr {double([$east xMin]) / $micron}] [expr {double(max([$west yMax], [$east yMax])) / $micron}] 1
 }
 
 # The strips between the outer banks and the core's west and east edges are
@@ -126,8 +139,8 @@ foreach {row bank side} {frame 0 west frame 4 west log 0 east log 1 east} {
         set x1 [$box xMax]
         set x2 [$core xMax]
     }
-    soft_blockage [expr {double($x1) / $micron}] [expr {double([$box yMin]) / $micron}] \
-        [expr {double($x2) / $micron}] [expr {double([$box yMax]) / $micron}]
+    blockage [expr {double($x1) / $micron}] [expr {double([$box yMin]) / $micron}] \
+        [expr {double($x2) / $micron}] [expr {double([$box yMax]) / $micron}] 1
 }
 
 # PINS

@@ -2,6 +2,10 @@
 # The clocks check allows port registers 3% of the period off the mean, which
 # is 0.29 ns of clk.
 set clock_skew_limit 0.15
+# The tree aims at this slew at every clock pin, well inside the SDC's 0.75 ns,
+# because routing round the SRAM rows and the loads that antenna repair adds
+# took four tree pins to 0.809 ns in run 08.
+set clock_slew_limit 0.45
 
 # GATE TREES
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
@@ -15,5 +19,10 @@ set balance_cells {sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_2}
 set balance_limit 24
 
 # REPAIR
-set setup_margin 0.05
+# Setup is repaired with margin while the cells can still move freely, so that
+# the repair after global routing stays small. At global routing the slow
+# corner read 0.29 ns worse than the placement estimate after the tree, and a
+# repair there with 0.4 ns of margin rebuilt 1,534 endpoints, resized 16,880
+# cells and overflowed 1,145 gcell edges (run 08).
+set setup_margin 0.35
 set hold_margin 0.10

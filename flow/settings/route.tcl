@@ -7,10 +7,10 @@ set layer_adjustments {met1 0.3 met2 0.25 met3 0.05 met4 0.05}
 set congestion_iterations 100
 
 # REPAIR
-# The kit's extraction at the slow corner read the tiles' adder paths 0.38 ns
-# later than the estimate from the global routes, so the repair there keeps
-# that much setup slack in hand.
-set route_setup_margin 0.4
+# The repair after global routing keeps a small margin only, because the tree
+# stage has already repaired with margin and the repair on extracted wires
+# after the first detailed route takes what extraction adds.
+set route_setup_margin 0.15
 
 # ANTENNAS
 # Diodes go in with 30% of each ratio kept in hand, because the detailed
