@@ -107,3 +107,14 @@ stage says otherwise. Area is standard-cell area without taps.
      - 85,833 (130,645 with taps)
      - 906,697
      - *Second whole sign-off*
+   * - 09
+     - 56167eb
+     - routed, sign-off slack and electrical
+     - +0.445 (sign-off)
+     - 0
+     - +0.095 (sign-off)
+     - 53 after repair, 2 at the last re-route
+     - not run (no and2_0 cells)
+     - 125,695 with taps
+     - 939,123 (with taps)
+     - *Run 09: cells out of the bank gaps, and2_0 barred, setup margin before routing*
