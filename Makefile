@@ -474,3 +474,4 @@ clock-report:
 	grep -E '^(database|corner|slow|fast|pass|FAIL|note|CLOCK REPORT)' $(CHECK_BUILD)/clock/clock_report.log; \
 	grep -q '^CLOCK REPORT' $(CHECK_BUILD)/clock/clock_report.log || tail -20 $(CHECK_BUILD)/clock/clock_report.log; \
 	exit $$status
+include flow/pictures.mk
