@@ -84,3 +84,21 @@ A trial that also moved the repair on extracted wires into a stage of its
 own, with a clock balance on extracted wires, came out at -0.121 ns of setup
 on axi_clk to clk paths and with slews up to 2.5 ns in the final report, so
 it was not adopted. Overflow is not yet zero.
+
+Pictures
+--------
+
+The placement of run 09, coloured by the unit of the registers that each
+cell drives, and the global-route usage of its route stage (``make
+picture-units picture-congestion``). The congestion map counts by gcell and
+layer: 67 gcells over capacity, 45 of them on met2, most in the lattice
+fitter's part of the band (x 2,150 to 2,500 um) and near the boundary of
+tiles 0 and 7. The gaps between the frame banks, where run 08's overflow
+stood, are clear.
+
+.. image:: 09_units.png
+   :width: 400
+
+.. image:: 09_congestion.png
+   :width: 400
+
