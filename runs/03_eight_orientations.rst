@@ -12,13 +12,10 @@ With ORIENTATIONS at 8 and the tile, CORDIC and multiplier stages shortened
     u_lattice_fitter.u_indexer    3 endpoints, worst -0.255 ns
     compare slack 0.585 ns from 96 registers (at least 1.0 ns)
 
-The synthesis log explains it:
-
-.. code-block:: text
-
-    [FLOW-040] ... the clock of 9.61 ns is missed by 2.20 ns, at clk, by an
-    estimate of the layout
-    [FLOW-042] the clock is out of reach, so gatesyn aims at what is in reach
+The synthesis log explains it. Synthesis estimated that the 9.61 ns clock
+was missed by 2.20 ns, judged the clock out of reach, and then aimed only at
+what it could reach (the log lines stand in the tools folder's excerpt of
+run 03).
 
 Its worst path was an 18-stage nand2 ripple chain in the fitter's sums. With
 the clock judged out of reach, every path was built for area, the tiles'
