@@ -1,4 +1,5 @@
 include tools/tools.mk
+include eco/eco.mk
 
 FLOW_BUILD := build/flow
 FLOW_THREADS ?= 4
@@ -295,6 +296,11 @@ check-floorplan-case: $(PLACED_DEF)
 	@grep -q '^FAIL die setting' $(FLOW_BUILD)/check_floorplan_case.log
 	@echo "the floorplan check failed the bad settings, as it must"
 
+# The starting utilization of the placed design against the specification's.
+utilization: check-floorplan
+	@grep '^note utilization' $(FLOW_BUILD)/check_floorplan.log
+	@! grep -q '^note utilization.* not met$$' $(FLOW_BUILD)/check_floorplan.log
+
 early: $(PLACED_DEF)
 	signoff run signoff/position_decoder.toml --early $(PLACED_DEF) --out $(FLOW_BUILD)/early
 
@@ -345,10 +351,33 @@ function:
 layout-check: final gds
 	signoff run signoff/position_decoder.toml --only slack,routing,grid,macros,placement,constrained,exceptions -j 8 --out build/signoff/layout
 
-CI_TARGETS ?= model-test cases-check cases-check-case unit function final gds views views-check check-floorplan check-floorplan-case early \
-    layout-check equiv scan-shift scan-shift-case reset-x reset-x-case clock-report
+# The function checks run beside the layout flow, each at its own thread
+# count, so that CI keeps within the machine's cores.
+CI_FUNCTION ?= model-test cases-check cases-check-case unit function
+CI_LAYOUT ?= final gds views views-check check-floorplan check-floorplan-case early \
+    layout-check equiv scan-shift scan-shift-case reset-x reset-x-case clock-report utilization
 ci:
-	scripts/run_checks.sh $(CI_TARGETS)
+	@mkdir -p build/checks
+	@scripts/run_checks.sh $(CI_FUNCTION) > build/checks/ci_function.txt 2>&1 & function=$$!; \
+	scripts/run_checks.sh $(CI_LAYOUT) > build/checks/ci_layout.txt 2>&1; layout=$$?; \
+	wait $$function; function=$$?; \
+	echo "FUNCTION CHECKS"; cat build/checks/ci_function.txt; \
+	echo; echo "LAYOUT CHECKS"; cat build/checks/ci_layout.txt; \
+	[ $$function -eq 0 ] && [ $$layout -eq 0 ]
+
+# SIGN-OFF
+# Every level and revision to GDS, the whole sign-off on every configuration,
+# then the project's own scripts. It ends on each verdict and the scripts'
+# count.
+SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
+SIGNOFF_BUILDS ?= final gds
+SIGNOFF_SCRIPTS ?= scan-shift reset-x check-floorplan clock-report utilization
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff utilization
+signoff:
+	$(MAKE) $(SIGNOFF_BUILDS)
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/run_signoff.sh $(SIGNOFF_CONFIGS) -- $(SIGNOFF_SCRIPTS)
 
 # PROJECT CHECKS
 CHECK_BUILD := build/checks
