@@ -2,10 +2,6 @@
 # The clocks check allows port registers 3% of the period off the mean, which
 # is 0.29 ns of clk.
 set clock_skew_limit 0.15
-# The tree aims at this slew at every clock pin, well inside the SDC's 0.75 ns,
-# because routing round the SRAM rows and the loads that antenna repair adds
-# took four tree pins to 0.809 ns in run 08.
-set clock_slew_limit 0.45
 
 # GATE TREES
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
