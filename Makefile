@@ -504,3 +504,21 @@ clock-report:
 	grep -q '^CLOCK REPORT' $(CHECK_BUILD)/clock/clock_report.log || tail -20 $(CHECK_BUILD)/clock/clock_report.log; \
 	exit $$status
 include flow/pictures.mk
+include eco/layout.mk
+
+# ECO SYNTHESIS
+# Each revision's patched RTL is synthesized as the base is. Sign-off proves
+# the revision's routed netlist equal to it.
+define eco_synthesis
+$(ECO_BUILD)/$(1)/synth.hash: FORCE $(ECO_BUILD)/$(1).hash $(FLOW_BUILD)/tools.txt $(FLOW_BUILD)/macros.hash
+	$$(call hash_inputs,$(ECO_BUILD)/$(1).hash tools/synth.tcl $$(SDC_FILES) $(FLOW_BUILD)/tools.txt $(FLOW_BUILD)/macros.hash)
+
+$(ECO_BUILD)/$(1)/synth/position_decoder.v: $(ECO_BUILD)/$(1)/synth.hash $(2)/design.json $(FLOW_BUILD)/macros/views.done
+	@mkdir -p $$(@D)
+	$$(call synthesize,$$(@D),$(FLOW_BUILD)/macros,$$(call eco_rtl_files,$(2)),$$(@D)/synth.log)
+
+$(1)-synth: $(ECO_BUILD)/$(1)/synth/position_decoder.v
+endef
+$(eval $(call eco_synthesis,eco1,$(ECO1_SOURCES)))
+$(eval $(call eco_synthesis,eco2,$(ECO2_SOURCES)))
+.PHONY: eco1-synth eco2-synth

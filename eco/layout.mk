@@ -1,0 +1,61 @@
+# ECO LAYOUTS
+# Each revision applies its gate patch to the routed layout of the revision
+# before it: the tie hold to the base, the vote-margin flag to the tie hold.
+# A start folder holds final.odb, both corners' SPEF, the chain list and the
+# SRAM views, as the final stage leaves them.
+ifndef ECO1_START
+ECO1_START := $(FLOW_BUILD)
+endif
+ECO1_BUILD ?= build/eco1
+ifndef ECO2_START
+ECO2_START := $(ECO1_BUILD)
+endif
+ECO2_BUILD ?= build/eco2
+
+ECO_RESULTS := final.odb final_slow.spef final_fast.spef scan_chains.txt
+ECO_KIT_FILES := $(FAST_LIBRARY) $(wildcard $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre)
+ECO_SETTINGS := $(addprefix flow/settings/,place.tcl cts.tcl route.tcl scan.tcl)
+
+.PHONY: eco1-final eco2-final eco1-gds eco2-gds eco1-count eco2-count
+
+# $(call eco_revision,NAME,START,BUILD)
+define eco_revision
+$(3)/tools.txt: FORCE
+	@mkdir -p $$(@D)
+	@{ ($$(tool_versions)) 2>&1 | sed '/^generated-by/d'; sha256sum $$(KIT_FILES); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+# The start's results are hashed by content, so that a rebuilt base redoes
+# the revision while an untouched one does not.
+$(3)/final.hash: FORCE $(3)/tools.txt $(addprefix $(2)/,$(ECO_RESULTS))
+	$$(call hash_inputs,flow/eco.tcl $$(FLOW_COMMON) $$(ECO_SETTINGS) eco/$(1)/netlist.tcl $$(ECO_KIT_FILES) \
+	    $$(SDC_FILES) $(addprefix $(2)/,$(ECO_RESULTS)) $$(wildcard $(2)/macros/*.lef $(2)/macros/*.lib) $(3)/tools.txt)
+
+$(3)/final.odb: $(3)/final.hash $(addprefix $(2)/,$(ECO_RESULTS))
+	rm -rf $(3)/macros && cp -r $(2)/macros $(3)/macros
+	ECO_START=$(2) ECO_OUTPUT=$(3) ECO_PATCH=eco/$(1)/netlist.tcl $$(call layout,flow/eco.tcl,$(3)/eco.log) \
+	    || { tail -20 $(3)/eco.log; exit 1; }
+	@grep -E '^eco: .* (took|violations)' $(3)/eco.log
+
+$(3)/final.def $(3)/final.v $(3)/final_slow.spef $(3)/final_fast.spef $(3)/scan_chains.txt: $(3)/final.odb
+	@test -f $$@ || { echo "$$@ is missing after the ECO stage"; exit 1; }
+
+# The merge reads the SRAM layouts' LEF from the revision's own copy of the
+# views.
+$(3)/gds.hash: FORCE $(3)/final.hash
+	$$(call hash_inputs,flow/gds_merge.py $$(CELL_GDS) $$(SRAM_GDS) $(3)/final.hash)
+
+$(3)/final.gds: private FLOW_BUILD := $(3)
+$(3)/final.gds: $(3)/gds.hash $(3)/final.def
+	$$(call gds_merge,$(3)/final.def,$$@.tmp,$(3)/gds.log) && mv $$@.tmp $$@
+
+$(1)-final: $(3)/final.odb
+$(1)-gds: $(3)/final.gds
+
+$(1)-count: $(3)/final.odb
+	@ECO_START=$(2) ECO_OUTPUT=$(3) $$(call layout,scripts/eco_count.tcl,$(3)/count.log); \
+	status=$$$$?; grep -E '^(start|added|removed|resized|moved|FAIL|ECO COUNT)' $(3)/count.log; \
+	grep -q '^ECO COUNT' $(3)/count.log || tail -5 $(3)/count.log; exit $$$$status
+endef
+$(eval $(call eco_revision,eco1,$(ECO1_START),$(ECO1_BUILD)))
+$(eval $(call eco_revision,eco2,$(ECO2_START),$(ECO2_BUILD)))

@@ -1,0 +1,580 @@
+set two_corners 1
+set clock_tree_built 1
+set start $::env(ECO_START)
+set output $::env(ECO_OUTPUT)
+set patch $::env(ECO_PATCH)
+
+# The start folder stands in for the flow's build folder, so that its own SRAM
+# views and database are read. Nothing is written there.
+set ::env(FLOW_BUILD) $start
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] settings place.tcl]
+source [file join [file dirname [info script]] settings cts.tcl]
+source [file join [file dirname [info script]] settings route.tcl]
+file mkdir $output
+
+set step_clock [clock seconds]
+proc step_done {name} {
+    global step_clock
+    set now [clock seconds]
+    puts [format "eco: %s took %d s" $name [expr {$now - $step_clock}]]
+    set step_clock $now
+}
+
+# START
+open_stage final
+foreach corner {slow fast} {
+    read_spef -corner $corner $start/final_$corner.spef
+}
+set start_summary [corner_summary]
+puts "start\n$start_summary"
+set block [ord::get_db_block]
+step_done "reading the start"
+
+# CELL RECORDS
+# Every cell but fill, decap and taps, with its master, place and connections.
+# Comparing two records gives the cells that the patch or a repair changed,
+# and through them the nets whose wires no longer fit their pins.
+proc is_physical {master} {
+    global physical_cells
+    foreach pattern $physical_cells {
+        if {[string match $pattern $master]} { return 1 }
+    }
+    return 0
+}
+
+proc cell_record {} {
+    set record [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[is_physical $master]} continue
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend pins [[$iterm getMTerm] getName] [$net getName]
+            }
+        }
+        dict set record [$inst getName] [list $master [$inst getLocation] [$inst getOrient] $pins]
+    }
+    return $record
+}
+
+proc changed_nets {before} {
+    set block [ord::get_db_block]
+    set after [cell_record]
+    set names [dict create]
+    dict for {name entry} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $entry} continue
+        foreach {pin net} [lindex $entry 3] { dict set names $net 1 }
+        if {[dict exists $before $name]} {
+            foreach {pin net} [lindex [dict get $before $name] 3] { dict set names $net 1 }
+        }
+    }
+    dict for {name entry} $before {
+        if {[dict exists $after $name]} continue
+        foreach {pin net} [lindex $entry 3] { dict set names $net 1 }
+    }
+    set nets {}
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { lappend nets $net }
+    }
+    return $nets
+}
+
+proc destroy_wires {nets} {
+    set count 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
+# Only cells that are new or of another master than in the record may move.
+proc hold_unchanged {before} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    return $held
+}
+
+proc release {held} {
+    foreach inst $held { $inst setPlacementStatus PLACED }
+}
+
+# PATCH COMMANDS
+# The patch finds every existing object by query and names new nets by
+# string. A net argument is either a net of the database or a name, which
+# makes the net if it does not exist yet.
+set new_cells {}
+set new_flops {}
+
+proc net_of {value} {
+    if {[string match {_*_p_odb__dbNet} $value]} { return $value }
+    set block [ord::get_db_block]
+    set net [$block findNet $value]
+    if {$net eq "NULL"} { set net [odb::dbNet_create $block $value] }
+    return $net
+}
+
+proc cell {master name connections} {
+    global new_cells
+    set library_cell [[ord::get_db] findMaster $master]
+    if {$library_cell eq "NULL"} { error "no cell $master" }
+    set inst [odb::dbInst_create [ord::get_db_block] $library_cell $name]
+    if {$inst eq "NULL"} { error "a cell $name exists already" }
+    foreach {pin value} $connections {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} { error "$master has no pin $pin" }
+        $iterm connect [net_of $value]
+    }
+    lappend new_cells $inst
+    return $inst
+}
+
+# A new flop is stitched into a scan chain once it is placed.
+proc flop {master name connections} {
+    global new_flops
+    set inst [cell $master $name $connections]
+    lappend new_flops $inst
+    return $inst
+}
+
+proc reconnect {inst pin value} {
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect [net_of $value]
+}
+
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "[$inst getName]/$pin is not connected" }
+    return [$iterm getNet]
+}
+
+# Registers go by their RTL name. The database escapes the brackets, and
+# synthesis appends the kind of cell ($_DFF_P_ and the like).
+proc register {name} {
+    global register_index
+    if {![info exists register_index]} {
+        set register_index [dict create]
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![[$inst getMaster] isSequential]} continue
+            set plain [string map {\\ {}} [$inst getName]]
+            regsub {\$_[A-Z0-9_]+_$} $plain {} plain
+            dict lappend register_index $plain $inst
+        }
+    }
+    set found {}
+    if {[dict exists $register_index $name]} { set found [dict get $register_index $name] }
+    if {[llength $found] != 1} { error "[llength $found] registers are named $name" }
+    return [lindex $found 0]
+}
+
+proc is_buffer {inst} {
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    expr {$cell ne "" && [get_property $cell is_buffer]}
+}
+
+proc is_inverter {inst} {
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    expr {$cell ne "" && [get_property $cell is_inverter]}
+}
+
+proc buffer_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return "NULL"
+}
+
+proc buffer_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return "NULL"
+}
+
+# Register behind an output port, through the port's buffers and inverter
+# pairs.
+proc port_register {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL"} { error "no port $port" }
+    set net [$bterm getNet]
+    set inverted 0
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} {
+            if {$inverted} break
+            return $inst
+        }
+        if {[is_inverter $inst]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![is_buffer $inst]} {
+            break
+        }
+        set net [buffer_input $inst]
+    }
+    error "no register drives $port through buffers and inverter pairs alone"
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Of a net and its copies behind buffers, the one that passes nearest to a
+# cell. A far register's output is then taken where the base logic already
+# brought it.
+proc nearest_copy {net inst} {
+    lassign [$inst getLocation] x y
+    set best $net
+    set best_distance inf
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [pin_center $iterm] px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+            set load [$iterm getInst]
+            if {[is_buffer $load] && [buffer_output $load] ne "NULL"} { lappend queue [buffer_output $load] }
+        }
+    }
+    return $best
+}
+
+# FILL REMOVAL
+# remove_fillers takes only the kit's spacer cells and leaves the decap cells,
+# which the legaliser would then move about, so every cell of the fill list
+# goes.
+proc remove_fill {} {
+    global filler_cells
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        foreach pattern $filler_cells {
+            if {[string match $pattern $master]} {
+                odb::dbInst_destroy $inst
+                incr count
+                break
+            }
+        }
+    }
+    return $count
+}
+
+# PATCH
+puts "eco: [remove_fill] fill and decap cells removed"
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set start_record [cell_record]
+global_route -start_incremental
+set report_nets {}
+source $patch
+global_connect
+puts "eco: [llength $new_cells] new cells, of which [llength $new_flops] flops"
+step_done "patch"
+
+# FIRST PLACES
+# Each new cell starts at the mean of its nets' centres, each net taken at the
+# mean of its pins on placed cells. Nets of more than 50 pins (resets) would
+# pull every cell to the middle of the block and are left out. The logic is
+# placed first, over a few rounds that let cells which only meet other new
+# cells follow them, and the new flops last, so that a far flop does not pull
+# the logic away from the registers it serves.
+proc centroid {inst} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getITermCount] > 50} continue
+        set net_x 0.0
+        set net_y 0.0
+        set pins 0
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst eq $inst} continue
+            if {[$other_inst getPlacementStatus] in {NONE UNPLACED}} continue
+            lassign [pin_center $other] px py
+            set net_x [expr {$net_x + $px}]
+            set net_y [expr {$net_y + $py}]
+            incr pins
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            set net_x [expr {$net_x + ([$box xMin] + [$box xMax]) / 2}]
+            set net_y [expr {$net_y + ([$box yMin] + [$box yMax]) / 2}]
+            incr pins
+        }
+        if {$pins == 0} continue
+        set sum_x [expr {$sum_x + $net_x / $pins}]
+        set sum_y [expr {$sum_y + $net_y / $pins}]
+        incr count
+    }
+    if {$count == 0} { return {} }
+    list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+proc place_at_centroid {inst} {
+    set centre [centroid $inst]
+    if {$centre eq ""} { return 0 }
+    lassign $centre x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+    return 1
+}
+
+set logic {}
+foreach inst $new_cells {
+    if {$inst ni $new_flops} { lappend logic $inst }
+}
+for {set round 0} {$round < 6} {incr round} {
+    foreach inst $logic { place_at_centroid $inst }
+}
+foreach inst $new_flops { place_at_centroid $inst }
+foreach inst $new_cells {
+    if {[$inst getPlacementStatus] ne "PLACED"} { error "[$inst getName] joins no placed cell" }
+}
+
+# SCAN CHAINS
+# Chains are traced from each scan output back to its input, through the
+# flops' SCD pins and the buffers and inverters on the way, and checked
+# against the start's list.
+proc trace_chain {chain} {
+    global scan_input scan_output
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "$scan_output\[$chain\]"] getNet]
+    set members {}
+    while 1 {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "$scan_input\[$chain\]"} { return [lreverse $members] }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { error "chain $chain breaks at net [$net getName]" }
+        set inst [$driver getInst]
+        if {[$inst findITerm SCD] ne "NULL"} {
+            lappend members $inst
+            set net [pin_net $inst SCD]
+        } elseif {[is_buffer $inst] || [is_inverter $inst]} {
+            set net [buffer_input $inst]
+        } else {
+            error "chain $chain passes [$inst getName]"
+        }
+    }
+}
+
+proc read_chain_list {path} {
+    set chains {}
+    set channel [open $path]
+    foreach line [split [read $channel] \n] {
+        if {[llength $line] == 5} { lappend chains [lrange $line 0 2] }
+    }
+    close $channel
+    return $chains
+}
+
+proc chain_list {} {
+    global chain_clock
+    set lines {}
+    dict for {chain clock} $chain_clock {
+        set members [trace_chain $chain]
+        lappend lines [list $chain $clock [llength $members] [[lindex $members 0] getName] \
+                           [[lindex $members end] getName]]
+    }
+    return $lines
+}
+
+source [file join [file dirname [info script]] settings scan.tcl]
+set start_chains [read_chain_list $start/scan_chains.txt]
+set chain_of [dict create]
+set chain_clock [dict create]
+foreach item $start_chains {
+    lassign $item chain clock length
+    set members [trace_chain $chain]
+    if {[llength $members] != $length} {
+        error "chain $chain holds [llength $members] flops, the start's list gives $length"
+    }
+    dict set chain_clock $chain $clock
+    foreach inst $members { dict set chain_of $inst $chain }
+}
+
+# A new flop goes ahead of the nearest flop of a chain of its clock, whose
+# clock domain is that of a flop on the same clock net. It takes over that
+# flop's scan input and scan enable, and feeds it from its own output.
+proc clock_of {inst} {
+    global chain_of chain_clock
+    foreach iterm [[pin_net $inst CLK] getITerms] {
+        set other [$iterm getInst]
+        if {[dict exists $chain_of $other]} { return [dict get $chain_clock [dict get $chain_of $other]] }
+    }
+    error "no chain flop shares the clock of [$inst getName]"
+}
+
+proc join_chain {inst} {
+    global chain_of chain_clock
+    set clock [clock_of $inst]
+    lassign [$inst getLocation] x y
+    set next ""
+    set best inf
+    dict for {other chain} $chain_of {
+        if {[dict get $chain_clock $chain] ne $clock} continue
+        lassign [$other getLocation] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$distance < $best} {
+            set next $other
+            set best $distance
+        }
+    }
+    [$inst findITerm SCD] connect [pin_net $next SCD]
+    [$inst findITerm SCE] connect [pin_net $next SCE]
+    reconnect $next SCD [pin_net $inst Q]
+    dict set chain_of $inst [dict get $chain_of $next]
+    puts "eco: [$inst getName] joins chain [dict get $chain_of $next] ahead of [$next getName]"
+}
+
+foreach inst $new_flops { join_chain $inst }
+
+# LEGALISATION
+set held [hold_unchanged $start_record]
+detailed_placement -max_displacement $max_displacement
+release $held
+check_placement
+step_done "placement"
+
+# FIRST ROUTE
+# Fill goes in before each detailed route, so that the router keeps its wires
+# clear of it. The tie cells' padding serves only the legalisation of logic.
+proc fill_and_route {pass} {
+    global filler_cells bottom_layer top_layer output
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+    filler_placement $filler_cells
+    global_connect
+    check_placement
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $output/eco_drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+    puts "eco: $violations violations after pass $pass"
+    return $violations
+}
+
+set rerouted [changed_nets $start_record]
+puts "eco: wires of [destroy_wires $rerouted] of [llength $rerouted] changed nets removed"
+global_route -end_incremental
+fill_and_route 1
+step_done "first route"
+
+# REPAIR ON EXTRACTED WIRES
+# The repair keeps the flow's margins but not the compare's reserve of setup
+# slack, which was kept for the first change. Its options that keep cells in
+# place and logic as it is come from the tool's own file.
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+proc extract_corners {prefix} {
+    global rules
+    foreach {corner extreme} {slow max fast min} {
+        extract_parasitics -ext_model_file $rules.$extreme.calibre
+        write_spef ${prefix}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+}
+extract_corners $output/eco_route
+set routed_summary [corner_summary]
+puts "routed\n$routed_summary"
+step_done "extraction"
+
+remove_fill
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set routed_record [cell_record]
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}[tool_options repair_timing]
+set held [hold_unchanged $routed_record]
+detailed_placement -max_displacement $max_displacement
+release $held
+check_placement
+set rerouted [changed_nets $routed_record]
+puts "eco: wires of [destroy_wires $rerouted] of [llength $rerouted] changed nets removed"
+global_route -end_incremental
+step_done "repair"
+
+# SECOND ROUTE
+set violations [fill_and_route 2]
+global_connect
+set antennas [check_antennas -report_file $output/eco_antennas.rpt]
+step_done "second route"
+if {$violations > 0} {
+    write_db $output/eco_failed.odb
+    error "detailed routing left $violations violations, in $output/eco_drc.rpt"
+}
+
+# VIEWS
+write_db $output/final.odb.tmp
+write_def $output/final.def.tmp
+file rename -force $output/final.def.tmp $output/final.def
+write_verilog -remove_cells $physical_cells $output/final.v.tmp
+file rename -force $output/final.v.tmp $output/final.v
+
+# EXTRACTION
+extract_corners $output/final
+step_done "views and extraction"
+
+# REPORT
+set report $output/final_report.txt
+set channel [open $report w]
+puts $channel "start, on its own extraction\n$start_summary\n"
+puts $channel "after the first route\n$routed_summary\n"
+puts $channel "final\n[corner_summary]\n"
+puts $channel "router violations $violations, antenna violations $antennas"
+puts $channel "[llength $new_cells] cells from the patch, [llength $new_flops] of them flops\n"
+close $channel
+foreach net $report_nets {
+    foreach {corner side} {slow max fast min} {
+        tee -append -file $report [list report_checks -path_delay $side -scenes $corner -through [get_nets $net] \
+                                       -format full_clock_expanded -fields {slew cap fanout} -digits 3]
+    }
+}
+tee -append -file $report {report_clock_skew -digits 3}
+tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+foreach corner {slow fast} {
+    foreach side {max min} {
+        tee -append -file $report [list report_checks -path_delay $side -scenes $corner -group_path_count 5 \
+                                       -sort_by_slack -format end -digits 3]
+    }
+}
+
+# CHAIN LIST
+set chains [chain_list]
+set channel [open $output/scan_chains.txt.tmp w]
+foreach line $chains { puts $channel [join $line] }
+close $channel
+file rename -force $output/scan_chains.txt.tmp $output/scan_chains.txt
+set channel [open $report a]
+puts $channel "\nchain clock before after"
+foreach before $start_chains after $chains {
+    puts $channel [format "%5d %-7s %6d %5d" [lindex $after 0] [lindex $after 1] [lindex $before 2] [lindex $after 2]]
+}
+close $channel
+step_done "report"
+
+file rename -force $output/final.odb.tmp $output/final.odb
