@@ -75,10 +75,25 @@ record:
      - 61.5%
      - 60.6%
 
-Sign-off's slack and electrical checks ran on this layout as given in the
-table of runs. The DRC deck, the clock report and the rest of sign-off were
-not run on it, so the npc.2 and clock rows in signoff/pending keep the
-figures of run 08.
+A whole sign-off run on this layout (commit 2ad0b10's configuration) passed
+27 checks, DRC included: the kit's deck found no npc.2 marker, so that row
+left signoff/pending. Three checks failed:
+
+.. code-block:: text
+
+    FAIL  clocks       14 of 16 items passed
+        fail slew/func/tt_025C_1v80: 250.53 ps (at most 150), u_lattice_fitter.u_indexer.pending_slots[14].slot_y[7]$_DFF_P_/CLK; 4540 of 13787 pins over
+    FAIL  drc          3 of 4 items passed
+        fail pending/rule/npc.2: nothing fails under the pending row position_decoder:drc:rule/npc.2: remove the row
+    FAIL  record       12 of 16 items passed
+        fail power_mw: 253.43, recorded as 265.13 (within 5.3)
+
+The clock slew miss is this run's own: the tree's slew aim of 0.45 ns, set
+to keep the tree's pins inside the SDC's 0.75 ns, is far looser than the
+clocks check's 150 ps at the typical corner, which run 08's tree met with the
+aim that the libraries give. The aim was taken out again (run 10). The record
+fails because the figures moved from run 08's and were not recorded. Setup
+slack +0.445 ns, hold +0.095 ns, power 253 mW, wire length 7.76 m.
 
 A trial that also moved the repair on extracted wires into a stage of its
 own, with a clock balance on extracted wires, came out at -0.121 ns of setup
