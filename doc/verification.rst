@@ -120,3 +120,40 @@ Own checks
 A check whose make target stands as a key in ``signoff/pending`` still runs
 in CI and prints its findings, as a listed miss; today that is the clock
 report, whose figures are in that row.
+
+Revision B benches
+------------------
+
+Each ECO revision has its own bench, model and cases, patched from the base
+ones (``eco/``). Sign-off allows twelve runs, so each new run starts with the
+base run it replaces in the list: ``tie_hold`` runs the template test first,
+and ``margin_flag`` the vote test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``tie_hold``
+     - ties between two and among three orientations with the hold off and
+       on, over a sequence of frames whose history each frame leaves; a
+       failed fit and a discarded frame between held frames; writes of
+       tie_hold in the middle of a sweep, off and then on, taking effect at
+       the next sweep; CONTROL bit 8 written by byte 1 alone; an AXI reset
+       alone in mid-frame keeps the bit and the history, a core reset clears
+       both and the first frame after it ties to orientation 0; INFO's
+       revision code
+   * - ``margin_flag``
+     - the flag set by an x margin and by a y margin below 2, not by a margin
+       of 2 or a failed fit; write 1 to clear with ``s_axi_wstrb[3]``, and
+       writes that leave it; a set and a clear in one cycle; a clear in the
+       first cycle after each reset ends; each domain's reset alone in
+       mid-traffic
+
+Expected maps, signatures and words come from the patched model. The model's
+patched unit tests include variants that take the highest index on a tie and
+set the flag at a margin of 2, and both fail. The runs were seen to pass on
+both revisions in Verilator; the tie-hold run on the base RTL was not run
+here. Every run in the simulator, on every revision and on the base, stops at
+the assertion ``queue_within_store`` of the lattice indexer in the first
+48 ns (five failures), which Verilator's runs do not show; this is open.
