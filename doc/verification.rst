@@ -150,9 +150,9 @@ and ``margin_flag`` the vote test.
        first cycle after each reset ends; each domain's reset alone in
        mid-traffic
 
-Expected maps, signatures and words come from the patched model. The model's
-patched unit tests include variants that take the highest index on a tie and
-set the flag at a margin of 2, and both fail. The runs were seen to pass on
+Expected maps, signatures and words come from the patched model. Its 43 unit
+tests pass on revision B, among them one that shows a compare taking the
+highest tied index failing the tie rule. The runs were seen to pass on
 both revisions in Verilator; the tie-hold run on the base RTL was not run
 here. Every run in the simulator, on every revision and on the base, stops at
 the assertion ``queue_within_store`` of the lattice indexer in the first
