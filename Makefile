@@ -183,7 +183,7 @@ picture: $(PICTURE)
 # The views for the chip top are built from the routed results in build/flow,
 # which they only read. Their stages hash those results instead of naming
 # them as prerequisites, so that making the views never reruns a flow stage.
-VIEWS_BUILD := build/views
+VIEWS_BUILD ?= build/views/base
 VIEWS_THREADS := 4
 VIEWS_CORNERS := slow typical fast
 VIEWS_OPEN := flow/views_open.tcl
@@ -370,8 +370,8 @@ ci:
 # then the project's own scripts. It ends on each verdict and the scripts'
 # count.
 SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
-SIGNOFF_BUILDS ?= final gds
-SIGNOFF_SCRIPTS ?= scan-shift reset-x check-floorplan clock-report utilization
+SIGNOFF_BUILDS ?= final gds eco-sources eco1-synth eco2-synth eco1-gds eco2-gds
+SIGNOFF_SCRIPTS ?= scan-shift reset-x check-floorplan clock-report utilization eco1-count eco2-count
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff utilization
@@ -522,3 +522,10 @@ endef
 $(eval $(call eco_synthesis,eco1,$(ECO1_SOURCES)))
 $(eval $(call eco_synthesis,eco2,$(ECO2_SOURCES)))
 .PHONY: eco1-synth eco2-synth
+
+# HAND-OFF VIEWS OF REVISION B
+# The same views and checks, from the second ECO's routed results.
+.PHONY: views-eco2
+views-eco2: eco2-gds
+	$(MAKE) --no-print-directory views views-check FLOW_BUILD=$(ECO2_BUILD) VIEWS_BUILD=build/views/eco2
+

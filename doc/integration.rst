@@ -55,14 +55,44 @@ Keep-outs
 * No top-level routing over the macros on met4, where their pins and supply
   straps lie. The block's abstract gives the obstructions.
 
+Revisions
+---------
+
+Two revisions ship: the base revision and revision B, which adds the tie hold
+and the vote-margin flag by two ECOs on the base's routed layout. The
+outline, the pins, their order and layers, the supply pins, the SRAMs, the
+clock tree and the power grid are the same in both, which sign-off's frozen
+table of each ECO checks. What a chip top sees differ only in the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - base revision
+     - revision B
+   * - CONTROL bit 8
+     - reads 0, writes ignored
+     - tie_hold, read/write, reset 0
+   * - STATUS bit 24
+     - reads 0, writes ignored
+     - margin_flag, set by the hardware, write 1 to clear
+   * - INFO bits 15:8
+     - 0x01
+     - 0x07
+
+Firmware tells the revisions apart by INFO. With tie_hold at its reset value
+of 0, revision B decodes every frame exactly as the base revision does.
+
 Hand-off views
 --------------
 
 We build the views for the chip top with ``make views``. It reads the
 routed layout of the flow (``final.odb``, ``final.v`` and ``final.gds`` in
 ``build/flow``) and never reruns a flow stage. Each view stage hashes its
-inputs and is redone only when their content changes. The views stay in
-``build/views`` and are not committed, so the sign-off's ``[[rebuilt]]``
+inputs and is redone only when their content changes. The base revision's
+views stay in ``build/views/base`` and revision B's, which ``make views-eco2``
+builds from the second ECO's layout in ``build/eco2``, in
+``build/views/eco2``. They are not committed, so the sign-off's ``[[rebuilt]]``
 table does not apply to them. ``make views-check`` reads them back with
 OpenROAD and prints the figures below.
 
@@ -70,7 +100,7 @@ OpenROAD and prints the figures below.
    :header-rows: 1
 
    * - view
-     - file in ``build/views``
+     - file in ``build/views/base`` and ``build/views/eco2``
      - corner and extraction rules
    * - GDS
      - ``position_decoder.gds``
