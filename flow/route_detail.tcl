@@ -42,7 +42,7 @@ puts "extracted\n[corner_summary]"
 remove_fillers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
 compare_margin 1
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 compare_margin 0

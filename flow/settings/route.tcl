@@ -12,6 +12,12 @@ set congestion_iterations 100
 # after the first detailed route takes what extraction adds.
 set route_setup_margin 0.15
 
+# The repair on extracted wires, ahead of the second detailed route, keeps a
+# wider slew margin than the stages before it, because the second route moves
+# wires again. With the placement's 10% two pins came out at 0.764 ns against
+# the 0.75 ns limit (run 10).
+set route_slew_margin 20
+
 # ANTENNAS
 # Diodes go in with 30% of each ratio kept in hand, because the detailed
 # routes come out longer than the global ones.
