@@ -79,11 +79,14 @@ select_orientation eco1_held_polarity $polarities
 # too little time for an 11-bit equality behind them. So every orientation's
 # score is compared with the held score ahead of the compare's result, with
 # the enable, and the winner's result is then selected by its index.
+# Orientation 7 needs no comparison. When it wins it beats every lower score
+# strictly, so it ties only with itself, and then the held entry is the one
+# that it wins with.
 set winner {}
 for {set bit 0} {$bit < 3} {incr bit} {
     lappend winner [pin_net [register "u_correlator.entry\[$bit\]"] D]
 }
-for {set orientation 0} {$orientation < 8} {incr orientation} {
+for {set orientation 0} {$orientation < 7} {incr orientation} {
     set equal {}
     for {set bit 0} {$bit < 11} {incr bit} {
         set score [pin_net [register "u_correlator.compare_score\[[expr {11 * $orientation + $bit}]\]"] Q]
@@ -108,7 +111,7 @@ for {set orientation 0} {$orientation < 8} {incr orientation} {
 for {set bit 0} {$bit < 3} {incr bit} {
     cell sky130_fd_sc_hd__inv_2 eco1_winner_n_$bit [list A [lindex $winner $bit] Y eco1_winner_n_$bit]
 }
-for {set orientation 0} {$orientation < 8} {incr orientation} {
+for {set orientation 0} {$orientation < 7} {incr orientation} {
     set index {}
     for {set bit 0} {$bit < 3} {incr bit} {
         lappend index [expr {$orientation >> $bit & 1 ? [lindex $winner $bit] : "eco1_winner_n_$bit"}]
@@ -119,8 +122,8 @@ for {set orientation 0} {$orientation < 8} {incr orientation} {
 }
 cell sky130_fd_sc_hd__nand4_1 eco1_held_tie_low [list \
     A eco1_tie_pick_0 B eco1_tie_pick_1 C eco1_tie_pick_2 D eco1_tie_pick_3 Y eco1_held_tie_low]
-cell sky130_fd_sc_hd__nand4_1 eco1_held_tie_high [list \
-    A eco1_tie_pick_4 B eco1_tie_pick_5 C eco1_tie_pick_6 D eco1_tie_pick_7 Y eco1_held_tie_high]
+cell sky130_fd_sc_hd__nand3_1 eco1_held_tie_high [list \
+    A eco1_tie_pick_4 B eco1_tie_pick_5 C eco1_tie_pick_6 Y eco1_held_tie_high]
 cell sky130_fd_sc_hd__or2_2 eco1_held_tie [list A eco1_held_tie_low B eco1_held_tie_high X eco1_held_tie]
 cell sky130_fd_sc_hd__nor2_2 eco1_held_tie_n [list A eco1_held_tie_low B eco1_held_tie_high Y eco1_held_tie_n]
 lappend report_nets eco1_held_tie
