@@ -184,7 +184,7 @@ Registers
      - 0x0000_0030
    * - 0x004
      - STATUS
-     - read
+     - read (revision B: [24] write 1 to clear)
      - [0] table_ready, [1] busy, [7:4] frame_orientation, [15:8]
        frame_count, [23:16] error_count, [24] margin_flag (revision B, write
        1 to clear; reads 0 in the base revision)
@@ -245,7 +245,8 @@ Registers
      - 0
 
 Writes to read-only registers and to unused bits are ignored and answered
-OKAY. Unused bits read 0. frame_count and error_count wrap at 256.
+OKAY. In revision B, STATUS is read-only but for margin_flag, which a write
+of 1 clears. Unused bits read 0. frame_count and error_count wrap at 256.
 
 Register rules:
 
