@@ -497,7 +497,7 @@ clock-report:
 	    echo "clock-report: no clock tree yet, neither $(FLOW_BUILD)/final.odb nor $(FLOW_BUILD)/cts.odb exists"; exit 1; \
 	fi
 	@mkdir -p $(CHECK_BUILD)/clock
-	@CHECK_DATABASE=$(check_clock_database) CHECK_THREADS=$(CHECK_THREADS) \
+	@CHECK_DATABASE=$(check_clock_database) CHECK_THREADS=$(CHECK_THREADS) CHECK_SPEF_FOLDER=$(CHECK_BUILD)/clock \
 	    $(call layout,scripts/clock_report.tcl,$(CHECK_BUILD)/clock/clock_report.log); \
 	status=$$?; \
 	grep -E '^(database|corner|slow|fast|pass|FAIL|note|CLOCK REPORT)' $(CHECK_BUILD)/clock/clock_report.log; \

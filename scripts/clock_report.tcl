@@ -30,9 +30,19 @@ set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
+# Each corner takes the kit's rules that sign-off gives it.
 if {$routed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set parasitics "extracted"
+    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+    set spef_folder [expr {[info exists ::env(CHECK_SPEF_FOLDER)] ? $::env(CHECK_SPEF_FOLDER) : "build/checks/clock"}]
+    file mkdir $spef_folder
+    foreach {corner extreme} {slow max fast min} {
+        extract_parasitics -ext_model_file $rules.$extreme.calibre
+        write_spef $spef_folder/$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef_folder/$corner.spef
+    }
+    set parasitics "extracted with the kit's maximum and minimum rules"
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
