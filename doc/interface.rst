@@ -334,6 +334,11 @@ Resets
   and the first frame after it ties to orientation 0 as in the base revision.
 * Both resets are synchronized inside, so they may be asserted and released at
   any time. Under ``test_mode`` both pins act directly.
+* At power-up the outputs are undefined until the reset has passed its
+  synchronizer and stretch stages, which takes six ``clk`` edges after
+  ``rst_n`` is low (three ``axi_clk`` edges for the AXI ready outputs). The
+  chip top holds both reset pins low for at least eight edges of each clock
+  after the clocks start, and ignores the block's outputs until then.
 
 Scan
 ----

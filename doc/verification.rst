@@ -154,6 +154,16 @@ Expected maps, signatures and words come from the patched model. Its 43 unit
 tests pass on revision B, among them one that shows a compare taking the
 highest tied index failing the tie rule. The runs were seen to pass on
 both revisions in Verilator; the tie-hold run on the base RTL was not run
-here. Every run in the simulator, on every revision and on the base, stops at
-the assertion ``queue_within_store`` of the lattice indexer in the first
-48 ns (five failures), which Verilator's runs do not show; this is open.
+here.
+
+In the four-state simulator the assertion ``queue_within_store`` of the
+lattice indexer failed five times in the first 48 ns of every run. The core
+reset passes through clocked stages and is unknown for its first five
+``clk`` edges, so the indexer's queue count is unknown too. An unknown
+``disable iff`` condition does not disable a check, and an unknown compare
+fails it, as IEEE 1800 requires. The other assertions are implications and
+pass vacuously there. Verilator starts from zeros and never saw it. The
+testbench now holds the design's assertions off until it releases the first
+reset, by which time the core reset has acted. After that the ``registers``
+run passed in the simulator with no assertion failure (base revision, seed
+1). The other runs were not repeated in the simulator after the change.

@@ -1304,6 +1304,10 @@ module position_decoder_tb;
     for (int i = 0; i < TEMPLATE_WORDS; i++) expect_register(template_address(i), 32'h0, '1);
   endtask
 
+  // The core reset passes through clocked stages and is unknown for its first
+  // five edges, so the design's assertions stay off until it has acted once.
+  initial $assertoff;
+
   task automatic start_bench();
     int start;
     rst_n = 1'b0;
@@ -1314,6 +1318,7 @@ module position_decoder_tb;
     input_slot();
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
+    $asserton;
     start = cycle;
     while (pix_ready !== 1'b1 && cycle - start < 40) @(posedge clk);
     if (pix_ready !== 1'b1) fail("pix_ready did not rise after the first reset");
