@@ -38,8 +38,9 @@ model. Its twelve runs:
    * - ``test=backpressure``
      - gaps in the stream and frames faster than the decode
    * - ``test=reset_core``, ``test=reset_axi``, ``test=reset_short``
-     - each reset alone in mid-traffic, short resets, and an access in the
-       first cycle after each reset ends
+     - each reset alone in mid-traffic, short resets, an access in the first
+       cycle after each reset ends, and a reset pin pulse under ``test_mode``
+       between two clk edges, in the cycle of a failed word
    * - ``test=registers``
      - reset values, strobes, read-only and unmapped addresses, a read and a
        write meeting, the position word's holding register
@@ -53,9 +54,21 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. The
-last draw caught 28 of 30 and 18 of 20. The four survivors cannot change
-anything that the specification defines at the ports or registers, so they
-stay listed here rather than answered by a test:
+last draw caught 28 of 30 and 18 of 20.
+
+One of its four survivors, ``position_output`` ``word_failed`` never reset, is
+answered by ``test=reset_short``. The synchronized core reset always holds a
+clk edge, which loads the flop with 0, so only a pulse of the reset pin under
+``test_mode`` that falls between two clk edges shows it. The run gives that
+pulse in the cycle in which a failed word leaves. Without the reset the flop
+stays 1 into the next edge, error_count becomes 1 and STATUS reads
+0x0001_0000 instead of 0. We saw the run fail on a copy of the RTL with that
+reset removed, and pass on the RTL. Sign-off's mutant check has not been
+run again since.
+
+The other three cannot change anything that the specification defines at the
+ports or registers, whatever the stimulus, so they stay listed here rather
+than answered by a test:
 
 .. list-table::
    :header-rows: 1
@@ -63,20 +76,26 @@ stay listed here rather than answered by a test:
    * - mutant
      - why no port shows it
    * - ``bit_sampler`` idle stuck at 1
-     - idle feeds only busy and the sampler's own clock gate; while the
-       sampler holds a frame its buffer is held, so busy is 1 anyway, and
-       the gate stays open through ``fit_valid`` until the last load
+     - Idle feeds only busy and the sampler's own clock gate. While the
+       sampler works, its buffer is held and the fitter holds its bundle. In
+       the cycle after it completes, the fitter's idle is still 0, and from
+       then on the window decoder is running, or holding its result, until
+       the sampler lets the cells go. The decoder leaves cells waiting only
+       while table_ready is 0, which follows a core reset alone, and that
+       reset drops the frame too. So busy is 1 in every such cycle, and the
+       gate, open through ``fit_valid``, misses only cycles in which no
+       register of the sampler loads.
    * - frame bank 1 ``port1_read_pending`` stuck at 1
-     - the correlator reads port 1 of every bank in every cycle of a sweep;
-       the extra loads outside sweeps reach only window positions that are
-       never marked valid
+     - The correlator reads port 1 of every bank in every cycle of a sweep.
+       The extra loads outside sweeps reach only window columns that the
+       first eight columns of the next sweep replace before its first
+       position is marked valid.
    * - ``window_decoder`` ``decode_ok`` stuck at 1 outside its load cycle
-     - the position output reads it only when it takes a result, and two
-       results are always a sweep apart, long after the output's 33 cycles
-   * - ``position_output`` ``word_failed`` never reset
-     - the core reset is synchronized and stretched, so a clock edge inside
-       every reset loads it with 0; only a reset pulse without a clock edge,
-       possible under ``test_mode`` alone, could show it
+     - The position output reads it only when it takes a result. Two results
+       are always a sweep apart, long after the output's 33 cycles, so the
+       output takes every result in the cycle after the decoder loads it.
+       Only ``scan_en`` high in operation, which opens the output's capture
+       gate, would show it, and the interface allows that in scan test alone.
 
 Own checks
 ----------

@@ -1553,6 +1553,48 @@ module position_decoder_tb;
     if (caught_writes == 0) fail("no write near a short core reset was answered SLVERR");
     $display("short reset sweep: %0d reads and %0d writes caught", caught_reads, caught_writes);
     check_counts();
+
+    test_mode_reset_on_failed_word();
+  endtask
+
+  // Under test_mode the reset pin acts directly, so a pulse can fall between two clk edges. This
+  // one falls in the cycle of a failed word, before the edge at which the word would advance
+  // frame_count and error_count, and the counts must read 0 afterwards.
+  task automatic test_mode_reset_on_failed_word();
+    logic [31:0] status;
+    int start;
+    test_mode = 1'b1;
+    configure(WORKLOAD[0]);
+    wait_table_ready();
+    queue_frame(CASE_BLANK);
+
+    start = cycle;
+    while (pos_valid !== 1'b1 && cycle - start < WORD_LATENCY) @(negedge clk);
+    if (pos_valid !== 1'b1) begin
+      fail("the blank frame gave no word under test_mode");
+      return;
+    end
+    if (pos_data !== 96'h0) fail("the blank frame gave a position under test_mode");
+
+    // pulse inside the low half of the clock
+    core_reset_expected = 1'b1;
+    rst_n = 1'b0;
+    #(period_ns / 8.0);
+    rst_n = 1'b1;
+    core_reset_lost_state();
+    enable_surely_zero = 1'b1;
+    held_word = '0;
+    repeat (3) @(posedge clk);
+    if (pix_ready !== 1'b1) fail("pix_ready did not rise after a reset pulse under test_mode");
+    core_reset_expected = 1'b0;
+    test_mode = 1'b0;
+
+    // counts, busy, orientation and table_ready all cleared
+    read_status(status);
+    check_value("STATUS after a reset pulse under test_mode", status, 32'h0);
+    wait_table_ready();
+    expect_reset_values(1'b1, THRESHOLD_RESET);
+    check_counts();
   endtask
 
   task automatic test_registers();
