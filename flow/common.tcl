@@ -83,3 +83,49 @@ proc compare_margin {on} {
         unset_clock_uncertainty -setup $clocks
     }
 }
+
+# Delay cells at the axi_clk pin bring the mean arrival of its registers to
+# that of clk at the slow corner, less the aim, largest cells first. The
+# update script renews the parasitics after each change. A larger cell that overshoots comes
+# out again for the next size, and the smallest only where it leaves a larger
+# gap than it closed.
+proc clock_gap {corner} {
+    expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival axi_clk $corner]}
+}
+
+proc balance_axi_clock {update aim} {
+    global balance_cells balance_limit
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set pin [[$block findBTerm axi_clk] getBBox]
+    set location [list [expr {double([[$block getCoreArea] xMin]) / $micron + 5.0}] \
+                       [expr {double([$pin yMin] + [$pin yMax]) / 2 / $micron}]]
+    set port_net [get_full_name [get_nets -of_objects [get_ports axi_clk]]]
+    set gap [expr {[clock_gap slow] - $aim}]
+    puts [format "balance: clk after axi_clk by %.3f ns at slow, %.3f ns at fast, aim %.3f ns" \
+              [clock_gap slow] [clock_gap fast] $aim]
+    set balance {}
+    foreach cell $balance_cells {
+        while {$gap > 0} {
+            if {[llength $balance] == $balance_limit} { error "axi_clk still $gap ns ahead after $balance_limit delay cells" }
+            set inserted [insert_buffer -net $port_net -buffer_cell $cell -location $location \
+                              -buffer_name axi_clk_balance -net_name axi_clk_balance]
+            eval $update
+            set next [expr {[clock_gap slow] - $aim}]
+            set last [expr {$cell eq [lindex $balance_cells end]}]
+            if {$next < 0 && (!$last || -$next > $gap)} {
+                # remove_buffers with no name would strip every buffer.
+                set name [get_full_name $inserted]
+                if {$name eq ""} { error "no name for the last balance cell" }
+                remove_buffers $name
+                eval $update
+                break
+            }
+            lappend balance $inserted
+            set gap $next
+        }
+    }
+    if {[llength $balance]} { set_dont_touch $balance }
+    puts [format "balance: %d delay cells, clk after axi_clk by %.3f ns at slow, %.3f ns at fast" \
+              [llength $balance] [clock_gap slow] [clock_gap fast]]
+}

@@ -13,6 +13,12 @@ set gate_tree_buffer sky130_fd_sc_hd__clkbuf_4
 # in at its pin, large ones first, while each brings the mean arrivals closer.
 set balance_cells {sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_2}
 set balance_limit 24
+# Routing and extraction add more delay to the long clk tree than to axi_clk's
+# at the slow corner. Balanced to 0.017 ns on placement estimates, clk came out
+# 0.315 ns after axi_clk at the slow corner and 0.083 ns at the fast one (run
+# 11). Each delay cell shifts the fast corner by about a third of the slow
+# one, so axi_clk is made 0.3 ns late at the tree stage.
+set balance_aim -0.3
 
 # REPAIR
 # Setup is repaired with margin while the cells can still move freely, so that
