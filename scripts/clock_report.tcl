@@ -4,12 +4,10 @@ set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/f
 set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
 
 # LIMITS
-# The two trees' mean insertion delays may differ by 100 ps at most. A port
-# register may lie 2% of its clock's period or 300 ps from its tree's mean,
-# whichever is wider, as the sign-off clocks check allows.
+# The two trees' mean insertion delays may differ by 100 ps at most. The port
+# registers' offsets from the mean are printed only, because sign-off's
+# clocks check judges them.
 set tree_gap_limit 0.100
-set window_share 0.02
-set window_floor 0.300
 set clocks {clk axi_clk}
 # Asynchronous inputs end at synchronizers, not at port registers.
 set asynchronous_inputs {rst_n axi_rst_n}
@@ -144,8 +142,6 @@ foreach corner {slow fast} {
         puts [format "%-5s %-8s %-14s %6d %8.3f %8.3f %8.3f %8.3f" $corner $clock "port registers" \
                   $count $low $port_mean $high [expr {$high - $low}]]
 
-        set period [get_property [get_clocks $clock] period]
-        set window [expr {max($window_share * $period, $window_floor)}]
         set worst 0.0
         set worst_pin ""
         foreach pin $port_sinks($clock) {
@@ -155,9 +151,7 @@ foreach corner {slow fast} {
                 set worst_pin [get_full_name $pin]
             }
         }
-        lappend verdicts [list [expr {abs($worst) <= $window}] [format \
-            "%s %s port registers within %.3f ns of the mean, worst %+.3f ns at %s" \
-            $corner $clock $window $worst $worst_pin]]
+        puts [format "%-5s %-8s worst port register %+.3f ns off the mean at %s" $corner $clock $worst $worst_pin]
     }
     set gap [expr {$tree_mean(clk,$corner) - $tree_mean(axi_clk,$corner)}]
     lappend verdicts [list [expr {abs($gap) <= $tree_gap_limit}] [format \
