@@ -120,11 +120,18 @@ proc release {held} {
 set new_cells {}
 set new_flops {}
 
+# The patches name each new cell after the net that it drives. A Verilog
+# module can't hold a cell and a net of one name, so such a net takes the
+# suffix _net.
 proc net_of {value} {
     if {[string match {_*_p_odb__dbNet} $value]} { return $value }
     set block [ord::get_db_block]
     set net [$block findNet $value]
-    if {$net eq "NULL"} { set net [odb::dbNet_create $block $value] }
+    if {$net eq "NULL"} { set net [$block findNet ${value}_net] }
+    if {$net eq "NULL"} {
+        set name [expr {[$block findInst $value] ne "NULL" ? "${value}_net" : $value}]
+        set net [odb::dbNet_create $block $name]
+    }
     return $net
 }
 
@@ -132,6 +139,8 @@ proc cell {master name connections} {
     global new_cells
     set library_cell [[ord::get_db] findMaster $master]
     if {$library_cell eq "NULL"} { error "no cell $master" }
+    set clash [[ord::get_db_block] findNet $name]
+    if {$clash ne "NULL"} { $clash rename ${name}_net }
     set inst [odb::dbInst_create [ord::get_db_block] $library_cell $name]
     if {$inst eq "NULL"} { error "a cell $name exists already" }
     foreach {pin value} $connections {
@@ -344,6 +353,31 @@ proc place_at_centroid {inst} {
     return 1
 }
 
+# A new flop sits among the other registers of its clock leaf, so that the
+# frozen leaf keeps its short wires. Placed at the centre of its logic, the
+# tie hold's history flops lengthened the leaf of the frame settings to a
+# clock slew of 339 ps at the typical corner, against sign-off's 150 ps.
+proc place_on_clock_leaf {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst || ![$other isInputSignal]} continue
+        if {[$other_inst getPlacementStatus] in {NONE UNPLACED}} continue
+        lassign [pin_center $other] px py
+        set sum_x [expr {$sum_x + $px}]
+        set sum_y [expr {$sum_y + $py}]
+        incr sinks
+    }
+    if {$sinks == 0} { error "the clock leaf of [$inst getName] has no placed register" }
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($sum_x / $sinks - [$master getWidth] / 2)}] \
+        [expr {round($sum_y / $sinks - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+}
+
 set logic {}
 foreach inst $new_cells {
     if {$inst ni $new_flops} { lappend logic $inst }
@@ -351,7 +385,7 @@ foreach inst $new_cells {
 for {set round 0} {$round < 6} {incr round} {
     foreach inst $logic { place_at_centroid $inst }
 }
-foreach inst $new_flops { place_at_centroid $inst }
+foreach inst $new_flops { place_on_clock_leaf $inst }
 foreach inst $new_cells {
     if {[$inst getPlacementStatus] ne "PLACED"} { error "[$inst getName] joins no placed cell" }
 }
@@ -550,7 +584,7 @@ puts $channel "[llength $new_cells] cells from the patch, [llength $new_flops] o
 close $channel
 foreach net $report_nets {
     foreach {corner side} {slow max fast min} {
-        tee -append -file $report [list report_checks -path_delay $side -scenes $corner -through [get_nets $net] \
+        tee -append -file $report [list report_checks -path_delay $side -scenes $corner -through [get_nets [[net_of $net] getName]] \
                                        -format full_clock_expanded -fields {slew cap fanout} -digits 3]
     }
 }
