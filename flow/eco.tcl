@@ -554,9 +554,41 @@ step_done "repair"
 
 # SECOND ROUTE
 set violations [fill_and_route 2]
+step_done "second route"
+
+# FURTHER ROUTES
+# A route can lead a net that the patch did not touch round a crowded place.
+# The second route of the first ECO on run 13 left a compare net at 1.5 ns of
+# slew so. Pins over the slew or capacitance limits are repaired on the
+# extracted wires and the changed nets routed again, twice at most. This
+# repair keeps no margin, because with the stage's 20% it buffered 24 nets
+# that met the limits and cost the compare 0.9 ns of setup.
+set pass 2
+while {$violations == 0} {
+    extract_corners $output/eco_check
+    set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {$over == 0} break
+    if {$pass == 4} { error "$over pins over the slew and capacitance limits after route $pass" }
+    puts "eco: $over pins over the slew and capacitance limits after route $pass"
+    remove_fill
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    set checked_record [cell_record]
+    global_route -start_incremental
+    repair_design -slew_margin 0 -cap_margin 0
+    repair_timing -setup -hold -setup_margin 0 -hold_margin 0 {*}[tool_options repair_timing]
+    set held [hold_unchanged $checked_record]
+    detailed_placement -max_displacement $max_displacement
+    release $held
+    check_placement
+    set rerouted [changed_nets $checked_record]
+    puts "eco: wires of [destroy_wires $rerouted] of [llength $rerouted] changed nets removed"
+    global_route -end_incremental
+    incr pass
+    set violations [fill_and_route $pass]
+    step_done "route $pass"
+}
 global_connect
 set antennas [check_antennas -report_file $output/eco_antennas.rpt]
-step_done "second route"
 if {$violations > 0} {
     write_db $output/eco_failed.odb
     error "detailed routing left $violations violations, in $output/eco_drc.rpt"
