@@ -27,3 +27,8 @@ equivalence = (cd $(1) && $(EQUIV) --config job.yaml > $(2) 2>&1)
 # kit's cell and SRAM models.
 SIM_MODELS := tools/sim_models.f
 simulate = $(SIM) sim --threads $(4) --build-threads $(4) -f $(SIM_MODELS) $(1) --top $(2) $(3) > $(5) 2>&1
+
+# The router's last count of gcell edges over the adjusted capacity in a
+# stage's log, or nothing where the log has none.
+# $(call route_overflow,LOG)
+route_overflow = sed -n 's/.*GRT-9010\] \([0-9]*\) gcell edges exceed.*/\1/p' $(1) | tail -n 1
