@@ -355,7 +355,7 @@ layout-check: final gds
 # count, so that CI keeps within the machine's cores.
 CI_FUNCTION ?= model-test cases-check cases-check-case unit function
 CI_LAYOUT ?= final gds views views-check check-floorplan check-floorplan-case early \
-    layout-check equiv scan-shift scan-shift-case reset-x reset-x-case clock-report utilization
+    layout-check equiv scan-shift scan-shift-case reset-x reset-x-case clock-report route-overflow utilization
 ci:
 	@mkdir -p build/checks
 	@scripts/run_checks.sh $(CI_FUNCTION) > build/checks/ci_function.txt 2>&1 & function=$$!; \
@@ -371,7 +371,7 @@ ci:
 # count.
 SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
 SIGNOFF_BUILDS ?= final gds eco-sources eco1-synth eco2-synth eco1-gds eco2-gds
-SIGNOFF_SCRIPTS ?= scan-shift reset-x check-floorplan clock-report utilization eco1-count eco2-count
+SIGNOFF_SCRIPTS ?= scan-shift reset-x check-floorplan clock-report route-overflow utilization eco1-count eco2-count
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff utilization
@@ -488,6 +488,22 @@ reset-x-case:
 	@grep -q '^FAIL pix_ready unknown' $(CHECK_BUILD)/reset_x/rtl_no_reset.log
 	@grep -q '^FAIL s_axi_arready unknown' $(CHECK_BUILD)/reset_x/rtl_no_reset.log
 	@echo "reset-x found unknown outputs without a reset, as it must"
+
+# GLOBAL-ROUTE OVERFLOW
+# Edges over the adjusted capacity after the route stage's repair, which the
+# first detailed route follows, and after the detailed stage's re-route.
+.PHONY: route-overflow
+route-overflow:
+	@failed=0; \
+	for stage in route route_detail; do \
+	    log=$(FLOW_BUILD)/$$stage.log; \
+	    if [ ! -f $$log ]; then echo "FAIL $$stage: no log $$log"; failed=1; continue; fi; \
+	    edges=$$($(call route_overflow,$$log)); \
+	    if [ -z "$$edges" ]; then echo "FAIL $$stage: no overflow count in $$log"; failed=1; \
+	    elif [ "$$edges" -gt 0 ]; then echo "FAIL $$stage: $$edges gcell edges over the adjusted capacity"; failed=1; \
+	    else echo "pass $$stage: no gcell edge over the adjusted capacity"; fi; \
+	done; \
+	[ $$failed -eq 0 ] && echo "ROUTE OVERFLOW PASSED" || { echo "ROUTE OVERFLOW FAILED"; exit 1; }
 
 # CLOCK TREES
 check_clock_database = $(firstword $(wildcard $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/cts.odb))

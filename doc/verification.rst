@@ -119,9 +119,19 @@ Own checks
        of the RTL and the synthesized netlist
      - ``make reset-x-case``, the same bench with no reset
    * - ``make clock-report``
-     - insertion delay and skew of both trees at both corners, the skew
-       between them, and the port registers' spread
-     - a database without a tree
+     - the mean insertion delays of the two trees differ by 0.1 ns or less
+       at both corners; it also prints each tree's skew and the port
+       registers' offsets, which sign-off's clocks check judges
+     - a database without a tree, and run 11's layout (+0.314 ns at the
+       slow corner)
+   * - ``make route-overflow``
+     - no gcell edge over the adjusted capacity after the route stage's
+       repair and after the detailed stage's re-route, from the router's
+       last count in each stage's log; a log without a count fails
+     - every layout so far (run 13: 59 and 2 edges), and a missing log
+   * - ``make utilization``
+     - the placed design's utilization against the specification's 53%
+     - every layout so far (run 13: 60.0%)
    * - ``make check-floorplan``
      - die, utilization, macro places and halos, pin sides and order,
        routing layers, scan chains
@@ -137,8 +147,8 @@ Own checks
        values across corners (since corrected)
 
 A check whose make target stands as a key in ``signoff/pending`` still runs
-in CI and prints its findings, as a listed miss; today that is the clock
-report, whose figures are in that row.
+in CI and prints its findings, as a listed miss. Today those are the route
+overflow and the utilization, whose figures are in their rows.
 
 Revision B benches
 ------------------
