@@ -109,12 +109,56 @@ stage says otherwise. Area is standard-cell area without taps.
      - *Second whole sign-off*
    * - 09
      - 56167eb
-     - routed, sign-off slack and electrical
+     - whole sign-off
      - +0.445 (sign-off)
      - 0
      - +0.095 (sign-off)
      - 53 after repair, 2 at the last re-route
-     - not run (no and2_0 cells)
+     - 0
      - 125,695 with taps
      - 939,123 (with taps)
      - *Run 09: cells out of the bank gaps, and2_0 barred, setup margin before routing*
+   * - 10
+     - 01caaa3
+     - whole sign-off, stopped before DRC
+     - +0.356 (flow)
+     - 0
+     - +0.110 (flow)
+     - 50 after repair, 6 at the last re-route
+     - not run
+     - 85,441
+     - not recorded
+     - *Run 10: the tree's own slew aim taken out*
+   * - 11
+     - 545045c
+     - whole sign-off, SIGNOFF PASS
+     - +0.429 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - 50 after repair, 6 at the last re-route
+     - 0
+     - 85,441
+     - 912,873
+     - *Run 11: third whole sign-off, SIGNOFF PASS*
+   * - 12
+     - 545045c and trial settings
+     - global and detailed route, four trials
+     - +0.035 to +0.356 (flow)
+     - 0
+     - n/a
+     - 50 to 130 after repair
+     - 0 router
+     - n/a
+     - n/a
+     - *Run 12: routability-driven placement trials, none adopted*
+   * - 13
+     - 06a7651
+     - sign-off without DRC, LVS and mutants, every revision
+     - +0.521 (sign-off)
+     - 0
+     - +0.088 (sign-off)
+     - 59 after repair, 2 at the last re-route
+     - 0 router
+     - 83,257 (126,681 with taps)
+     - 900,878
+     - *Run 13: axi_clk balanced for the routed trees*
