@@ -27,8 +27,10 @@ Supplies
   and east edges. The top joins them there on met5. The block's static drop
   budget is its share of the 3% per rail limit, measured from those pins
   only; the top's own drop adds to it.
-* The block draws about 140 mW at typical, 70 mW of it in the 14 SRAM
-  macros (the SRAM figure is an estimate from 5 mW a macro).
+* Sign-off put the block at 262 mW at tt_025C_1v80 in the sustained
+  workload run (run 13, every revision within 0.5 mW). The SRAMs' share is
+  an estimate, because their Liberty is typical only and their power is
+  taken as 5 mW a macro.
 
 Clocks
 ------
@@ -147,8 +149,8 @@ Netlist
 
 ``position_decoder.v`` is the flow's final netlist. It has no supply pins
 and contains no fill, decap or tap cells, so LVS at the top must take the
-supplies from the layout. It does contain the 107 antenna diodes and the
-118 tie cells.
+supplies from the layout. It does contain the antenna diodes (57 in the
+base revision) and the tie cells (122).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -167,34 +169,48 @@ Timing models
   ``set_driving_cell``. The model writer counts the clock pin's driving cell
   into every arc, which at the top makes hold on the block's inputs look
   better than flat timing does.
-* The top must balance its clock tree to the insertion delay below. Against
-  the clock edge at the pin, the inputs need up to 3.66 ns of hold at the
-  slow corner.
+* The top must balance its clock tree to the insertion delays below. The
+  two clock pins' insertion delays differ by 31 ps at most at any corner.
+  Against the clock edge at the pin, the inputs need up to 3.50 ns of hold
+  at the slow corner.
+* Paths into and out of the SRAMs are timed on their typical view at every
+  corner, so the arcs that pass an SRAM are estimates. No port reaches an
+  SRAM without a register between them.
 
 .. list-table:: Model arcs against the clock edge at the pin, with ideal
-   input slew and no load
+   input slew and no load (``make views-check`` on run 13's layouts).
+   Insertion and clock to output are given as base revision / revision B,
+   setup and hold for the base revision as pixel / AXI4-Lite.
    :header-rows: 1
 
    * - corner
-     - insertion, ``clk`` / ``axi_clk``
+     - insertion ``clk``
+     - insertion ``axi_clk``
      - latest clock to output
      - setup, pixel / AXI4-Lite
      - hold, pixel / AXI4-Lite
    * - slow
-     - 4.567 / 4.269 ns
-     - 7.476 ns (``pos_*``)
-     - -0.112 / -0.128 ns
-     - 3.658 / 3.636 ns
+     - 4.250 / 4.254 ns
+     - 4.223 / 4.223 ns
+     - 6.968 / 6.970 ns (``pos_*``)
+     - -0.053 / -0.697 ns
+     - 3.425 / 3.502 ns
    * - typical
-     - 2.457 / 2.292 ns
-     - 3.973 ns
-     - -0.232 / -0.176 ns
-     - 1.942 / 1.964 ns
+     - 2.280 / 2.282 ns
+     - 2.285 / 2.286 ns
+     - 3.678 / 3.679 ns
+     - -0.203 / -0.508 ns
+     - 1.850 / 1.921 ns
    * - fast
-     - 1.625 / 1.519 ns
-     - 2.594 ns
-     - -0.218 / -0.196 ns
-     - 1.293 / 1.316 ns
+     - 1.502 / 1.503 ns
+     - 1.517 / 1.517 ns
+     - 2.375 / 2.376 ns
+     - -0.229 / -0.414 ns
+     - 1.230 / 1.298 ns
+
+Setup and hold of the ports differ between the revisions by 20 ps at most
+(pixel setup at the slow corner, -0.053 ns in the base and -0.047 ns in
+revision B).
 
 Constraints
 ~~~~~~~~~~~
@@ -224,10 +240,8 @@ Checks of the views
 * Timed in a wrapper, every port group has clock to output, setup and hold
   arcs, the fast model is faster than the slow one on each, and typical
   lies between them on clock to output.
-* Each SPEF reads back onto ``position_decoder.v`` (80,455 instances,
-  86,345 nets) and annotates every driver that has a load. The 404 drivers
-  without parasitics drive no load (unused SRAM and adder outputs and the
-  free outputs of tie cells).
-
-The total net capacitance is 1,475 pF in the slow SPEF, 1,312 pF in the
-typical one and 1,151 pF in the fast one.
+* Each SPEF reads back onto ``position_decoder.v`` (83,257 instances and
+  88,904 nets in the base revision, 83,510 and 89,153 in revision B) and
+  annotates every driver that has a load. The 445 drivers without
+  parasitics drive no load (unused SRAM and adder outputs and the free
+  outputs of tie cells).
