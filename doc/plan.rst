@@ -874,3 +874,11 @@ Departures from the architecture plan
   strips were almost empty.
 * The corner threshold resets to 80, because the plan's 256 lies above the
   weakest corner scores near +-44 degrees (about 160 at a score shift of 3).
+* The two trees are balanced by delay cells at the axi_clk pin, with
+  axi_clk made 0.3 ns late on the placement estimates, because routing adds
+  that much more to the core-wide clk tree at the slow corner (run 13). The
+  routed mean insertion delays then differ by 1 ps at the slow corner and
+  22 ps at the fast one.
+* New flops of an ECO are placed among the registers of the clock leaf they
+  join, so that the frozen leaf keeps its slew, and the data wires go to
+  them.
