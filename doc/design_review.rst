@@ -156,7 +156,9 @@ not yet run; the README lists what is open.
        add this to the setup and hold uncertainty between the two clocks,
        and the integration notes require the top to hold it.
      - Sign-off timing in both modes at both corners with the added
-       uncertainty; the integration notes.
+       uncertainty; the integration notes; ``make clock-report``, which holds
+       the two trees' mean insertion delays within 0.1 ns of each other at
+       both corners (passed on run 13's layout, -1 ps and -22 ps).
    * - S3
      - A dot is dark in a light cell and bright in a dark one, so a plain
        threshold reads every bit of one axis inverted, and the vote agrees
