@@ -193,6 +193,6 @@ reset passes through clocked stages and is unknown for its first five
 fails it, as IEEE 1800 requires. The other assertions are implications and
 pass vacuously there. Verilator starts from zeros and never saw it. The
 testbench now holds the design's assertions off until it releases the first
-reset, by which time the core reset has acted. After that the ``registers``
-run passed in the simulator with no assertion failure (base revision, seed
-1). The other runs were not repeated in the simulator after the change.
+reset, by which time the core reset has acted. After that every run passed in
+the simulator with no assertion failure, the twelve of the base revision and
+the twelve of revision B (seed 1, commit 11137f7's sources).
