@@ -734,7 +734,8 @@ Revisions
 ---------
 
 Two revisions ship. The base revision is the RTL frozen at commit 9150d2e
-(tag ``rtl-freeze``). Revision B adds two functional changes to it by ECO,
+(tag ``rtl-freeze``). Release 1.0 of both revisions is built from commit
+11137f7. Revision B adds two functional changes to it by ECO,
 first the tie hold and then the vote-margin flag. Each change is a patch to
 the frozen RTL, model and testbench, and a scripted change of the previous
 revision's routed layout. INFO's revision code reads 0x01 in the base revision, 0x03 with

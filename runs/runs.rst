@@ -162,3 +162,14 @@ stage says otherwise. Area is standard-cell area without taps.
      - 83,257 (126,681 with taps)
      - 900,878
      - *Run 13: axi_clk balanced for the routed trees*
+   * - 14
+     - 11137f7
+     - ``make signoff``, every revision, SIGNOFF PASS on each
+     - +0.521 / +0.392 / +0.358 (sign-off; base / ECO 1 / ECO 2)
+     - 0
+     - +0.088 / +0.088 / +0.089
+     - 59 after repair, 2 at the last re-route (base)
+     - 0
+     - 83,243 / 83,470 / 83,496
+     - 900,878 / 903,554 / 903,868
+     - *Run 14: release sign-off of both revisions*
