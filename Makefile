@@ -371,7 +371,8 @@ ci:
 # count.
 SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
 SIGNOFF_BUILDS ?= final gds eco-sources eco1-synth eco2-synth eco1-gds eco2-gds
-SIGNOFF_SCRIPTS ?= scan-shift reset-x check-floorplan clock-report route-overflow utilization eco1-count eco2-count
+SIGNOFF_SCRIPTS ?= scan-shift reset-x check-floorplan clock-report route-overflow utilization eco1-count eco2-count \
+    eco1-equiv eco2-equiv
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff utilization
@@ -538,6 +539,17 @@ endef
 $(eval $(call eco_synthesis,eco1,$(ECO1_SOURCES)))
 $(eval $(call eco_synthesis,eco2,$(ECO2_SOURCES)))
 .PHONY: eco1-synth eco2-synth
+
+# ECO EQUIVALENCE
+# Each revision's routed netlist is proved equal to its patched RTL.
+.PHONY: eco1-equiv eco2-equiv
+eco1-equiv: eco1-final eco-sources
+	@$(MAKE) --no-print-directory equiv NETLIST=$(ECO1_BUILD)/final.v RTL_FILES="$(ECO1_RTL_FILES)" \
+	    CHECK_BUILD=$(CHECK_BUILD)/eco1
+
+eco2-equiv: eco2-final eco-sources
+	@$(MAKE) --no-print-directory equiv NETLIST=$(ECO2_BUILD)/final.v RTL_FILES="$(ECO2_RTL_FILES)" \
+	    CHECK_BUILD=$(CHECK_BUILD)/eco2
 
 # HAND-OFF VIEWS OF REVISION B
 # The same views and checks, from the second ECO's routed results.

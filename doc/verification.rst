@@ -110,6 +110,11 @@ Own checks
      - the latest netlist of the flow is proved equal to the RTL, scan held
        off
      - a netlist copy with an output buffer turned into an inverter
+   * - ``make eco1-equiv``, ``make eco2-equiv``
+     - each ECO revision's routed netlist is proved equal to its patched
+       RTL, scan held off (equivalent on run 13's layouts)
+     - the first ECO's netlist against the base RTL, which it must not
+       equal (not equivalent, 48 registers without partner)
    * - ``make scan-shift``
      - a pattern shifted through each of the 16 chains arrives after exactly
        the chain's length
