@@ -121,6 +121,11 @@ worst path moves into the compare, through the new tie detection, as the
 specification's compare reserve foresaw. Hold is set by the AXI inputs at
 the fast corner in every revision.
 
+After the run, ``make eco1-equiv`` and ``make eco2-equiv`` joined the
+scripts of ``make signoff`` (commit 7647edd). They ran on the same layouts
+in the working checkout, and the routed netlist of each ECO revision was
+proved equal to its patched RTL.
+
 Not run here: the hand-off views, which ``make views`` and ``make
 views-eco2`` built and checked in the working checkout from the same layouts
 (run 13).
