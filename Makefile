@@ -367,12 +367,12 @@ ci:
 
 # SIGN-OFF
 # Every level and revision to GDS, the whole sign-off on every configuration,
-# then the project's own scripts. It ends on each verdict and the scripts'
-# count.
+# then the project's own scripts, the hand-off views of both shipped
+# revisions among them. It ends on each verdict and the scripts' count.
 SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
 SIGNOFF_BUILDS ?= final gds eco-sources eco1-synth eco2-synth eco1-gds eco2-gds
 SIGNOFF_SCRIPTS ?= scan-shift reset-x check-floorplan clock-report route-overflow utilization eco1-count eco2-count \
-    eco1-equiv eco2-equiv
+    eco1-equiv eco2-equiv views-check views-eco2
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff utilization
