@@ -23,10 +23,8 @@ of padding, or a density of 0.42, pushed logic out of the band, and 1,100 to
 closed in five iterations from 7,189 violations to none, so the adjustments
 were lowered to 0.3, 0.25, 0.05 and 0.05.
 
-.. code-block:: text
-
-    [INFO GRT-9010] 1260 gcell edges exceed the adjusted capacity by 1295 tracks;
-    all have free tracks.
+The router's last report gave 1,260 gcell edges over the adjusted capacity
+by 1,295 tracks, all with free tracks (``tools/excerpts/run05_route.txt``).
 
 Repair after routing. Extraction read the tiles' tree paths 0.38 ns later
 than the global-route estimate (-0.297 ns), so the route-stage repair keeps

@@ -2,16 +2,11 @@ Run 12: routability-driven placement trials, none adopted
 =========================================================
 
 Run 11's global route ends its rounds with 68 gcell edges over the adjusted
-capacity, all with free physical tracks. The router stops there on its own
-(GRT-9010), although 94 rounds of the 100 allowed are left:
-
-.. code-block:: text
-
-    Overflow of the first routes: 34380 tracks on 21769 gcell edges
-    Start extra iteration 5/100  ->  69 tracks on 68 gcell edges
-    68 gcell edges exceed the adjusted capacity by 69 tracks; all have free tracks.
-    Tightest area (2277.0, 1104.0) (2304.6, 1131.6) um: 102% of what detailed
-    routing can fill; 0.0% of the die is above 100%.
+capacity, all with free physical tracks. The router stops there on its own,
+although 94 rounds of the 100 allowed are left. The first routes overflowed
+21,769 edges by 34,380 tracks, round 5 left 68 edges over by 69 tracks, and
+the busiest area (x 2,277 um, y 1,104 um) stood at 102% of what the router
+reckons detailed routing can fill (``tools/excerpts/run12_route.txt``).
 
 After the route stage's repair 50 edges are over, each by one track: 14 in
 the lattice fitter (x 2,200 to 2,600 um), 24 in correlator tiles 0, 1, 2, 3
@@ -58,7 +53,7 @@ trial rebuilt the flow from placement at 4 threads in a folder of its own.
 Plain routability-driven placement gave the same placement: the estimate
 stayed under the placer's threshold, so no cell swelled. With the demand
 aimed at 0.8 the cells swelled, routes came out fuller than before and the
-placer took the swelling back (GPL-9034), leaving a worse spread. With the
+placer took the swelling back, leaving a worse spread. With the
 layer adjustments the placer saw less capacity everywhere and spread the
 band's logic into the channels. The last trial was stopped during its
 re-route with 11,040 tracks over.

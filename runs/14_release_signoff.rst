@@ -84,8 +84,12 @@ configuration's figures with the ones that run 13 recorded and passed.
      - 28 of 30, 19 of 20
 
 For the first ECO the project's count of added cells reads four more than
-sign-off's frozen table. We have not found the cause. Both are under the
-limit of 250, by 23 and 27 cells.
+sign-off's frozen table. Both are under the limit of 250, by 23 and 27
+cells. The cell lists that sign-off writes of the start and the final
+layout, read after the run, give the cause: the four are the antenna diodes
+that the ECO's antenna repair added (ANTENNA_45 to ANTENNA_48). The
+project's count takes them as added cells and sign-off's table leaves them
+out. The other 223 added cells are the same in both.
 
 Worst paths (``scripts/worst_paths.py`` on sign-off's reports):
 

@@ -173,3 +173,14 @@ stage says otherwise. Area is standard-cell area without taps.
      - 83,243 / 83,470 / 83,496
      - 900,878 / 903,554 / 903,868
      - *Run 14: release sign-off of both revisions*
+   * - 15
+     - 11137f7 and trial scripts
+     - global route only, eight trials
+     - -0.068 to -0.001 (flow, global routes)
+     - n/a
+     - n/a
+     - 53 to 83 at the router's stop
+     - n/a
+     - n/a
+     - n/a
+     - *Run 15: where the global router stops, and padding in crowded gcells*
