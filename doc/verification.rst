@@ -54,7 +54,7 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. The
-last draw caught 28 of 30 and 18 of 20.
+draw of run 08 caught 28 of 30 and 18 of 20.
 
 One of its four survivors, ``position_output`` ``word_failed`` never reset, is
 answered by ``test=reset_short``. The synchronized core reset always holds a
@@ -63,8 +63,9 @@ clk edge, which loads the flop with 0, so only a pulse of the reset pin under
 pulse in the cycle in which a failed word leaves. Without the reset the flop
 stays 1 into the next edge, error_count becomes 1 and STATUS reads
 0x0001_0000 instead of 0. We saw the run fail on a copy of the RTL with that
-reset removed, and pass on the RTL. Sign-off's mutant check has not been
-run again since.
+reset removed, and pass on the RTL. The release runs 14 and 16, and CI on
+commit 23fe565, caught 28 of 30 and 19 of 20, with mutants 3, 10 and 99
+left.
 
 The other three cannot change anything that the specification defines at the
 ports or registers, whatever the stimulus, so they stay listed here rather
@@ -112,7 +113,10 @@ Own checks
      - a netlist copy with an output buffer turned into an inverter
    * - ``make eco1-equiv``, ``make eco2-equiv``
      - each ECO revision's routed netlist is proved equal to its patched
-       RTL, scan held off (equivalent on run 13's layouts)
+       RTL, scan held off (equivalent on run 13's layouts and in run 16).
+       Sign-off's own comparison leaves 4 compare points of each ECO
+       revision, the correlator's entry registers among them, to random
+       cycles (run 16), and this proof covers them
      - the first ECO's netlist against the base RTL, which it must not
        equal (not equivalent, 48 registers without partner)
    * - ``make scan-shift``

@@ -184,3 +184,14 @@ stage says otherwise. Area is standard-cell area without taps.
      - n/a
      - n/a
      - *Run 15: where the global router stops, and padding in crowded gcells*
+   * - 16
+     - 23fe565
+     - ``make signoff``, every revision, on a new machine
+     - +0.521 / +0.392 / +0.358 (sign-off; base / ECO 1 / ECO 2)
+     - 0
+     - +0.088 / +0.088 / +0.089
+     - 59 after repair, 2 at the last re-route (base)
+     - 0
+     - 83,243 / 83,470 / 83,496
+     - 900,878 / 903,554 / 903,868
+     - *Run 16: release check on a new machine*
