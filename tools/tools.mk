@@ -27,6 +27,16 @@ equivalence = (cd $(1) && $(EQUIV) --config job.yaml > $(2) 2>&1)
 # kit's cell and SRAM models.
 SIM_MODELS := tools/sim_models.f
 simulate = $(SIM) sim --threads $(4) --build-threads $(4) -f $(SIM_MODELS) $(1) --top $(2) $(3) > $(5) 2>&1
+# $(call simulate_start,START,MODULES) gives the options of a run's start
+# state: x, every register unknown (four-state simulation's own start, as a
+# netlist starts); zero, every register at 0; random:SEED, two-state values
+# drawn from SEED in the registers of MODULES, with the run compared against a
+# four-state one.
+simulate_start = $(if $(filter zero,$(1)),--x-initial 0,$(if $(filter random:%,$(1)),--two-state=$(1) \
+    $(addprefix --two-state-module ,$(2))))
+# $(call lint,SOURCES,TOP,LOG) fails where the lint rules find a fault, such as
+# an assignment that cuts a value's width. A signal that is never read passes.
+lint = $(SIM) sim --lint-only --verilator-lints -W all -f $(SIM_MODELS) $(1) --top $(2) > $(3) 2>&1
 
 # The router's last count of gcell edges over the adjusted capacity in a
 # stage's log, or nothing where the log has none.
