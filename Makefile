@@ -1,5 +1,6 @@
 include tools/tools.mk
 include eco/eco.mk
+include tests/unit/unit.mk
 
 FLOW_BUILD := build/flow
 FLOW_THREADS ?= 4
@@ -22,8 +23,8 @@ FLOW_COMMON := flow/common.tcl flow/settings/floorplan.tcl $(LAYOUT_OPTIONS)
 # rewritten only when its content differs.
 define hash_inputs
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(1) > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # Tool versions and the kit's views count as inputs of every stage.
@@ -35,8 +36,8 @@ KIT_FILES := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__s
 
 $(FLOW_BUILD)/tools.txt: FORCE
 	@mkdir -p $(@D)
-	@{ ($(tool_versions)) 2>&1 | sed '/^generated-by/d'; sha256sum $(KIT_FILES); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ ($(tool_versions)) 2>&1 | sed '/^generated-by/d'; sha256sum $(KIT_FILES); } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # MACRO VIEWS
 $(FLOW_BUILD)/macros.hash: FORCE $(FLOW_BUILD)/tools.txt
@@ -200,8 +201,8 @@ VIEWS := $(addprefix $(VIEWS_BUILD)/position_decoder, .gds .lef .v _func.sdc _sc
 
 $(VIEWS_BUILD)/tools.txt: FORCE
 	@mkdir -p $(@D)
-	@{ ($(tool_versions)) 2>&1 | sed '/^generated-by/d'; sha256sum $(VIEWS_KIT_FILES); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ ($(tool_versions)) 2>&1 | sed '/^generated-by/d'; sha256sum $(VIEWS_KIT_FILES); } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(VIEWS_BUILD)/database.hash: FORCE
 	$(call hash_inputs,$(FLOW_BUILD)/final.odb $(wildcard $(FLOW_BUILD)/macros/*.lef $(FLOW_BUILD)/macros/*.lib))
@@ -301,8 +302,9 @@ utilization: check-floorplan
 	@grep '^note utilization' $(FLOW_BUILD)/check_floorplan.log
 	@! grep -q '^note utilization.* not met$$' $(FLOW_BUILD)/check_floorplan.log
 
+EARLY_JOBS ?= 4
 early: $(PLACED_DEF)
-	signoff run signoff/position_decoder.toml --early $(PLACED_DEF) --out $(FLOW_BUILD)/early
+	signoff run signoff/position_decoder.toml --early $(PLACED_DEF) -j $(EARLY_JOBS) --out $(FLOW_BUILD)/early
 
 clean:
 	rm -rf $(FLOW_BUILD)
@@ -339,9 +341,6 @@ cases-check-case: $(MODEL_BUILD)/cases/cases.svh
 	if ($(call compare_cases,$(MODEL_BUILD)/cases_bad)); then echo "the case check passed a changed file"; exit 1; fi
 	echo "the case check failed the changed file, as it must"
 
-unit:
-	for bench in tests/unit/*/run.sh; do sh $$bench || exit 1; done
-
 function:
 	signoff run signoff/position_decoder.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/function
 
@@ -351,19 +350,19 @@ function:
 layout-check: final gds
 	signoff run signoff/position_decoder.toml --only slack,routing,grid,macros,placement,constrained,exceptions -j 8 --out build/signoff/layout
 
-# The function checks run beside the layout flow, each at its own thread
-# count, so that CI keeps within the machine's cores.
-CI_FUNCTION ?= model-test cases-check cases-check-case unit function
-CI_LAYOUT ?= final gds views views-check check-floorplan check-floorplan-case early \
-    layout-check equiv scan-shift scan-shift-case reset-x reset-x-case clock-report route-overflow utilization
+# The function checks run beside the layout flow; once the layout is built,
+# sign-off's layout checks, the hand-off views and the project's scripts run
+# side by side, each at its own thread count, so that CI keeps within the
+# machine's cores (scripts/run_ci.sh).
+CI_FUNCTION ?= model-test cases-check cases-check-case lint lint-case unit unit-case function
+CI_LAYOUT ?= final gds
+CI_SIGNOFF ?= layout-check
+CI_VIEWS ?= views views-check
+CI_CHECKS ?= check-floorplan check-floorplan-case early equiv scan-shift scan-shift-case reset-x reset-x-case \
+    clock-report route-overflow utilization
 ci:
-	@mkdir -p build/checks
-	@scripts/run_checks.sh $(CI_FUNCTION) > build/checks/ci_function.txt 2>&1 & function=$$!; \
-	scripts/run_checks.sh $(CI_LAYOUT) > build/checks/ci_layout.txt 2>&1; layout=$$?; \
-	wait $$function; function=$$?; \
-	echo "FUNCTION CHECKS"; cat build/checks/ci_function.txt; \
-	echo; echo "LAYOUT CHECKS"; cat build/checks/ci_layout.txt; \
-	[ $$function -eq 0 ] && [ $$layout -eq 0 ]
+	@CI_FUNCTION="$(CI_FUNCTION)" CI_LAYOUT="$(CI_LAYOUT)" CI_SIGNOFF="$(CI_SIGNOFF)" CI_VIEWS="$(CI_VIEWS)" \
+	    CI_CHECKS="$(CI_CHECKS)" scripts/run_ci.sh
 
 # SIGN-OFF
 # Every level and revision to GDS, the whole sign-off on every configuration,

@@ -17,6 +17,32 @@ generator writes the test inputs and expected results to ``tests/cases``
 (its README lists each case). ``make model`` runs the model's tests and
 checks that the committed cases are what the generator writes today.
 
+Unit testbenches
+----------------
+
+Each group of units has its own bench under ``tests/unit``: the front end
+(registers and resets, ingest and frame control, position output, three seeds each), the
+back end (log table builder, peak finder, bit sampler, window decoder), the
+correlator with its tiles and banks (four orientations, the model's count,
+and the model's cases) and the lattice fitter with its solver. ``make unit``
+runs each bench in the four-state simulator from three start states: every
+register unknown, as a netlist starts; every register at zero; and random
+two-state values in the registers of the units under test, drawn from the
+bench's seed. A run passes when the simulator ends without error and the
+last verdict line of the bench is ``BENCH PASS``. The 54 runs passed on the
+RTL of commit 1b0cbb4 in 3 minutes at six runs side by side.
+``make unit-case`` runs the position output's bench on a copy whose
+``word_failed`` follows a good fit instead of a failed one, which fails with
+2,450 errors. ``make lint`` lints the whole RTL with the
+simulator's lint rules, and ``make lint-case`` sees it refuse a copy whose
+4-bit iteration count takes a 5-bit sum.
+
+Until commit 1b0cbb4 the unit benches ran in Verilator from zero starts,
+the front end's and the correlator's also from random ones, in 21 minutes. Their random stimulus draws differently in the
+two simulators, so counts such as the front end's discarded frames differ
+between the two for the same seed. On commit 1b0cbb4 every run passed in
+both.
+
 Top-level testbench
 -------------------
 
@@ -145,6 +171,13 @@ Own checks
      - die, utilization, macro places and halos, pin sides and order,
        routing layers, scan chains
      - ``make check-floorplan-case``, committed bad settings
+   * - ``make unit``
+     - each unit bench passes from three start states (54 runs)
+     - ``make unit-case``, the position output with ``word_failed``
+       inverted
+   * - ``make lint``
+     - the RTL passes the simulator's lint rules
+     - ``make lint-case``, a copy with a width cut
    * - ``make cases-check``
      - the committed cases equal what the model writes
      - ``make cases-check-case``, a copy with one expected word changed

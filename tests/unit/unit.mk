@@ -1,0 +1,137 @@
+# UNIT BENCHES
+# Each bench in tests/unit runs in the simulator from three start states: x,
+# every register unknown, as a netlist starts; zero, every register at 0; and
+# random, two-state values drawn in the registers of the units under test, with
+# the bench's seed. A run passes when the simulator exits 0, the last verdict
+# line of its log is BENCH PASS, and no line says BENCH FAIL. make unit runs
+# them UNIT_JOBS at a time, one thread each, and ends on a count.
+UNIT_BUILD := build/unit
+UNIT_JOBS ?= 4
+UNIT_STARTS := x zero random
+
+UNIT_FRONTEND := tests/unit/frontend
+UNIT_BACKEND := tests/unit/backend
+UNIT_CORRELATOR := tests/unit/correlator
+UNIT_FITTER := tests/unit/lattice_fitter
+UNIT_FITTER_RTL := rtl/lattice_fitter.sv rtl/lattice_indexer.sv rtl/normal_sums.sv rtl/lattice_solver.sv \
+    rtl/serial_multiplier.sv rtl/serial_divider.sv rtl/clock_gate.sv
+UNIT_CORRELATOR_RTL := rtl/clock_gate.sv rtl/signature_crc.sv rtl/template_tile.sv rtl/correlator.sv \
+    rtl/frame_bank.sv rtl/map_bank.sv
+# The correlator runs at four orientations and at the model's count.
+UNIT_ORIENTATIONS := $(shell sed -n 's/^localparam int CASE_ORIENTATIONS = \([0-9]*\);/\1/p' tests/cases/cases.svh)
+
+# $(call unit_bench,NAME,TOP,SOURCES,ARGUMENTS,UNITS,SEED) adds a run for each
+# start; UNITS are the modules whose registers the random start draws.
+unit_runs :=
+define unit_bench
+unit_runs += $(addprefix $(1).,$(UNIT_STARTS))
+unit_top_$(1) := $(2)
+unit_sources_$(1) := $(3)
+unit_arguments_$(1) := $(4)
+unit_units_$(1) := $(5)
+unit_seed_$(1) := $(6)
+endef
+
+# Front end: registers and resets, ingest and frame control, position output,
+# each with three seeds of its random traffic.
+$(foreach seed,1 2 3,$(eval $(call unit_bench,registers_tb.seed$(seed),registers_tb, \
+    rtl/reset_sync.sv rtl/clock_gate.sv rtl/reset_control.sv rtl/axi_lite_slave.sv rtl/control_registers.sv \
+    $(UNIT_FRONTEND)/registers_tb.sv,+seed=$(seed),reset_control axi_lite_slave control_registers,$(seed))))
+$(foreach seed,1 2 3,$(eval $(call unit_bench,ingest_tb.seed$(seed),ingest_tb, \
+    rtl/clock_gate.sv rtl/pixel_ingest.sv rtl/frame_control.sv $(UNIT_FRONTEND)/ingest_tb.sv, \
+    +seed=$(seed),pixel_ingest frame_control,$(seed))))
+$(foreach seed,1 2 3,$(eval $(call unit_bench,position_output_tb.seed$(seed),position_output_tb, \
+    rtl/clock_gate.sv rtl/position_output.sv $(UNIT_FRONTEND)/position_output_tb.sv, \
+    +seed=$(seed),position_output,$(seed))))
+
+# Back end.
+$(eval $(call unit_bench,log_table_builder_tb,log_table_builder_tb, \
+    rtl/log_bank.sv rtl/log_table_builder.sv $(UNIT_BACKEND)/log_table_builder_tb.sv,+seed=1,log_table_builder,1))
+$(eval $(call unit_bench,peak_finder_tb,peak_finder_tb, \
+    rtl/map_bank.sv rtl/clock_gate.sv rtl/signature_crc.sv rtl/peak_finder.sv $(UNIT_BACKEND)/peak_finder_tb.sv, \
+    +seed=1,peak_finder,1))
+$(eval $(call unit_bench,bit_sampler_tb,bit_sampler_tb, \
+    rtl/frame_bank.sv rtl/clock_gate.sv rtl/sample_axis.sv rtl/bit_sampler.sv $(UNIT_BACKEND)/bit_sampler_tb.sv, \
+    +seed=1,bit_sampler,1))
+$(eval $(call unit_bench,window_decoder_tb,window_decoder_tb, \
+    rtl/log_bank.sv rtl/clock_gate.sv rtl/log_table_builder.sv rtl/window_decoder.sv \
+    $(UNIT_BACKEND)/window_decoder_tb.sv,+seed=1,log_table_builder window_decoder,1))
+
+# Correlator, with the template tiles and the banks; the model's cases run at
+# the model's orientation count.
+$(foreach count,4 $(UNIT_ORIENTATIONS),$(eval $(call unit_bench,correlator_tb.k$(count),correlator_tb, \
+    $(UNIT_CORRELATOR_RTL) $(UNIT_CORRELATOR)/correlator_tb.sv,-GORIENTATIONS=$(count),correlator,7)))
+$(eval $(call unit_bench,correlator_tb.cases,correlator_tb, \
+    $(UNIT_CORRELATOR_RTL) $(UNIT_CORRELATOR)/correlator_tb.sv,-GORIENTATIONS=$(UNIT_ORIENTATIONS) +cases,correlator,7))
+
+# Lattice fitter and its solver.
+$(eval $(call unit_bench,lattice_fitter_tb,lattice_fitter_tb, \
+    $(UNIT_FITTER_RTL) $(UNIT_FITTER)/lattice_fitter_tb.sv,-Itests/cases -I$(UNIT_FITTER),lattice_fitter,1))
+$(eval $(call unit_bench,lattice_solver_tb,lattice_solver_tb, \
+    rtl/lattice_solver.sv rtl/serial_multiplier.sv rtl/serial_divider.sv $(UNIT_FITTER)/lattice_solver_tb.sv, \
+    -I$(UNIT_FITTER),lattice_solver,1))
+
+# $(call unit_judge,LOG,STATUS) prints pass or FAIL for a run's log.
+unit_judge = if [ $(2) -eq 0 ] && [ "$$(grep -E 'BENCH (PASS|FAIL)' $(1) | tail -n 1)" = "BENCH PASS" ] \
+    && ! grep -q 'BENCH FAIL' $(1); then echo pass; else echo FAIL; fi
+
+# Each run writes its verdict and never stops the others.
+# $(call unit_start,RUN) is the start state of a run such as ingest_tb.seed2.random.
+unit_start = $(patsubst .%,%,$(subst random,random:$(unit_seed_$(basename $(1))),$(suffix $(1))))
+$(UNIT_BUILD)/%.verdict: FORCE
+	@mkdir -p $(UNIT_BUILD)
+	@$(call simulate,$(unit_sources_$(basename $*)),$(unit_top_$(basename $*)),-Itests/cases \
+	    $(unit_arguments_$(basename $*)) $(call simulate_start,$(call unit_start,$*),$(unit_units_$(basename $*))), \
+	    1,$(UNIT_BUILD)/$*.log); \
+	status=$$?; \
+	verdict=$$($(call unit_judge,$(UNIT_BUILD)/$*.log,$$status)); \
+	echo "$$verdict $*: $$(grep -h -E 'checks|FIGURE|outcome' $(UNIT_BUILD)/$*.log | tr '\n' ' ')" > $@
+
+.PHONY: unit unit-runs unit-case lint lint-case
+unit-runs: $(addprefix $(UNIT_BUILD)/,$(addsuffix .verdict,$(unit_runs)))
+
+unit:
+	@rm -f $(UNIT_BUILD)/*.verdict
+	@$(MAKE) --no-print-directory -j $(UNIT_JOBS) unit-runs
+	@for run in $(unit_runs); do \
+	    test -f $(UNIT_BUILD)/$$run.verdict || echo "FAIL $$run: no verdict"; \
+	    cat $(UNIT_BUILD)/$$run.verdict 2>/dev/null; \
+	done > $(UNIT_BUILD)/summary.txt
+	@cat $(UNIT_BUILD)/summary.txt
+	@echo "$$(grep -c '^pass' $(UNIT_BUILD)/summary.txt) passed, $$(grep -c '^FAIL' $(UNIT_BUILD)/summary.txt) failed"
+	@! grep -q '^FAIL' $(UNIT_BUILD)/summary.txt
+
+# A copy of the position output in which a failed fit is flagged as good must
+# fail its bench.
+unit-case:
+	@mkdir -p $(UNIT_BUILD)/case
+	sed 's/word_failed <= last \&\& !fit_ok;/word_failed <= last \&\& fit_ok;/' rtl/position_output.sv \
+	    > $(UNIT_BUILD)/case/position_output.sv
+	@! cmp -s rtl/position_output.sv $(UNIT_BUILD)/case/position_output.sv || { echo "the copy is unchanged"; exit 1; }
+	@if $(call simulate,rtl/clock_gate.sv $(UNIT_BUILD)/case/position_output.sv $(UNIT_FRONTEND)/position_output_tb.sv, \
+	        position_output_tb,+seed=1,1,$(UNIT_BUILD)/case/position_output.log) \
+	    && [ "$$($(call unit_judge,$(UNIT_BUILD)/case/position_output.log,0))" = pass ]; then \
+	    echo "the bench passed a position output that flags failed fits as good"; exit 1; fi
+	@grep -E 'checks|BENCH' $(UNIT_BUILD)/case/position_output.log | head -5
+	@echo "the bench failed the changed unit, as it must"
+
+# LINT
+# The whole RTL, with the lint rules that the simulator takes.
+lint:
+	@mkdir -p $(UNIT_BUILD)
+	@$(call lint,$(RTL_FILES),$(CHECK_TOP),$(UNIT_BUILD)/lint.log); \
+	status=$$?; grep -v -E '^(/.*/libs.ref/|poppy: warning: [0-9]+ more like)' $(UNIT_BUILD)/lint.log; \
+	[ $$status -eq 0 ] && echo "LINT PASS" || { echo "LINT FAIL"; exit 1; }
+
+# A copy of the RTL whose position output adds a 5-bit one to its 4-bit
+# iteration count must fail.
+lint-case:
+	@mkdir -p $(UNIT_BUILD)/case
+	sed "s/iteration <= iteration + 4'd1;/iteration <= iteration + 5'd1;/" rtl/position_output.sv \
+	    > $(UNIT_BUILD)/case/position_output_lint.sv
+	@! cmp -s rtl/position_output.sv $(UNIT_BUILD)/case/position_output_lint.sv || { echo "the copy is unchanged"; exit 1; }
+	@if $(call lint,$(filter-out rtl/position_output.sv,$(RTL_FILES)) $(UNIT_BUILD)/case/position_output_lint.sv, \
+	        $(CHECK_TOP),$(UNIT_BUILD)/case/lint.log); then \
+	    echo "the lint passed an assignment that cuts a width"; exit 1; fi
+	@grep -i 'width' $(UNIT_BUILD)/case/lint.log
+	@echo "the lint failed the changed copy, as it must"
