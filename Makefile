@@ -358,11 +358,11 @@ CI_FUNCTION ?= model-test cases-check cases-check-case lint lint-case unit unit-
 CI_LAYOUT ?= final gds
 CI_SIGNOFF ?= layout-check
 CI_VIEWS ?= views views-check
-CI_CHECKS ?= check-floorplan check-floorplan-case early equiv scan-shift scan-shift-case reset-x reset-x-case \
+CI_SCRIPTS ?= check-floorplan check-floorplan-case early equiv scan-shift scan-shift-case reset-x reset-x-case \
     clock-report route-overflow utilization
 ci:
 	@CI_FUNCTION="$(CI_FUNCTION)" CI_LAYOUT="$(CI_LAYOUT)" CI_SIGNOFF="$(CI_SIGNOFF)" CI_VIEWS="$(CI_VIEWS)" \
-	    CI_CHECKS="$(CI_CHECKS)" scripts/run_ci.sh
+	    CI_SCRIPTS="$(CI_SCRIPTS)" scripts/run_ci.sh
 
 # SIGN-OFF
 # Every level and revision to GDS, the whole sign-off on every configuration,

@@ -195,3 +195,14 @@ stage says otherwise. Area is standard-cell area without taps.
      - 83,243 / 83,470 / 83,496
      - 900,878 / 903,554 / 903,868
      - *Run 16: release check on a new machine*
+   * - 17
+     - 23fe565 and trial scripts
+     - global route by a second router, read back into the route stage
+     - n/a
+     - n/a
+     - n/a
+     - 0 by the second router's count; 3,593 by the flow's after repair
+     - n/a
+     - n/a
+     - n/a
+     - *Run 17: a second global router on the same placement*
