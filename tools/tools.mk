@@ -37,6 +37,9 @@ simulate_start = $(if $(filter zero,$(1)),--x-initial 0,$(if $(filter random:%,$
 # $(call lint,SOURCES,TOP,LOG) fails where the lint rules find a fault, such as
 # an assignment that cuts a value's width. A signal that is never read passes.
 lint = $(SIM) sim --lint-only --verilator-lints -W all -f $(SIM_MODELS) $(1) --top $(2) > $(3) 2>&1
+# $(call lint_findings,LOG) prints a lint log without the warnings on the
+# kit's models and the simulator's counts of them.
+lint_findings = grep -v -E '^(/.*/libs.ref/|poppy: warning: [0-9]+ more like)' $(1)
 
 # The router's last count of gcell edges over the adjusted capacity in a
 # stage's log, or nothing where the log has none.
