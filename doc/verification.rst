@@ -175,8 +175,9 @@ Own checks
      - each unit bench passes from three start states (54 runs)
      - ``make unit-case``, the position output with ``word_failed``
        inverted
-   * - ``make lint``
-     - the RTL passes the simulator's lint rules
+   * - ``make lint``, ``make eco-lint``
+     - the RTL, and each ECO revision's patched RTL, passes the simulator's
+       lint rules (all three passed on commit 0fd3fdd)
      - ``make lint-case``, a copy with a width cut
    * - ``make cases-check``
      - the committed cases equal what the model writes

@@ -95,48 +95,21 @@ ECO1_RTL_FILES = $(call eco_rtl_files,$(ECO1_SOURCES))
 ECO2_RTL_FILES = $(call eco_rtl_files,$(ECO2_SOURCES))
 
 # LINT
-# Every revision is linted as the frozen RTL is, and fails on any warning
-# that the frozen RTL does not give too. Warnings are compared without their
-# folder, line and column, which the patches move.
+# Every revision's RTL passes the simulator's lint rules, as the frozen RTL
+# does (make lint, whose bad case is make lint-case).
 ECO_LINT := $(ECO_BUILD)/lint
 ECO_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-ECO_FROZEN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-ECO_KIT := $(PDK_ROOT)/sky130A/libs.ref
-ECO_LINT_LIBRARIES := $(addprefix -v ,$(ECO_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
-    $(ECO_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
-    $(ECO_KIT)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
-    $(ECO_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v)
-ECO_LINT_OPTIONS := --lint-only -Wall -Wno-fatal --timing --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY=
-
-define eco_lint_waivers
-`verilator_config
-lint_off -file "*/sky130_fd_sc_hd/verilog/*"
-lint_off -file "*/sky130_sram_macros/verilog/*"
-endef
-
-# $(call eco_lint_run,NAME,FILES)
-eco_lint_run = verilator $(ECO_LINT_OPTIONS) $(ECO_BUILD)/kit.vlt $(ECO_LINT_LIBRARIES) $(2) --top-module $(ECO_TOP) \
-        -Mdir $(ECO_LINT)/$(1) > $(ECO_LINT)/$(1).log 2>&1 \
-        || { tail -20 $(ECO_LINT)/$(1).log; echo "ECO LINT FAIL: $(1) does not build"; exit 1; }; \
-    grep '^%Warning' $(ECO_LINT)/$(1).log \
-        | sed 's|^%Warning-\([A-Z0-9_]*\): \([^:]*/\)\{0,1\}\([^/:]*\):[0-9]*:[0-9]*: |\1 \3: |' \
-        | LC_ALL=C sort -u > $(ECO_LINT)/$(1).warnings
 
 eco-lint: eco-sources
 	@mkdir -p $(ECO_LINT)
-	$(file >$(ECO_BUILD)/kit.vlt,$(eco_lint_waivers))
-	@$(call eco_lint_run,frozen,$(ECO_FROZEN_RTL_FILES))
-	@$(call eco_lint_run,eco1,$(ECO1_RTL_FILES))
-	@$(call eco_lint_run,eco2,$(ECO2_RTL_FILES))
 	@failed=0; \
 	for revision in eco1 eco2; do \
-	    LC_ALL=C comm -13 $(ECO_LINT)/frozen.warnings $(ECO_LINT)/$$revision.warnings > $(ECO_LINT)/$$revision.new; \
-	    if [ -s $(ECO_LINT)/$$revision.new ]; then \
-	        echo "ECO LINT FAIL: $$revision gives warnings that the frozen RTL does not:"; \
-	        sed 's/^/    /' $(ECO_LINT)/$$revision.new; \
-	        failed=1; \
+	    if [ $$revision = eco1 ]; then files="$(ECO1_RTL_FILES)"; else files="$(ECO2_RTL_FILES)"; fi; \
+	    if $(call lint,$$files,$(ECO_TOP),$(ECO_LINT)/$$revision.log); then \
+	        echo "lint $$revision: passed"; \
 	    else \
-	        echo "lint $$revision: $$(wc -l < $(ECO_LINT)/$$revision.warnings) warnings, all given by the frozen RTL too"; \
+	        $(call lint_findings,$(ECO_LINT)/$$revision.log); \
+	        echo "ECO LINT FAIL: $$revision"; failed=1; \
 	    fi; \
 	done; \
 	exit $$failed

@@ -120,7 +120,7 @@ unit-case:
 lint:
 	@mkdir -p $(UNIT_BUILD)
 	@$(call lint,$(RTL_FILES),$(CHECK_TOP),$(UNIT_BUILD)/lint.log); \
-	status=$$?; grep -v -E '^(/.*/libs.ref/|poppy: warning: [0-9]+ more like)' $(UNIT_BUILD)/lint.log; \
+	status=$$?; $(call lint_findings,$(UNIT_BUILD)/lint.log); \
 	[ $$status -eq 0 ] && echo "LINT PASS" || { echo "LINT FAIL"; exit 1; }
 
 # A copy of the RTL whose position output adds a 5-bit one to its 4-bit
