@@ -96,7 +96,8 @@ views stay in ``build/views/base`` and revision B's, which ``make views-eco2``
 builds from the second ECO's layout in ``build/eco2``, in
 ``build/views/eco2``. They are not committed, so the sign-off's ``[[rebuilt]]``
 table does not apply to them. ``make views-check`` reads them back with
-OpenROAD and prints the figures below.
+OpenROAD, a reader other than the tool that wrote them, and prints the
+figures below.
 
 .. list-table::
    :header-rows: 1
