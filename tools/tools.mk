@@ -40,8 +40,3 @@ lint = $(SIM) sim --lint-only --verilator-lints -W all -f $(SIM_MODELS) $(1) --t
 # $(call lint_findings,LOG) prints a lint log without the warnings on the
 # kit's models and the simulator's counts of them.
 lint_findings = grep -v -E '^(/.*/libs.ref/|poppy: warning: [0-9]+ more like)' $(1)
-
-# The router's last count of gcell edges over the adjusted capacity in a
-# stage's log, or nothing where the log has none.
-# $(call route_overflow,LOG)
-route_overflow = sed -n 's/.*GRT-9010\] \([0-9]*\) gcell edges exceed.*/\1/p' $(1) | tail -n 1
