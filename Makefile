@@ -99,8 +99,12 @@ kit_route := $(FAST_LIBRARY)
 kit_route_detail := $(FAST_LIBRARY)
 kit_final := $(FAST_LIBRARY) $(wildcard $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre)
 
+# Scripts that a stage sources beside common.tcl and its settings.
+sources_route := flow/reroute.tcl
+sources_route_detail := flow/reroute.tcl
+
 stage_inputs = flow/$(1).tcl $(FLOW_COMMON) $(addprefix flow/settings/,$(addsuffix .tcl,$(settings_$(1)))) \
-    $(kit_$(1)) $(SDC_FILES) $(FLOW_BUILD)/$(previous_$(1)).hash $(FLOW_BUILD)/tools.txt
+    $(sources_$(1)) $(kit_$(1)) $(SDC_FILES) $(FLOW_BUILD)/$(previous_$(1)).hash $(FLOW_BUILD)/tools.txt
 
 define layout_stage
 result_$(1) := $(FLOW_BUILD)/$(1).odb
@@ -490,15 +494,18 @@ reset-x-case:
 	@echo "reset-x found unknown outputs without a reset, as it must"
 
 # GLOBAL-ROUTE OVERFLOW
-# Edges over the adjusted capacity after the route stage's repair, which the
-# first detailed route follows, and after the detailed stage's re-route.
+# Edges over the adjusted capacity in the global routes that each detailed
+# route follows: the route stage's, after repair, antennas and the rounds of
+# rerouting, and the detailed stage's re-route. Each stage counts them from the
+# router's markers, after a session that changes nothing, and prints its last
+# line for this check.
 .PHONY: route-overflow
 route-overflow:
 	@failed=0; \
 	for stage in route route_detail; do \
 	    log=$(FLOW_BUILD)/$$stage.log; \
 	    if [ ! -f $$log ]; then echo "FAIL $$stage: no log $$log"; failed=1; continue; fi; \
-	    edges=$$($(call route_overflow,$$log)); \
+	    edges=$$(sed -n "s/^route_overflow $$stage: \([0-9][0-9]*\) gcell edges over .*/\1/p" $$log | tail -n 1); \
 	    if [ -z "$$edges" ]; then echo "FAIL $$stage: no overflow count in $$log"; failed=1; \
 	    elif [ "$$edges" -gt 0 ]; then echo "FAIL $$stage: $$edges gcell edges over the adjusted capacity"; failed=1; \
 	    else echo "pass $$stage: no gcell edge over the adjusted capacity"; fi; \

@@ -10,6 +10,7 @@ set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS)
 # Options that only the installed layout tool takes come from its own file,
 # which the make include names, so that the stages stay portable.
 proc tool_options {command} { return {} }
+proc reroute_nets {nets} { error "the layout tool's options give no way to route chosen nets again" }
 if {[info exists ::env(LAYOUT_OPTIONS)]} { source $::env(LAYOUT_OPTIONS) }
 
 # LIBRARIES

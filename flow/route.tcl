@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] settings place.tcl]
 source [file join [file dirname [info script]] settings cts.tcl]
 source [file join [file dirname [info script]] settings route.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 open_stage cts
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -30,6 +31,10 @@ global_route -end_incremental
 # ANTENNAS
 repair_antennas $diode_cell -ratio_margin $antenna_margin
 check_placement
+
+# OVERFULL EDGES
+# The first detailed route follows these global routes.
+reroute_overfull route $reroute_rounds $reroute_reach_step
 check_antennas
 
 # REPORT

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] settings place.tcl]
 source [file join [file dirname [info script]] settings cts.tcl]
 source [file join [file dirname [info script]] settings route.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 open_stage route
 
 # Decap and fill cells go in before each detailed route, so that the router
@@ -48,6 +49,8 @@ repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 compare_margin 0
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental
+# The second detailed route follows these global routes.
+reroute_overfull route_detail $reroute_rounds $reroute_reach_step
 
 # SECOND ROUTE
 set violations [fill_and_route 2]

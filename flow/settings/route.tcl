@@ -5,6 +5,12 @@
 # detailed router closed in five iterations, so less is kept back.
 set layer_adjustments {met1 0.3 met2 0.25 met3 0.05 met4 0.05}
 set congestion_iterations 100
+# Rounds of rerouting the nets at the edges that the router leaves over the
+# adjusted capacity, and the step by which the reach around those edges grows
+# after a round that gains nothing: one gcell. On the layout of runs 13 to 16
+# the route stage's edges fell from 71 to none in 22 rounds (run 18).
+set reroute_rounds 40
+set reroute_reach_step 7
 
 # REPAIR
 # The repair after global routing keeps a small margin only, because the tree
