@@ -883,3 +883,10 @@ Departures from the architecture plan
 * New flops of an ECO are placed among the registers of the clock leaf they
   join, so that the frozen leaf keeps its slew, and the data wires go to
   them.
+* Both route stages end with rounds of incremental rerouting at the gcell
+  edges that global routing leaves over the adjusted capacity, each round on
+  the nets through those edges and, where a round gains nothing, the nets of
+  the cells around them. The router ends its own rounds as soon as every
+  such edge keeps free tracks, which left 50 to 130 edges over under every
+  placement and setting tried (runs 09 to 17); the rounds take both counts to
+  zero without moving a cell or changing the layer adjustments (run 18).

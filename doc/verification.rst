@@ -160,10 +160,16 @@ Own checks
      - a database without a tree, and run 11's layout (+0.314 ns at the
        slow corner)
    * - ``make route-overflow``
-     - no gcell edge over the adjusted capacity after the route stage's
-       repair and after the detailed stage's re-route, from the router's
-       last count in each stage's log; a log without a count fails
-     - every layout so far (run 13: 59 and 2 edges), and a missing log
+     - no gcell edge over the adjusted capacity in the global routes that
+       each detailed route follows: the route stage's, after repair,
+       antennas and the rounds of rerouting, and the detailed stage's
+       re-route. Each stage counts the edges from the router's markers after
+       a session that changes nothing and prints the count; a log without
+       it fails
+     - every layout up to run 17 (run 13: 59 and 2 edges, by the earlier
+       reading of the router's last message); since run 18, the logs of run
+       16, which hold no count, and a copy of run 18's logs with the
+       detailed stage's count set to 3
    * - ``make utilization``
      - the placed design's utilization against the specification's 53%
      - every layout so far (run 13: 60.0%)
@@ -190,8 +196,9 @@ Own checks
        values across corners (since corrected)
 
 A check whose make target stands as a key in ``signoff/pending`` still runs
-in CI and prints its findings, as a listed miss. Today those are the route
-overflow and the utilization, whose figures are in their rows.
+in CI and prints its findings, as a listed miss. Today that is the
+utilization, whose figure is in its row. The route overflow left that list
+with run 18, whose layout passes it.
 
 Revision B benches
 ------------------

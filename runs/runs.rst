@@ -206,3 +206,15 @@ stage says otherwise. Area is standard-cell area without taps.
      - n/a
      - n/a
      - *Run 17: a second global router on the same placement*
+   * - 18
+     - 5e84bf3
+     - ``make signoff``, every revision, with rounds of rerouting in both
+       route stages
+     - +0.527 (sign-off, base)
+     - 0
+     - +0.087 (base)
+     - 0 after the route stage, 0 at the last re-route
+     - 0
+     - 83,239 (base)
+     - 900,874 (base)
+     - *Run 18: rounds of rerouting at the overfull gcell edges*
