@@ -176,4 +176,16 @@ The rounds cost nothing that sign-off measures. The worst paths are run
     base, scan, setup, ss_100C_1v60
     +0.753  rst_n -> u_window_decoder.u_clock_gate (bound of the reset's bypass, 21 stages)
 
-ECO_PENDING
+The ECO revisions
+-----------------
+
+The sign-off of the two ECO revisions was still running when this part of
+the record was written. The project's scripts, run in the clone while it
+went on, passed the scan shift, the unknown-output check, the floorplan
+check, the clock report (mean insertion delays of the trees +0.012 ns apart
+at the slow corner and -0.018 ns at the fast one), the route overflow, the
+ECO counts (ECO 1: 228 cells added, 44 moved; ECO 2: 22 added, 11 moved) and
+the ECO equivalence proofs; the utilization stays a listed miss at 59.99%.
+The ECO stages run no rounds of rerouting: their incremental global routes
+ended 162 (ECO 1) and 71 (ECO 2) edges over the adjusted capacity, and their
+detailed routes with no violation.
