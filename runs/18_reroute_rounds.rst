@@ -179,13 +179,67 @@ The rounds cost nothing that sign-off measures. The worst paths are run
 The ECO revisions
 -----------------
 
-The sign-off of the two ECO revisions was still running when this part of
-the record was written. The project's scripts, run in the clone while it
-went on, passed the scan shift, the unknown-output check, the floorplan
-check, the clock report (mean insertion delays of the trees +0.012 ns apart
-at the slow corner and -0.018 ns at the fast one), the route overflow, the
-ECO counts (ECO 1: 228 cells added, 44 moved; ECO 2: 22 added, 11 moved) and
-the ECO equivalence proofs; the utilization stays a listed miss at 59.99%.
+.. code-block:: text
+
+    SIGNOFF PASS position_decoder_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS position_decoder_eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO 1, run 16
+     - ECO 1, run 18
+     - ECO 2, run 16
+     - ECO 2, run 18
+   * - cells added (sign-off; limit 250)
+     - 223
+     - 226
+     - 26
+     - 22
+   * - cells moved (limits 832 and 834)
+     - 38
+     - 44
+     - 27
+     - 11
+   * - setup slack, func, ss_100C_1v60
+     - +0.392 ns
+     - +0.485 ns
+     - +0.358 ns
+     - +0.514 ns
+   * - hold slack, ff_n40C_1v95
+     - +0.088 ns
+     - +0.087 ns
+     - +0.089 ns
+     - +0.087 ns
+   * - placed cells
+     - 83,470
+     - 83,467
+     - 83,496
+     - 83,489
+
+The ECO scripts are unchanged; they start from the new routed base, so
+their repairs came out otherwise. ECO 1's worst path still runs through the
+tie detection into the compare's entry registers (+0.484 ns, 27 stages,
+``eco1_held_tie`` 0.67 ns), and in revision B the tiles' adder trees set it
+again (+0.514 ns). Hold is set by ``s_axi_rready`` at the fast corner in both
+(+0.087 ns). Sign-off's comparison of each ECO netlist with its RTL again
+left 4 compare points to random cycles, which ``eco1-equiv`` and
+``eco2-equiv`` prove.
+
+The project's scripts, run in the clone while the ECO revisions' sign-off
+went on, passed 11 with one listed miss, the utilization (59.99%): the scan
+shift, the unknown-output check, the floorplan check, the clock report
+(mean insertion delays +0.012 ns apart at the slow corner and -0.018 ns at
+the fast one), the route overflow, the ECO counts (ECO 1: 228 cells added
+by the project's count, with 2 antenna diodes, 44 moved; ECO 2: 22 added,
+11 moved), the ECO equivalence proofs and the hand-off views of both
+revisions with their check. Their run at the end of ``make signoff`` had
+not ended when this record was written.
+
 The ECO stages run no rounds of rerouting: their incremental global routes
-ended 162 (ECO 1) and 71 (ECO 2) edges over the adjusted capacity, and their
-detailed routes with no violation.
+ended 162 (ECO 1) and 71 (ECO 2) edges over the adjusted capacity, and
+their detailed routes with no violation. The specification sets no overflow
+target for an ECO.
+
+The sign-off runs took 67, 73 and 106 minutes (base, ECO 1, ECO 2).
