@@ -210,11 +210,11 @@ stage says otherwise. Area is standard-cell area without taps.
      - 5e84bf3
      - ``make signoff``, every revision, with rounds of rerouting in both
        route stages
-     - +0.527 (sign-off, base)
+     - +0.527 / +0.485 / +0.514 (sign-off; base / ECO 1 / ECO 2)
      - 0
-     - +0.087 (base)
-     - 0 after the route stage, 0 at the last re-route
+     - +0.087 / +0.087 / +0.087
+     - 0 after the route stage, 0 at the last re-route (base)
      - 0
-     - 83,239 (base)
-     - 900,874 (base)
+     - 83,239 / 83,467 / 83,489
+     - 900,874 / 903,727 / 903,972
      - *Run 18: rounds of rerouting at the overfull gcell edges*
