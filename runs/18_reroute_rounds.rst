@@ -228,14 +228,14 @@ left 4 compare points to random cycles, which ``eco1-equiv`` and
 ``eco2-equiv`` prove.
 
 The project's scripts, run in the clone while the ECO revisions' sign-off
-went on, passed 11 with one listed miss, the utilization (59.99%): the scan
+went on and again at the end of ``make signoff`` with the same count, passed 11 with one listed miss, the utilization (59.99%): the scan
 shift, the unknown-output check, the floorplan check, the clock report
 (mean insertion delays +0.012 ns apart at the slow corner and -0.018 ns at
 the fast one), the route overflow, the ECO counts (ECO 1: 228 cells added
 by the project's count, with 2 antenna diodes, 44 moved; ECO 2: 22 added,
 11 moved), the ECO equivalence proofs and the hand-off views of both
-revisions with their check. Their run at the end of ``make signoff`` had
-not ended when this record was written.
+revisions with their check. ``make signoff`` ended with exit 0 after 4
+hours 31 minutes.
 
 The ECO stages run no rounds of rerouting: their incremental global routes
 ended 162 (ECO 1) and 71 (ECO 2) edges over the adjusted capacity, and
