@@ -243,3 +243,7 @@ their detailed routes with no violation. The specification sets no overflow
 target for an ECO.
 
 The sign-off runs took 67, 73 and 106 minutes (base, ECO 1, ECO 2).
+
+The lock check reads as not applicable outside the working checkout. In the
+working checkout, after copying the locked limits again (unchanged), ``signoff
+run --only lock`` passed on the same limits file.
