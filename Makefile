@@ -374,7 +374,7 @@ ci:
 # revisions among them. It ends on each verdict and the scripts' count.
 SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
 SIGNOFF_BUILDS ?= final gds eco-sources eco1-synth eco2-synth eco1-gds eco2-gds
-SIGNOFF_SCRIPTS ?= scan-shift reset-x check-floorplan clock-report route-overflow utilization eco1-count eco2-count \
+SIGNOFF_SCRIPTS ?= scan-shift reset-x check-floorplan clock-report route-overflow utilization eco1-count eco2-count eco-overflow \
     eco1-equiv eco2-equiv views-check views-eco2
 SIGNOFF_JOBS ?= 8
 

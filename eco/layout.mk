@@ -28,7 +28,7 @@ $(3)/tools.txt: FORCE
 # The start's results are hashed by content, so that a rebuilt base redoes
 # the revision while an untouched one does not.
 $(3)/final.hash: FORCE $(3)/tools.txt $(addprefix $(2)/,$(ECO_RESULTS))
-	$$(call hash_inputs,flow/eco.tcl $$(FLOW_COMMON) $$(ECO_SETTINGS) eco/$(1)/netlist.tcl $$(ECO_KIT_FILES) \
+	$$(call hash_inputs,flow/eco.tcl flow/reroute.tcl $$(FLOW_COMMON) $$(ECO_SETTINGS) eco/$(1)/netlist.tcl $$(ECO_KIT_FILES) \
 	    $$(SDC_FILES) $(addprefix $(2)/,$(ECO_RESULTS)) $$(wildcard $(2)/macros/*.lef $(2)/macros/*.lib) $(3)/tools.txt)
 
 $(3)/final.odb: $(3)/final.hash $(addprefix $(2)/,$(ECO_RESULTS))
@@ -59,3 +59,24 @@ $(1)-count: $(3)/final.odb
 endef
 $(eval $(call eco_revision,eco1,$(ECO1_START),$(ECO1_BUILD)))
 $(eval $(call eco_revision,eco2,$(ECO2_START),$(ECO2_BUILD)))
+
+# GLOBAL-ROUTE OVERFLOW
+# Every global-route session that an ECO stage's detailed routes follow must
+# leave no gcell edge over the adjusted capacity, as in the route stages. A log
+# without counts, or a count line that does not parse, fails.
+.PHONY: eco-overflow
+eco-overflow: eco1-final eco2-final
+	@failed=0; \
+	for log in $(ECO1_BUILD)/eco.log $(ECO2_BUILD)/eco.log; do \
+	    if [ ! -f $$log ]; then echo "FAIL: no log $$log"; failed=1; continue; fi; \
+	    awk -v file=$$log ' \
+	        /^route_overflow eco_/ { \
+	            if (match($$0, /^route_overflow eco_route[0-9]+: [0-9]+ gcell edges over the adjusted capacity$$/)) { \
+	                session = $$2; sub(/:$$/, "", session); counted++; \
+	                if ($$3 > 0) { print "FAIL " file " " session ": " $$3 " gcell edges over the adjusted capacity"; bad = 1 } \
+	                else print "pass " file " " session ": no gcell edge over the adjusted capacity"; \
+	            } else { print "FAIL " file ": cannot read \"" $$0 "\""; bad = 1 } \
+	        } \
+	        END { if (!counted) { print "FAIL " file ": no overflow count"; bad = 1 }; exit bad }' $$log || failed=1; \
+	done; \
+	[ $$failed -eq 0 ] && echo "ECO OVERFLOW PASSED" || { echo "ECO OVERFLOW FAILED"; exit 1; }

@@ -11,6 +11,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] settings place.tcl]
 source [file join [file dirname [info script]] settings cts.tcl]
 source [file join [file dirname [info script]] settings route.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 file mkdir $output
 
 set step_clock [clock seconds]
@@ -290,6 +291,17 @@ proc remove_fill {} {
     return $count
 }
 
+# GLOBAL-ROUTE OVERFLOW
+# Each session that a detailed route follows prints its count of gcell edges
+# over the adjusted capacity, read from the router's markers. A session that
+# leaves no edge over stores no markers and keeps the old ones, so they are
+# deleted first. The rounds of the route stages are not run here (run 19).
+proc end_session {pass} {
+    clear_overflow_markers
+    global_route -end_incremental
+    puts "route_overflow eco_route$pass: [llength [overflow_markers]] gcell edges over the adjusted capacity"
+}
+
 # PATCH
 puts "eco: [remove_fill] fill and decap cells removed"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -513,7 +525,7 @@ proc fill_and_route {pass} {
 
 set rerouted [changed_nets $start_record]
 puts "eco: wires of [destroy_wires $rerouted] of [llength $rerouted] changed nets removed"
-global_route -end_incremental
+end_session 1
 fill_and_route 1
 step_done "first route"
 
@@ -549,7 +561,7 @@ release $held
 check_placement
 set rerouted [changed_nets $routed_record]
 puts "eco: wires of [destroy_wires $rerouted] of [llength $rerouted] changed nets removed"
-global_route -end_incremental
+end_session 2
 step_done "repair"
 
 # SECOND ROUTE
@@ -582,8 +594,8 @@ while {$violations == 0} {
     check_placement
     set rerouted [changed_nets $checked_record]
     puts "eco: wires of [destroy_wires $rerouted] of [llength $rerouted] changed nets removed"
-    global_route -end_incremental
     incr pass
+    end_session $pass
     set violations [fill_and_route $pass]
     step_done "route $pass"
 }
