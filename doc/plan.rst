@@ -890,3 +890,8 @@ Departures from the architecture plan
   such edge keeps free tracks, which left 50 to 130 edges over under every
   placement and setting tried (runs 09 to 17); the rounds take both counts to
   zero without moving a cell or changing the layer adjustments (run 18).
+* The ECO stages do not run those rounds. In ECO 1 they left 50 to 68
+  edges over after 40 rounds, routed about 3,800 nets of the frozen base
+  again and cost the compare 0.17 ns of setup slack (run 19). The ECO
+  stages count their overflow, and revision B misses the zero target (see
+  the pending list).

@@ -170,6 +170,15 @@ Own checks
        reading of the router's last message); since run 18, the logs of run
        16, which hold no count, and a copy of run 18's logs with the
        detailed stage's count set to 3
+   * - ``make eco-overflow``
+     - no gcell edge over the adjusted capacity in any global-route session
+       of the ECO stages that a detailed route follows. Each session prints
+       its count from the router's markers; a log without counts, or a
+       count line that does not read, fails
+     - a log with no count (run 18's ECO logs), a log with one session at 7
+       edges and a line that does not read; and the ECO layouts of run 18
+       (ECO 1: 108, 130 and 0; ECO 2: 0 and 60, run 19). It passed on a
+       log whose every count is zero
    * - ``make utilization``
      - the placed design's utilization against the specification's 53%
      - every layout so far (run 13: 60.0%)
@@ -196,9 +205,11 @@ Own checks
        values across corners (since corrected)
 
 A check whose make target stands as a key in ``signoff/pending`` still runs
-in CI and prints its findings, as a listed miss. Today that is the
-utilization, whose figure is in its row. The route overflow left that list
-with run 18, whose layout passes it.
+in CI and prints its findings, as a listed miss. Today these are the
+utilization and the ECO stages' overflow, whose figures are in their rows.
+The base revision's route overflow left that list with run 18, whose layout
+passes it. CI builds no ECO revision, so ``make eco-overflow`` runs in
+``make signoff`` only.
 
 Revision B benches
 ------------------

@@ -218,3 +218,16 @@ stage says otherwise. Area is standard-cell area without taps.
      - 83,239 / 83,467 / 83,489
      - 900,874 / 903,727 / 903,972
      - *Run 18: rounds of rerouting at the overfull gcell edges*
+   * - 19
+     - edd4829 and trial patches
+     - ECO stages with their global-route overflow counted, and three
+       attempts to take it off
+     - n/a (no sign-off; ECO databases equal to run 18's)
+     - n/a
+     - n/a
+     - ECO 1: 108, 130, 0; ECO 2: 0, 60 (sessions before each detailed
+       route)
+     - 0
+     - 83,467 / 83,489
+     - n/a
+     - *Run 19: global-route overflow in the ECO stages*
