@@ -43,7 +43,13 @@ one box of about 100 by 70 um (x 1,180 to 1,277 um, y 1,042 to 1,111 um),
 where 126 of the patch's 168 cells stand once they are placed at the
 centroids of the pins they join. That box is in the compare, the most
 crowded region of the layout, and the patch adds 312 nets there. How close
-the base's routes came to the adjusted capacity in that box was not read. Every detailed route still closed with no
+the base's routes came to the adjusted capacity in that box was not read.
+
+The ECO stage sets no layer adjustments of its own. Setting the route
+stage's adjustments again at its start gave the same counts and the same
+DEF, so the database keeps them. With all four adjustments set to zero
+instead, ECO 1 still left 59, 20 and 0 edges over, so the compare's gcells
+cannot take the patch's global routes even at their full capacity. Every detailed route still closed with no
 violation, because the adjustments keep 30% of met1 and 25% of met2 back,
 and sign-off's routing, DRC and LVS pass on both revisions (run 18).
 
@@ -86,9 +92,11 @@ any change).
 None reaches zero, and each costs the compare setup slack that the
 adopted stage keeps. The ECO stages stay as in run 18. The miss stands in
 ``signoff/pending`` under ``eco-overflow`` with these figures. A remedy
-would have to leave room at the base: keep capacity back in the compare
-when the base is routed, which changes the base revision and calls for its
-sign-off again. That was not tried here.
+would have to leave room at the base, by keeping capacity back in the
+compare when the base is routed, which changes the base revision and calls
+for its sign-off again. That was not tried here, and the count at zero
+adjustment suggests that it would have to free a large share of the
+compare's tracks.
 
 What was not run
 ----------------
