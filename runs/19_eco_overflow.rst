@@ -4,7 +4,7 @@ Run 19: global-route overflow in the ECO stages
 Run 18 took the base revision's global routes to no gcell edge over the
 adjusted capacity, but the ECO stages ran no rounds, and the specification's
 zero overflow holds for revision B as well. This run counted the ECO stages'
-overflow, tried three ways to take it off, and adopted none of them.
+overflow, tried four ways to take it off, and adopted none of them.
 
 Counting
 --------
@@ -43,7 +43,10 @@ one box of about 100 by 70 um (x 1,180 to 1,277 um, y 1,042 to 1,111 um),
 where 126 of the patch's 168 cells stand once they are placed at the
 centroids of the pins they join. That box is in the compare, the most
 crowded region of the layout, and the patch adds 312 nets there. How close
-the base's routes came to the adjusted capacity in that box was not read.
+the base's routes came to the adjusted capacity in that box was not read. The second change's edges over (56 by the
+trial count below) sit in the same box, x 1,180 to 1,270 um and y 1,049 to
+1,111 um, although its 10 cells stand between x 1,600 and 2,400 um: its
+repair's session routes nets of that box again.
 
 The ECO stage sets no layer adjustments of its own. Setting the route
 stage's adjustments again at its start gave the same counts and the same
@@ -56,7 +59,7 @@ and sign-off's routing, DRC and LVS pass on both revisions (run 18).
 Attempts
 --------
 
-All three started from run 18's routed base at 4 threads. The patches that
+The first three started from run 18's routed base at 4 threads. The patches that
 made them are ``19_eco_rounds_padding.patch`` (on commit 5e84bf3) and
 ``19_eco_blockage.patch`` (on commit edd4829). The first two counted with
 the extra session that itself changes routes, so their counts compare with
@@ -89,14 +92,34 @@ any change).
      - every new cell lands outside the box, the nets into it remain, and
        the compare misses setup
 
-None reaches zero, and each costs the compare setup slack that the
-adopted stage keeps. The ECO stages stay as in run 18. The miss stands in
-``signoff/pending`` under ``eco-overflow`` with these figures. A remedy
-would have to leave room at the base, by keeping capacity back in the
-compare when the base is routed, which changes the base revision and calls
-for its sign-off again. That was not tried here, and the count at zero
-adjustment suggests that it would have to free a large share of the
-compare's tracks.
+A fourth attempt left room at the base instead: the route stage kept 20%
+more of met2 to met4 back in the box x 1,150 to 1,310 um, y 1,020 to
+1,140 um, and the ECO stage ran on the base so routed, once as it is and
+once with that region's cut set to zero at its start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - base routed with room kept in the compare
+     - edges over
+     - stage setup, slow corner
+   * - base route stage, after 40 rounds
+     - 24 (run 18: 0 after 33 rounds)
+     - +0.392 ns after the repair
+   * - ECO 1, before routes 1 / 2 / 3
+     - 111 / 95 / 4
+     - +0.154 ns
+   * - ECO 1 with the region's cut set to zero
+     - 104 / 110 / 0
+     - +0.152 ns
+
+The base then misses its own zero, and ECO 1 gains nothing. None of the
+four reaches zero, and each costs the compare setup slack that the adopted
+stage keeps. The ECO stages stay as in run 18, and the miss stands in
+``signoff/pending`` under ``eco-overflow`` with these figures. The base
+trial's change to the route stage is not committed; it added a
+``set_global_routing_region_adjustment`` on met2, met3 and met4 after the
+layer adjustments.
 
 What was not run
 ----------------
