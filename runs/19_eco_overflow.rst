@@ -114,8 +114,8 @@ once with that region's cut set to zero at its start.
      - +0.152 ns
 
 The base then misses its own zero, and ECO 1 gains nothing. None of the
-four reaches zero, and each costs the compare setup slack that the adopted
-stage keeps. The ECO stages stay as in run 18, and the miss stands in
+four reaches zero, and each of the three whose timing was read costs the
+compare setup slack that the adopted stage keeps. The ECO stages stay as in run 18, and the miss stands in
 ``signoff/pending`` under ``eco-overflow`` with these figures. The base
 trial's change to the route stage is not committed; it added a
 ``set_global_routing_region_adjustment`` on met2, met3 and met4 after the
