@@ -231,3 +231,14 @@ stage says otherwise. Area is standard-cell area without taps.
      - 83,467 / 83,489
      - n/a
      - *Run 19: global-route overflow in the ECO stages*
+   * - 20
+     - fd79edf
+     - ``make signoff``, every revision, with the ECO overflow check
+     - +0.527 / +0.485 (sign-off; base / ECO 1); ECO 2 running
+     - 0
+     - +0.087 / +0.087
+     - 0 (base); ECO 1: 108, 130, 0; ECO 2: 0, 60
+     - 0
+     - 83,239 / 83,467
+     - 900,874 / 903,727
+     - *Run 20: make signoff with the ECO overflow check*
