@@ -34,7 +34,7 @@ slack +0.527 ns (base) and +0.485 ns (ECO 1) in func at ss_100C_1v60, hold
 coverage 99.0% of lines and 98.4% of branches, mutants 28 of 30 and 19 of
 20 with survivors 3, 10 and 99. ECO 1 added 226 cells and moved 44.
 
-The base's sign-off took 88 minutes and ECO 1's 97, against 67 and 73 in
+The base's sign-off took 88 minutes and ECO 1's 96, against 67 and 73 in
 run 18, since CI and the trials of run 19 ran beside them for the first
 hour. ECO 2's sign-off and the project's scripts were still running when
 this record was written.
