@@ -27,6 +27,7 @@ Sign-off
 
     SIGNOFF PASS position_decoder: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS position_decoder_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS position_decoder_eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 Their figures equal run 18's to the last digit in sign-off's reports: setup
 slack +0.527 ns (base) and +0.485 ns (ECO 1) in func at ss_100C_1v60, hold
@@ -36,8 +37,14 @@ coverage 99.0% of lines and 98.4% of branches, mutants 28 of 30 and 19 of
 
 The base's sign-off took 88 minutes and ECO 1's 96, against 67 and 73 in
 run 18, since CI and the trials of run 19 ran beside them for the first
-hour. ECO 2's sign-off and the project's scripts were still running when
-this record was written.
+hour. ECO 2 passed with run 18's figures too (+0.514 ns, hold +0.087 ns,
+22 cells added, 11 moved).
+
+The project's scripts at the end passed 11, failed none, and left two
+listed misses, the utilization and ``eco-overflow`` (ECO 1: 108 and 130
+edges over before its first two detailed routes; ECO 2: 60 before its
+second). ``make signoff`` ended with exit 0 after 18,548 s (5 hours 9
+minutes).
 
 CI passed 23 checks with no failure and one listed miss, the utilization,
 in 28 minutes.

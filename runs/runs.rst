@@ -234,11 +234,11 @@ stage says otherwise. Area is standard-cell area without taps.
    * - 20
      - fd79edf
      - ``make signoff``, every revision, with the ECO overflow check
-     - +0.527 / +0.485 (sign-off; base / ECO 1); ECO 2 running
+     - +0.527 / +0.485 / +0.514 (sign-off; base / ECO 1 / ECO 2)
      - 0
-     - +0.087 / +0.087
+     - +0.087 / +0.087 / +0.087
      - 0 (base); ECO 1: 108, 130, 0; ECO 2: 0, 60
      - 0
-     - 83,239 / 83,467
-     - 900,874 / 903,727
+     - 83,239 / 83,467 / 83,489
+     - 900,874 / 903,727 / 903,972
      - *Run 20: make signoff with the ECO overflow check*
