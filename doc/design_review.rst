@@ -4,7 +4,10 @@ Design review
 The architecture plan was reviewed twice before design work, each time by
 readers who had only the requirements and the plan and who reported faults
 with a failing case. The first round gave R1 to R15, the second S1 to S6. P1 was found later,
-while the reference model decoded frames near the edge of the yaw range. The
+while the reference model decoded frames near the edge of the yaw range.
+Release 1.2's memory clock gates and the column reader's reads at even
+columns went through the same review, by a reader with only the
+requirements and the changed specification, and gave M1 to M7. The
 table keeps each finding, the fix now in the specification, and the test or
 run that covers it. Bench runs are named by their plusargs (``test=...``),
 and unit benches by their folder under ``tests/unit``. A cover marked open is
@@ -34,8 +37,9 @@ not yet run; the README lists what is open.
        while columns are still being selected, and rows 11 to 18 of the next
        frame take old pixels.
      - high
-     - The column reader reads all eight banks every cycle through port 1,
-       and the sampler reads port 0, which ingest leaves free.
+     - The column reader reads all eight banks through port 1 (every cycle
+       until release 1.1, at even columns from release 1.2), and the sampler
+       reads port 0, which ingest leaves free.
      - ``test=workload`` at a saturated stream checks every map entry of
        every frame through MAP_SIGNATURE; the correlator unit bench checks
        each entry.
@@ -44,7 +48,9 @@ not yet run; the README lists what is open.
        for position 9 until 13, against the 10-cycle limit.
      - high
      - All eight banks are read every cycle, one column a read, and each
-       entry is written alone with a two-byte mask at cycle 9.
+       entry is written alone with a two-byte mask at cycle 9. Release 1.2
+       reads at even columns only, which puts odd columns at exactly 10
+       cycles (M2).
      - Assertion in the correlator on the read-to-write latency of every
        position, active in every bench run.
    * - R4
@@ -203,3 +209,76 @@ not yet run; the README lists what is open.
        frame decoded from 40 to 44.9 degrees of either sign.
      - Model cases ``yaw44p5_split`` and ``yaw_m44p9_split``; the fitter unit
        bench against the model.
+   * - M1
+     - The memory clock gates add 28 clock-tree leaves and change the
+       correlator's RTL after the freeze, while revision B was built by ECO
+       on the frozen base, so the freeze figures, release 1.1 and the ECO
+       runs no longer describe the base.
+     - medium
+     - The specification's revisions reopen the freeze for release 1.2. Both
+       ECO patches are applied to the new base and both ECOs run again on
+       its routed database.
+     - ``make signoff`` of release 1.2 on the base and both ECO revisions
+       (open until it has run).
+   * - M2
+     - With reads at even columns, the position whose last column is odd
+       reaches its map write 10 cycles after the read address, exactly the
+       limit, for 57 x 29 positions a frame. One read a word would give 12.
+     - medium
+     - Reads at even columns, not one a word. The specification states that
+       no register stage may be added between the frame banks and the map,
+       in the base or an ECO (the tie hold adds none).
+     - Correlator assertions on the 9 cycles from each column to its map
+       write and on the read in the column's cycle or the one before, in
+       every bench run of both revisions; the correlator unit bench checks
+       the read schedule.
+   * - M3
+     - Were ECO 2's flag placed behind a register write gate, a set at
+       ``pos_valid`` with no AXI traffic would be lost, and behind the
+       position output's gate, a clear while that unit idles.
+     - medium
+     - The flag is a register on the free clk with its set and clear in
+       front of it, as the ECO 2 patch writes it, and the specification
+       now says so. The memory gates do not touch either ECO's registers.
+     - Revision B's bench runs (``test=vote`` and the flag's assertions) on
+       the RTL and on the ECO 2 netlist in sign-off's gate-level simulation.
+   * - M4
+     - A closed gate holds a macro's clock low, so after its last access a
+       port rests in the clock-low phase with chip select sampled low, a
+       frame bank's port 0 for a frame and a log bank's port 0 until the
+       next core reset. The kit's typical Liberty and functional model do
+       not describe that state.
+     - medium
+     - None in the design. An extra closing edge after each burst would cost
+       most of port 1's saving. The state is stated in the specification as
+       unsimulated.
+     - Open: no transistor-level simulation of a macro held in that state
+       has been run.
+   * - M5
+     - The enable's budget was given as the period less the gate's clock
+       insertion, but the tree balances the macro pin behind the gate, so
+       the gate leads the launching registers only by its own delay.
+     - low
+     - The budget is written as the period less the gate's delay, the setup
+       uncertainty, the latch's setup and the OCV of the non-common path.
+     - Sign-off's setup check at the slow corner, which times each gate's
+       enable.
+   * - M6
+     - The capture at the next edge was said to meet a closed gate, which
+       holds only after a lone access; the reset text said no port is
+       accessed in a reset's cycles, though one enabled the cycle before is
+       sampled at its first edge; a departure still gave 9 cycles of latency;
+       the unit table gave read capture to the frame banks alone.
+     - low
+     - Reworded in the specification.
+     - The specification as changed.
+   * - M7
+     - The modes text gave ``scan_en`` as every gate's test enable; the
+       assertion beside a gate could compare a net with itself; a test of
+       the macros from the ports was named that no mode defines; the fast
+       hold into the macros rests on typical views.
+     - low
+     - The gate list gives each gate's test enable; the enable and the chip
+       select are separate assignments from the port's request; the macro
+       test is removed; the macro hold margin is marked an estimate.
+     - The specification as changed; the assertions in every bench run.

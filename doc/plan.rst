@@ -36,7 +36,8 @@ the north-east.
        settings, keeps busy and the frame and error counts
      - none
    * - ``frame_bank`` (x8)
-     - wrapper of ``sky130_sram_1kbyte_1rw1r_32x256_8`` with read capture
+     - wrapper of ``sky130_sram_1kbyte_1rw1r_32x256_8`` with read capture and
+       a clock gate on each port
      - F0 to F7
    * - ``correlator``
      - column reader, column bus, ORIENTATIONS template tiles, compare and map
@@ -47,7 +48,8 @@ the north-east.
        final adder of one orientation
      - none
    * - ``map_bank`` (x4)
-     - wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8`` with read capture and
+       a clock gate on each port
      - M0 to M3
    * - ``peak_finder``
      - non-maximum suppression, sub-pixel interpolation, corner stream
@@ -63,7 +65,8 @@ the north-east.
        the log table
      - log banks port 0
    * - ``log_bank`` (x2)
-     - wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8`` with read capture and
+       a clock gate on each port
      - L0, L1
    * - ``window_decoder``
      - forms the row and column windows, looks them up and votes
@@ -249,10 +252,16 @@ Column reader and pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sweep runs in raster order, one window row per pass: for ``py`` from 0 to
-56 and column ``c`` from 0 to 63, one column a cycle. The column reader reads
-all eight frame banks every cycle at the word that holds column ``c`` of each
-bank's row in the window (bank ``b`` holds row ``y_b = py + ((b - py) mod
-8)``). It selects byte ``c mod 4`` of each word and rotates the bytes into
+56 and column ``c`` from 0 to 63, one column a cycle. The column reader
+reads all eight frame banks in the cycles with an even ``c``, at the word that
+holds column ``c`` of each bank's row in the window (bank ``b`` holds row
+``y_b = py + ((b - py) mod 8)``). Port 1's capture register loads once after
+each read and holds the word for the odd column that follows. A word holds
+four columns, but one read a word, at its first column, would take the last
+column's data three cycles old and put its map write 12 cycles after the read
+address, beyond the ten cycles allowed; two reads a word keep that to ten and
+halve the reads of a sweep. The reader selects byte ``c mod 4`` of the held
+word and rotates the bytes into
 window-row order (row ``v = (b - py) mod 8`` on lanes ``8v+7:8v``), so every
 column takes the same number of cycles. This 64-bit column bus is registered
 and broadcast to the tiles. Each tile keeps its own 8 x 8 window shift
@@ -266,9 +275,10 @@ register (512 flops), which holds columns ``c-7 .. c`` and gives position
    * - cycle
      - stage
    * - 0
-     - read address registered at the macro
+     - read address registered at the macro (even columns)
    * - 1
-     - macro output after the falling edge, captured at the rising edge
+     - macro output after the falling edge, captured at the rising edge, and
+       held for the odd column after
    * - 2
      - column select and rotate, column bus register
    * - 3
@@ -295,9 +305,13 @@ checks side by side, for each orientation, that its key beats every lower
 index and that no higher index beats it, which is one key comparison per
 orientation pair and reached 4.4 ns where a balanced tree reached 7.7 ns.
 
-Each position is written exactly 9 cycles after the read of its last column,
-so the read-to-map-write latency never exceeds 10 cycles. An assertion in the
-correlator checks this for every position.
+Each position is written exactly 9 cycles after the cycle that takes its last
+column, and that column was read in the same cycle or the one before, so the
+read-to-map-write latency never exceeds 10 cycles. Positions whose last
+column is odd take exactly 10, which leaves no room for another register
+stage between the frame banks and the map, in the base or in an ECO.
+Assertions in the correlator check the 9 cycles for every position and the
+read in the column's cycle or the one before.
 
 Each tile is its own kept hierarchy, and its window registers are kept, so
 that synthesis cannot merge the equal windows back into one broadcast of 4,096
@@ -638,12 +652,76 @@ free, both clock pins driven by the 25 MHz tester clock, so that shift and
 slow capture are timed together). Full scan, 16 chains (``scan_in[15:0]`` to
 ``scan_out[15:0]``), no chain mixes the two domains and none ends on a
 synchronizer's first stage. Clock gates are ``sdlclkp`` cells behind
-``clock_gate``, their test enable driven by ``scan_en``: one for each tile's
+``clock_gate``. Those of the registers take ``scan_en`` as test enable: one for each tile's
 window and tree registers, one for each tile's template registers,
 one per back-end unit (peak finder, lattice fitter, bit sampler, window
 decoder, position output), and the register write enables. The lattice
 fitter also gates its indexed store, each pending slot and its solving bank,
-because a gate there replaces about 2,100 cells of hold multiplexers.
+because a gate there replaces about 2,100 cells of hold multiplexers. Revision
+B adds the tie hold's history gate (see *Tie hold (ECO 1)*). The memory
+clock gates below take ``test_mode`` or ``scan_en``.
+
+Memory clocks. The SRAM macros' Liberty charges the same internal power on
+every rising edge of a port's clock, whether the port is selected or not, and
+in silicon an unselected edge still runs the port's clock buffers. So each
+port of each macro has its own clock gate in its bank wrapper, 28 in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port clock
+     - gate enable (the port's chip select)
+   * - frame bank port 0
+     - an ingest write or a sampler read of that bank
+   * - frame bank port 1
+     - a sweep, at even columns
+   * - map bank port 0
+     - a map write to that bank
+   * - map bank port 1
+     - a peak-finder read of that bank
+   * - log bank port 0
+     - a table write to that bank, after core reset only
+   * - log bank port 1
+     - a window lookup in that bank
+
+* The enable is the signal that drives the port's ``csb`` low, from the
+  cycle's own logic, so the gate passes exactly the edge at which the macro
+  samples the access. The gate's latch closes at that edge. The tree
+  balances the macro pin behind the gate with the registers, so the gate's
+  own clock pin leads the launching registers only by the gate's delay
+  ``d_gate`` (clock to gated clock, with its wire). The enable's budget is
+  the period less ``d_gate``, the 0.3 ns setup uncertainty, the latch's setup
+  and the OCV of the non-common clock path, and the flow and sign-off time it
+  as the gate's clock-gating check.
+* Read data return after the falling edge that follows the gated edge and
+  are captured by the bank's capture register at the next edge, as before.
+  Every bank keeps its capture registers on the free clock. After a lone
+  access the port's gate is closed at that edge. After back-to-back accesses
+  (map writes along a row, ingest writes along a line, the log table's
+  writes, peak-finder reads) it is open, and the capture is the same.
+  The macro's outputs are read only in the cycle after an access, so their
+  value between accesses is never used.
+* The test enable of these gates is ``test_mode`` or ``scan_en``, so every
+  macro clock runs free in scan shift and capture. In functional mode both
+  are 0.
+* An access enabled in the cycle before a core reset takes effect is sampled
+  at that edge, which is harmless, since the reset drops the frame and
+  rebuilds the log table. From then until the reset ends no port is accessed,
+  and the log table's writes start after it. Each gate's latch is defined
+  from the first low phase after the reset takes effect.
+* A closed gate holds the macro clock low. After its last access a port
+  therefore rests with the clock low and its last ``csb`` sampled low, for a
+  whole frame in the case of a frame bank's port 0, and until the next core
+  reset in the case of a log bank's port 0. The kit gives the macros a
+  functional model and typical Liberty only, which say nothing of this state,
+  and it has not been simulated at transistor level (see the design review).
+* An assertion beside each gate fails whenever the gate's enable is high in
+  a cycle in which the port's chip select is not asserted. The enable and the
+  chip select are separate assignments from the port's request, so an enable
+  stuck open fails the testbench.
+* The gated clocks are leaves of the clk tree. Hold into the macro pins is
+  checked at the fast corner on the gated clocks, with the macros' typical
+  views, so its margin is an estimate.
 
 Floorplan
 ---------
@@ -743,6 +821,13 @@ the tie hold alone and 0x07 with both changes. Bit 1 of the code marks the
 tie hold and bit 2 the flag, so that each change only adds terms to the read
 mux of the frozen netlist.
 
+Release 1.2 changes the base revision's RTL for power, which reopens the
+freeze: the memory clock gates (see *Memory clocks*) and the column reader's
+reads at even columns. Neither changes a port, a register or the function,
+and both ECO patches apply to the new base as they did to the old, with only
+their line numbers moved. Both ECOs are run again on the new routed base,
+within their limits counted against it.
+
 The base revision leaves room for both. CONTROL bit 8 and STATUS bit 24 read
 0 there, the compare is one key comparison per orientation with a selected
 entry register behind it, and both vote margins reach the position word.
@@ -799,7 +884,9 @@ A write of STATUS with ``s_axi_wstrb[3] = 1`` and ``s_axi_wdata[24] = 1``
 clears the flag. The write's other bits are ignored. Where a set and a clear
 fall in one ``clk`` cycle, the set wins and the flag stays 1, so that no
 event is lost. A core reset clears the flag, and an AXI reset alone leaves it
-as it is.
+as it is. The flag is a register on the free clk with its set and clear in
+front of it, so that no gate's enable has to cover the set, the clear and the
+reset.
 
 Sizing and RTL freeze
 ---------------------
@@ -839,7 +926,8 @@ Departures from the architecture plan
 * The tile's tree takes two register stages of five carry-save levels each,
   the final adder a third, and the shift and saturation sit beside the
   compare, in place of the plan's three tree stages and one final adder
-  stage. The latency stays at 9 cycles. Each tile has its own window clock
+  stage. The latency from the column's cycle to the map write stays at 9
+  cycles. Each tile has its own window clock
   gate, not one per group.
 * The CORDIC takes two cycles an iteration, the shifts in the first and the
   adds in the second, and the fitter's multiplier registers its operands
