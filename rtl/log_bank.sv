@@ -1,6 +1,7 @@
 // Log bank: one 512 x 32 macro, written on port 0 and read on port 1.
 module log_bank (
     input  logic        clk,
+    input  logic        test_enable,
     input  logic        port0_write,
     input  logic [8:0]  port0_address,
     input  logic [31:0] port0_write_data,
@@ -13,16 +14,45 @@ module log_bank (
   logic [31:0] port1_macro_data;
   logic        port1_read_pending;
 
+  // MACRO CLOCK GATES
+  // The macro draws its clock power on every edge of a port's clock, selected
+  // or not, so each port's clock runs only in the cycles that access it.
+  logic port0_clock_enable;
+  logic port1_clock_enable;
+  logic port0_clock;
+  logic port1_clock;
+  logic port0_select_n;
+  logic port1_select_n;
+
+  assign port0_select_n     = ~port0_write;
+  assign port1_select_n     = ~port1_enable;
+  assign port0_clock_enable = port0_write;
+  assign port1_clock_enable = port1_enable;
+
+  clock_gate u_port0_gate (
+      .clk        (clk),
+      .enable     (port0_clock_enable),
+      .test_enable(test_enable),
+      .gated_clk  (port0_clock)
+  );
+
+  clock_gate u_port1_gate (
+      .clk        (clk),
+      .enable     (port1_clock_enable),
+      .test_enable(test_enable),
+      .gated_clk  (port1_clock)
+  );
+
   sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
-      .clk0  (clk),
-      .csb0  (~port0_write),
+      .clk0  (port0_clock),
+      .csb0  (port0_select_n),
       .web0  (~port0_write),
       .wmask0(4'b1111),
       .addr0 (port0_address),
       .din0  (port0_write_data),
       .dout0 (port0_unused_data),
-      .clk1  (clk),
-      .csb1  (~port1_enable),
+      .clk1  (port1_clock),
+      .csb1  (port1_select_n),
       .addr1 (port1_address),
       .dout1 (port1_macro_data)
   );
@@ -37,5 +67,10 @@ module log_bank (
       port1_read_data <= port1_macro_data;
     end
   end
+
+  // GATE ENABLES
+  // A port clock opens only in a cycle that selects the port.
+  assert property (@(posedge clk) port0_clock_enable |-> !port0_select_n);
+  assert property (@(posedge clk) port1_clock_enable |-> !port1_select_n);
 
 endmodule

@@ -162,6 +162,12 @@ module position_decoder #(
       .position_word        (pos_data)
   );
 
+  // MEMORY CLOCK GATES
+  // Test opens every macro port clock, in capture as in shift.
+  logic memory_test_enable;
+
+  assign memory_test_enable = test_mode | scan_en;
+
   // FRAME BANKS
   logic [7:0]       frame_port0_enable;
   logic [7:0]       frame_port0_write;
@@ -175,6 +181,7 @@ module position_decoder #(
   for (genvar b = 0; b < 8; b++) begin : frame_banks
     frame_bank u_bank (
         .clk              (clk),
+        .test_enable      (memory_test_enable),
         .port0_enable     (frame_port0_enable[b]),
         .port0_write      (frame_port0_write[b]),
         .port0_address    (frame_port0_address[b]),
@@ -275,6 +282,7 @@ module position_decoder #(
   for (genvar b = 0; b < 4; b++) begin : map_banks
     map_bank u_bank (
         .clk              (clk),
+        .test_enable      (memory_test_enable),
         .port0_write      (map_port0_write[b]),
         .port0_address    (map_port0_address),
         .port0_write_mask (map_port0_write_mask),
@@ -488,6 +496,7 @@ module position_decoder #(
   for (genvar b = 0; b < 2; b++) begin : log_banks
     log_bank u_bank (
         .clk              (clk),
+        .test_enable      (memory_test_enable),
         .port0_write      (log_port0_write[b]),
         .port0_address    (log_port0_address),
         .port0_write_data (log_port0_write_data),

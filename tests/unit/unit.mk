@@ -46,7 +46,8 @@ $(foreach seed,1 2 3,$(eval $(call unit_bench,position_output_tb.seed$(seed),pos
 
 # Back end.
 $(eval $(call unit_bench,log_table_builder_tb,log_table_builder_tb, \
-    rtl/log_bank.sv rtl/log_table_builder.sv $(UNIT_BACKEND)/log_table_builder_tb.sv,+seed=1,log_table_builder,1))
+    rtl/log_bank.sv rtl/clock_gate.sv rtl/log_table_builder.sv $(UNIT_BACKEND)/log_table_builder_tb.sv, \
+    +seed=1,log_table_builder,1))
 $(eval $(call unit_bench,peak_finder_tb,peak_finder_tb, \
     rtl/map_bank.sv rtl/clock_gate.sv rtl/signature_crc.sv rtl/peak_finder.sv $(UNIT_BACKEND)/peak_finder_tb.sv, \
     +seed=1,peak_finder,1))

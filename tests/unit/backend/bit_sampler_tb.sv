@@ -113,6 +113,7 @@ module bit_sampler_tb;
 
     frame_bank u_bank (
         .clk             (clk),
+        .test_enable     (1'b0),
         .port0_enable    (port0_enable[b]),
         .port0_write     (port0_write[b]),
         .port0_address   (port0_address[b]),

@@ -38,6 +38,7 @@ module log_table_builder_tb;
   for (genvar b = 0; b < 2; b++) begin : banks
     log_bank u_bank (
         .clk             (clk),
+        .test_enable     (1'b0),
         .port0_write     (write[b]),
         .port0_address   (write_address),
         .port0_write_data(write_data),

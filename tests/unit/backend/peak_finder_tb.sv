@@ -64,6 +64,7 @@ module peak_finder_tb;
   for (genvar b = 0; b < 4; b++) begin : banks
     map_bank u_bank (
         .clk             (clk),
+        .test_enable     (1'b0),
         .port0_write     (1'b0),
         .port0_address   (9'd0),
         .port0_write_mask(4'd0),

@@ -99,6 +99,7 @@ module window_decoder_tb;
   for (genvar b = 0; b < 2; b++) begin : banks
     log_bank u_bank (
         .clk             (clk),
+        .test_enable     (1'b0),
         .port0_write     (log_write[b]),
         .port0_address   (log_write_address),
         .port0_write_data(log_write_data),
