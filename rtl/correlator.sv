@@ -79,7 +79,11 @@ module correlator #(
     end
   end
 
-  assign frame_read_enable = reading;
+  // A word holds four columns. Each bank is read at even columns only, and
+  // the capture register holds the word for the odd column after. One read a
+  // word would leave the last column's data three cycles old and its map
+  // write 12 cycles after the read, beyond the ten allowed.
+  assign frame_read_enable = reading && !read_column[0];
 
   for (genvar b = 0; b < 8; b++) begin : read_addresses
     assign frame_read_address[b] = {read_buffer, read_group[b], read_column[5:2]};
@@ -326,6 +330,9 @@ module correlator #(
   end
 
   // ASSERTIONS
+  // Every column's word was read in its own cycle or the one before.
+  assert property (@(posedge clk) disable iff (reset) reading |-> frame_read_enable || $past(frame_read_enable));
+
   // The next sweep starts only after this one has ended.
   assert property (@(posedge clk) disable iff (reset) sweep_start |-> idle);
 
@@ -333,7 +340,7 @@ module correlator #(
   assert property (@(posedge clk) disable iff (reset) !idle |-> template_write == '0);
   assert property (@(posedge clk) disable iff (reset) !idle && $past(!idle) |-> $stable(score_shift));
 
-  // Every position is written exactly nine cycles after the read of its last
+  // Every position is written exactly nine cycles after the cycle of its last
   // column, at the bank, word and half of its map entry. A reset leaves idle
   // at 1, so the forward check skips the positions that a reset dropped.
   assert property (@(posedge clk) disable iff (reset)

@@ -101,3 +101,9 @@ reason = "each reset pin passes a two-flop synchroniser in its own domain for bo
 # POWER
 # The grid's block pins are the met5 strap ends on the west and east edges,
 # where the chip top joins it, so sign-off feeds each rail there.
+
+# The chip top sets its supply and thermal budget from this figure, on the
+# bench's workload: 15% under release 1.1's 262.0 mW.
+[[goal]]
+figure = "power_mw"
+max = 222

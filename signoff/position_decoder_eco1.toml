@@ -119,3 +119,9 @@ max = 250
 [[goal]]
 figure = "cells_moved"
 max = 858
+
+# Revision B's share of the chip top's budget: 15% under release 1.1's
+# 262.5 mW.
+[[goal]]
+figure = "power_mw"
+max = 223

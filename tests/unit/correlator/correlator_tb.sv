@@ -9,12 +9,13 @@ module correlator_tb #(
 
   localparam real HALF      = 4.8075;
   localparam int  POSITIONS = 57;
-  localparam int  READS     = 57 * 64;
+  localparam int  COLUMNS   = 57 * 64;
+  localparam int  READS     = 57 * 32;  // even columns only
   localparam int  K         = ORIENTATIONS;
 
-  // From the sweep start to idle: every column read, nine cycles to the last
+  // From the sweep start to idle: one cycle a column, nine cycles to the last
   // map write and one to latch the signature.
-  localparam int  SWEEP_CYCLES = READS + 11;
+  localparam int  SWEEP_CYCLES = COLUMNS + 11;
 
   // CLOCK AND RESET
   logic clk;
@@ -94,6 +95,7 @@ module correlator_tb #(
   for (genvar b = 0; b < 8; b++) begin : frame_banks
     frame_bank u_bank (
         .clk             (clk),
+        .test_enable     (1'b0),
         .port0_enable    (load_enable[b]),
         .port0_write     (load_write[b]),
         .port0_address   (load_address),
@@ -108,6 +110,7 @@ module correlator_tb #(
   for (genvar b = 0; b < 4; b++) begin : map_banks
     map_bank u_bank (
         .clk             (clk),
+        .test_enable     (1'b0),
         .port0_write     (map_write[b]),
         .port0_address   (map_write_address),
         .port0_write_mask(map_write_mask),
@@ -203,15 +206,13 @@ module correlator_tb #(
   endtask
 
   // MONITORS
-  // Reads are counted from the sweep start, so the n-th read is column n mod 64
-  // of window row n div 64. Each map write must be the next position in
-  // raster order, nine cycles after the read of its last column.
+  // Column n of a sweep (column n mod 64 of window row n div 64) takes the
+  // n-th cycle after the one that samples the sweep start. Each map write must
+  // be the next position in raster order.
   bit checking;
-  int monitor_buffer;
   int reads_seen;
   int writes_seen;
   int rows_done;
-  int read_cycle [READS];
   int last_write_cycle;
   int start_cycle;
 
@@ -222,31 +223,78 @@ module correlator_tb #(
     end
   end
 
+  // Frame read schedule
+  // Every sweep is followed, the one cut by a reset included. All eight banks
+  // are read at each even column, and never at an odd column, outside a sweep
+  // or once a reset has taken effect. A read at column n serves the columns
+  // of its word from n on, so source_cycle holds, for each column, the cycle
+  // of the read address of the word that it came from.
+  bit sweeping;
+  bit reset_seen;
+  int first_column_cycle;
+  int sweep_buffer_seen;
+  int source_cycle [COLUMNS];
+
   always @(posedge clk) begin
-    if (!reset && checking) begin
-      if (frame_read_enable) begin
-        int py;
-        int c;
-        py = reads_seen / 64;
-        c  = reads_seen % 64;
-        if (reads_seen >= READS) begin
-          fail("read after the last column of the sweep");
-        end else begin
-          read_cycle[reads_seen] = cycle;
-          for (int b = 0; b < 8; b++) begin
-            int row;
-            int address;
-            row     = py + (((b - py) % 8 + 8) % 8);
-            address = 128 * monitor_buffer + 16 * (row / 8) + c / 4;
-            if (int'(frame_read_address[b]) != address) begin
-              fail($sformatf("bank %0d read address %0d, expected %0d (row %0d column %0d)",
-                             b, frame_read_address[b], address, py, c));
-            end
+    int n;
+    n = cycle - first_column_cycle;
+    if (reset_seen) begin
+      if (frame_read_enable !== 1'b0) begin
+        fail("frame read enable not low in a reset");
+      end
+    end else if (reset) begin
+      // The edge at which a reset takes effect may still sample a read.
+    end else if (sweeping && n >= 0 && n < COLUMNS) begin
+      int py;
+      int c;
+      py = n / 64;
+      c  = n % 64;
+      if (c % 2 == 1) begin
+        if (frame_read_enable !== 1'b0) begin
+          fail($sformatf("frame read at odd column %0d of row %0d", c, py));
+        end
+      end else if (frame_read_enable !== 1'b1) begin
+        fail($sformatf("no frame read at column %0d of row %0d", c, py));
+      end else begin
+        for (int b = 0; b < 8; b++) begin
+          int row;
+          int address;
+          row     = py + (((b - py) % 8 + 8) % 8);
+          address = 128 * sweep_buffer_seen + 16 * (row / 8) + c / 4;
+          if (int'(frame_read_address[b]) != address) begin
+            fail($sformatf("bank %0d read address %0d, expected %0d (row %0d column %0d)",
+                           b, frame_read_address[b], address, py, c));
           end
+        end
+        for (int m = n; m <= (n | 3); m++) begin
+          source_cycle[m] = cycle;
         end
         reads_seen++;
       end
+    end else if (frame_read_enable !== 1'b0) begin
+      if (sweeping && n >= COLUMNS) begin
+        fail("frame read after the last column of the sweep");
+      end else begin
+        fail("frame read outside a sweep");
+      end
+    end
 
+    if (reset) begin
+      sweeping = 1'b0;
+    end else if (sweep_start) begin
+      sweeping           = 1'b1;
+      first_column_cycle = cycle + 1;
+      sweep_buffer_seen  = int'(sweep_buffer);
+      for (int m = 0; m < COLUMNS; m++) begin
+        source_cycle[m] = -1;
+      end
+    end
+    reset_seen = reset;
+  end
+
+  // Map writes
+  always @(posedge clk) begin
+    if (!reset && checking) begin
       if (!sweep_start && int'(rows_written) != rows_done) begin
         fail($sformatf("rows_written %0d, expected %0d", rows_written, rows_done));
       end
@@ -255,6 +303,7 @@ module correlator_tb #(
         int px;
         int py;
         int address;
+        int last_column;
         px = writes_seen % POSITIONS;
         py = writes_seen / POSITIONS;
         if (writes_seen >= POSITIONS * POSITIONS) begin
@@ -273,9 +322,16 @@ module correlator_tb #(
           if (map_write_data != {expected[py][px], expected[py][px]}) begin
             fail($sformatf("position %0d,%0d entry %h, expected %h", px, py, map_write_data[15:0], expected[py][px]));
           end
-          if (cycle - read_cycle[64 * py + px + 7] != 9) begin
-            fail($sformatf("position %0d,%0d written %0d cycles after its last read",
-                           px, py, cycle - read_cycle[64 * py + px + 7]));
+          last_column = 64 * py + px + 7;
+          if (cycle - (first_column_cycle + last_column) != 9) begin
+            fail($sformatf("position %0d,%0d written %0d cycles after the cycle of its last column",
+                           px, py, cycle - (first_column_cycle + last_column)));
+          end
+          if (source_cycle[last_column] < 0) begin
+            fail($sformatf("position %0d,%0d written with no read of its last column's word", px, py));
+          end else if (cycle - source_cycle[last_column] > 10) begin
+            fail($sformatf("position %0d,%0d written %0d cycles after the read address of its last column's word",
+                           px, py, cycle - source_cycle[last_column]));
           end
           if (px == POSITIONS - 1) begin
             rows_done++;
@@ -485,7 +541,6 @@ module correlator_tb #(
     @(negedge clk);
     score_shift    = 4'(shift);
     sweep_buffer   = 1'(buffer);
-    monitor_buffer = buffer;
     reads_seen     = 0;
     writes_seen    = 0;
     rows_done      = 0;
@@ -518,7 +573,7 @@ module correlator_tb #(
     if (frame_orientation != expected_orientation) begin
       fail($sformatf("frame orientation %0d, expected %0d", frame_orientation, expected_orientation));
     end
-    if (last_write_cycle - start_cycle != READS + 9) begin
+    if (last_write_cycle - start_cycle != COLUMNS + 9) begin
       fail($sformatf("last write %0d cycles after the sweep start", last_write_cycle - start_cycle));
     end
     check_map();
