@@ -79,7 +79,7 @@
      input  logic [ORIENTATIONS-1:0]     template_write,
      input  logic [1:0]                  template_word,
      input  logic [31:0]                 template_write_data,
-@@ -165,8 +167,9 @@
+@@ -169,8 +171,9 @@
    // Each orientation has one key, compared once with every other key. An
    // orientation wins when its key is greater than those of all lower
    // orientations and no higher orientation has a greater key, so exactly one
@@ -91,7 +91,7 @@
    logic [ORIENTATIONS-1:0][KEY_WIDTH-1:0]    key;
    logic [ORIENTATIONS-1:0][ORIENTATIONS-1:0] upper_greater;  // [upper][lower]
    logic [ORIENTATIONS-1:0]                   wins;
-@@ -209,6 +212,38 @@
+@@ -213,6 +216,38 @@
      end
    end
  
@@ -130,7 +130,7 @@
    // MAP WRITER
    // Row py goes to bank py mod 4 at word 29 (py div 4) + px div 2.
    logic [5:0]  write_column;
-@@ -260,7 +295,7 @@
+@@ -264,7 +299,7 @@
    always_ff @(posedge clk) begin
      map_write_address <= row_base + 9'(write_column[5:1]);
      upper_half        <= write_column[0];
@@ -139,7 +139,7 @@
    end
  
    assign entry_valid    = |map_write;
-@@ -332,6 +367,11 @@
+@@ -339,6 +374,11 @@
    // Templates and the score shift hold still while positions are in flight.
    assert property (@(posedge clk) disable iff (reset) !idle |-> template_write == '0);
    assert property (@(posedge clk) disable iff (reset) !idle && $past(!idle) |-> $stable(score_shift));
@@ -149,7 +149,7 @@
 +  assert property (@(posedge clk) disable iff (reset) entry != $past(best_entry) |-> $past(held_tie));
 +  assert property (@(posedge clk) disable iff (reset) $past(held_tie) |-> entry[15:5] == $past(best_entry[15:5]));
  
-   // Every position is written exactly nine cycles after the read of its last
+   // Every position is written exactly nine cycles after the cycle of its last
    // column, at the bank, word and half of its map entry. A reset leaves idle
 --- a/rtl/frame_control.sv
 +++ b/rtl/frame_control.sv
@@ -207,7 +207,7 @@
        .corner_threshold     (corner_threshold),
        .pixel_threshold      (pixel_threshold),
        .pitch                (pitch),
-@@ -225,6 +227,8 @@
+@@ -232,6 +234,8 @@
    logic [10:0] frame_corner_threshold;
    logic [15:0] frame_pitch;
    logic [7:0]  frame_pixel_threshold;
@@ -216,7 +216,7 @@
    logic        correlator_idle;
    logic        peak_idle;
    logic        fitter_bank_free;
-@@ -243,6 +247,8 @@
+@@ -250,6 +254,8 @@
        .corner_threshold      (corner_threshold),
        .pitch                 (pitch),
        .pixel_threshold       (pixel_threshold),
@@ -225,7 +225,7 @@
        .fill_available        (fill_available),
        .fill_buffer           (fill_buffer),
        .fill_start            (fill_start),
-@@ -260,6 +266,8 @@
+@@ -267,6 +273,8 @@
        .frame_corner_threshold(frame_corner_threshold),
        .frame_pitch           (frame_pitch),
        .frame_pixel_threshold (frame_pixel_threshold),
@@ -234,7 +234,7 @@
        .busy                  (busy)
    );
  
-@@ -297,6 +305,8 @@
+@@ -305,6 +313,8 @@
        .sweep_start          (sweep_start),
        .sweep_buffer         (sweep_buffer),
        .score_shift          (frame_score_shift),
