@@ -496,16 +496,16 @@ reset-x-case:
 # GLOBAL-ROUTE OVERFLOW
 # Edges over the adjusted capacity in the global routes that each detailed
 # route follows: the route stage's, after repair, antennas and the rounds of
-# rerouting, and the detailed stage's re-route. Each stage counts them from the
-# router's markers, after a session that changes nothing, and prints its last
-# line for this check.
+# rerouting, and the detailed stage's two re-routes. Each session counts them
+# from the router's markers, after a session that changes nothing, and prints
+# a line for this check, which takes the worst line of each stage.
 .PHONY: route-overflow
 route-overflow:
 	@failed=0; \
 	for stage in route route_detail; do \
 	    log=$(FLOW_BUILD)/$$stage.log; \
 	    if [ ! -f $$log ]; then echo "FAIL $$stage: no log $$log"; failed=1; continue; fi; \
-	    edges=$$(sed -n "s/^route_overflow $$stage: \([0-9][0-9]*\) gcell edges over .*/\1/p" $$log | tail -n 1); \
+	    edges=$$(sed -n "s/^route_overflow $$stage: \([0-9][0-9]*\) gcell edges over .*/\1/p" $$log | sort -n | tail -n 1); \
 	    if [ -z "$$edges" ]; then echo "FAIL $$stage: no overflow count in $$log"; failed=1; \
 	    elif [ "$$edges" -gt 0 ]; then echo "FAIL $$stage: $$edges gcell edges over the adjusted capacity"; failed=1; \
 	    else echo "pass $$stage: no gcell edge over the adjusted capacity"; fi; \

@@ -24,6 +24,10 @@ set route_setup_margin 0.15
 # the 0.75 ns limit (run 10).
 set route_slew_margin 20
 
+# The last repair, on the second route's wires, takes only the nets near the
+# limit, so that the third route changes few wires.
+set final_slew_margin 10
+
 # ANTENNAS
 # Diodes go in with 30% of each ratio kept in hand, because the detailed
 # routes come out longer than the global ones.
