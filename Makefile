@@ -563,3 +563,7 @@ eco2-equiv: eco2-final eco-sources
 views-eco2: eco2-gds
 	$(MAKE) --no-print-directory views views-check FLOW_BUILD=$(ECO2_BUILD) VIEWS_BUILD=build/views/eco2
 
+
+# POWER RECORD
+# make power-report gate-activity cell-origin, after a sign-off run of the base.
+include scripts/power.mk

@@ -242,3 +242,26 @@ stage says otherwise. Area is standard-cell area without taps.
      - 83,239 / 83,467 / 83,489
      - 900,874 / 903,727 / 903,972
      - *Run 20: make signoff with the ECO overflow check*
+   * - 21
+     - ecf1924
+     - release 1.1 rebuilt to GDS, sign-off's power check alone
+     - n/a
+     - n/a
+     - n/a
+     - 0 / 0
+     - n/a
+     - 83,239
+     - 900,874
+     - *Run 21: where release 1.1's power and cells go* (262.04 mW)
+   * - 22
+     - 17d1759, cd1ef0e
+     - memory clock gates and reads at even columns, to GDS; sign-off's
+       power, timing, clock and electrical checks
+     - +0.403 (sign-off)
+     - 0
+     - +0.089 (sign-off)
+     - 0 / 0 (base); ECO 1: 125, 155, 2; ECO 2: 0, 125
+     - 0
+     - n/a
+     - n/a
+     - *Run 22: memory clock gates and reads at even columns* (208.58 mW)
