@@ -788,8 +788,9 @@ Power grid
 * The block pins are the met5 strap ends on the west and east edges. Sign-off
   feeds only there, which is how the chip top connects.
 * Static drop within 3% per rail at the workload power, counting 5 mW per SRAM
-  macro. The total is about 140 mW at typical, 70 mW of it in the SRAMs, about
-  78 mA per rail.
+  macro. The plan's estimate was about 140 mW at typical, 70 mW of it in the
+  SRAMs. Release 1.1 measured 262 mW (run 21) and release 1.2 about 209 mW
+  (run 22), 84 mW of it in the SRAMs, about 116 mA per rail.
 
 Timing budgets
 --------------
@@ -978,6 +979,11 @@ Departures from the architecture plan
   such edge keeps free tracks, which left 50 to 130 edges over under every
   placement and setting tried (runs 09 to 17); the rounds take both counts to
   zero without moving a cell or changing the layer adjustments (run 18).
+* Each port of each SRAM macro has its own clock gate, and the column reader
+  reads the frame banks at even columns, not in every cycle. The plan ran
+  every macro clock free, and the macros' Liberty charges every edge, so the
+  14 macros drew 67 mW whatever their accesses (run 21); with both changes
+  the workload power fell from 262.0 to 208.6 mW (run 22).
 * The ECO stages do not run those rounds. In ECO 1 they left 50 to 68
   edges over after 40 rounds, routed about 3,800 nets of the frozen base
   again and cost the compare 0.17 ns of setup slack (run 19). The ECO
