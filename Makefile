@@ -512,6 +512,21 @@ route-overflow:
 	done; \
 	[ $$failed -eq 0 ] && echo "ROUTE OVERFLOW PASSED" || { echo "ROUTE OVERFLOW FAILED"; exit 1; }
 
+# GLOBAL-ROUTE CAPACITY
+# How full the global routes of a database are against the adjusted capacity,
+# in the compare box where the ECO stages overflow and in a box of the same
+# size in the correlator band, with the whole core for comparison.
+CAPACITY_DATABASE ?= $(FLOW_BUILD)/route.odb
+CAPACITY_BOXES ?= compare 1180 1042 1277 1111 band 600 1341 697 1410
+.PHONY: route-capacity
+route-capacity:
+	@mkdir -p $(CHECK_BUILD)/capacity
+	@CAPACITY_DATABASE=$(CAPACITY_DATABASE) CAPACITY_BOXES="$(CAPACITY_BOXES)" CHECK_THREADS=$(CHECK_THREADS) \
+	    $(call layout,scripts/route_capacity.tcl,$(CHECK_BUILD)/capacity/$(basename $(notdir $(CAPACITY_DATABASE))).log); \
+	status=$$?; \
+	grep -v -E '^(\[|generated-by|read )' $(CHECK_BUILD)/capacity/$(basename $(notdir $(CAPACITY_DATABASE))).log; \
+	exit $$status
+
 # CLOCK TREES
 check_clock_database = $(firstword $(wildcard $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/cts.odb))
 
