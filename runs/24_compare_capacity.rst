@@ -54,13 +54,11 @@ and 3 to 8 on met3 and met4.
 
 The ECO does not start from these routes. On ``final.odb`` the session takes
 each net's usage from its detailed wires, and the compare's means fall to
-0.57 to 0.63 with 3 met2 edges at 90% or more and none at 100%. The routes
-that the ECO's first global session draws for its 312 new nets therefore
-meet a compare whose met2 the base's detailed wires leave at about 63%, but
-whose global routes, once redrawn around the new cells, come back to the
-route stage's picture, which was full. That fits the overflow counted in
-the ECO stages and points the next attempt at met2 in the compare, not at
-the new cells' placement.
+0.57 to 0.63 with 3 met2 edges at 90% or more and none at 100%. Our
+reading, not checked here, is that the ECO's sessions, which route the new
+nets and the nets that the patch touches globally again, meet the compare's
+met2 as full as the route stage left it, which would point the next attempt
+at met2 in the compare rather than at the new cells' placement.
 
 The script fails on a missing database, a malformed box, a box outside the
 core (seen), a box with no gcell centre, and a no-nets session that blocks
