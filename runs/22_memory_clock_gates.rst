@@ -91,6 +91,10 @@ to the new RTL (the tie hold's rewritten at its new line numbers only). ECO
 1 left 125, 155 and 2 gcell edges over before its three detailed routes and
 ECO 2 0 and 125, against 108, 130, 0 and 0, 60 on release 1.1; every
 detailed route was clean. Their flow slacks were +0.086 and +0.274 ns.
+On the base with the third detailed route they ran again: ECO 1 left 125
+and 153 edges over before its two detailed routes and ECO 2 0 and 26, ECO 1
+added 220 cells and moved 41 (limits 250 and 864 by the project's count),
+ECO 2 added 25 and moved 1, and ECO 1's flow slack was +0.299 ns.
 
 Not run here: sign-off's other checks, which run 23 makes on the release
 commit, and the power of the ECO revisions.

@@ -260,7 +260,7 @@ stage says otherwise. Area is standard-cell area without taps.
      - +0.403 (sign-off)
      - 0
      - +0.089 (sign-off)
-     - 0 / 0 (base); ECO 1: 125, 155, 2; ECO 2: 0, 125
+     - 0 / 0 (base); ECO 1: 125, 153; ECO 2: 0, 26
      - 0
      - n/a
      - n/a
