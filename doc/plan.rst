@@ -779,6 +779,12 @@ row (2,952 um wide) already sets the die near that size. The cap binds, so the
 outline stays 3,016 x 2,320 um, area is recovered in the RTL and synthesis,
 and the measured start is recorded in the run records.
 
+The floorplan's own figure counts the synthesized netlist instead, before
+scan, repair and the tree. For release 1.2's base it is (599,980 um2 of
+synthesized cells + 54,350 um2 of taps + 3,232,931 um2 of macros) /
+6,884,903 um2 of core = 56.5%, against 60.05% on the placed scan netlist
+(run 22). Release 1.1 gave 56.4% and 59.99%.
+
 Power grid
 ----------
 
