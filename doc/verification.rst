@@ -124,6 +124,27 @@ than answered by a test:
        Only ``scan_en`` high in operation, which opens the output's capture
        gate, would show it, and the interface allows that in scan test alone.
 
+Memory clock gates
+------------------
+
+Each SRAM port's clock gate has an assertion beside it that fails whenever
+the gate's enable is high in a cycle in which the port's chip select is not
+asserted. A copy of the RTL whose frame bank port 1 enable is tied high
+failed all twelve bench runs on that assertion (sign-off's bench check on
+commit 43e8fe1's sources with that one line changed). The correlator unit
+bench checks the column reader's schedule against the specification: a read
+of every bank at each even column with its word address, none at odd
+columns or outside a sweep, and each map write at most 10 cycles after the
+read of its last column's word. It failed on six wrong copies of the
+correlator (reads in every cycle, one read a word, a read in the sweep-start
+cycle, reads held on through reset, the next word at the third column, and
+map writes one cycle late) and passes on the RTL, 54 of 54 unit runs.
+
+The bench cannot see a gate that opens too often, since the macros' model
+does what it did with a free clock, so such a mutant would survive were it
+drawn; the assertions are what catch it. Sign-off sets aside a mutant that
+changes only a RAM's pins while idle.
+
 Own checks
 ----------
 
@@ -162,14 +183,15 @@ Own checks
    * - ``make route-overflow``
      - no gcell edge over the adjusted capacity in the global routes that
        each detailed route follows: the route stage's, after repair,
-       antennas and the rounds of rerouting, and the detailed stage's
-       re-route. Each stage counts the edges from the router's markers after
-       a session that changes nothing and prints the count; a log without
-       it fails
+       antennas and the rounds of rerouting, and the detailed stage's two
+       re-routes. Each session counts the edges from the router's markers
+       after a session that changes nothing and prints the count; the worst
+       count of each stage is judged, and a log without one fails
      - every layout up to run 17 (run 13: 59 and 2 edges, by the earlier
        reading of the router's last message); since run 18, the logs of run
        16, which hold no count, and a copy of run 18's logs with the
-       detailed stage's count set to 3
+       detailed stage's count set to 3; since run 22, a log whose first
+       detailed session left 4 edges and whose second left none
    * - ``make eco-overflow``
      - no gcell edge over the adjusted capacity in any global-route session
        of the ECO stages that a detailed route follows. Each session prints
