@@ -9,6 +9,7 @@ export FLOW_BUILD FLOW_THREADS SYNTH_THREADS
 
 .PHONY: all synth floorplan place cts route final gds picture check-floorplan check-floorplan-case early clean FORCE
 all: place
+.DEFAULT_GOAL := all
 
 # SOURCES
 RTL_FILES := $(shell if [ -f design.json ]; then \
@@ -582,3 +583,7 @@ views-eco2: eco2-gds
 # POWER RECORD
 # make power-report gate-activity cell-origin, after a sign-off run of the base.
 include scripts/power.mk
+
+# MUTANT PROOFS
+# make mutant-proofs, about 20 minutes a proof; not part of CI or make signoff.
+include tests/mutants/mutants.mk

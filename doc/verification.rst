@@ -93,16 +93,21 @@ reset removed, and pass on the RTL. The release runs 14 and 16, and CI on
 commit 23fe565, caught 28 of 30 and 19 of 20, with mutants 3, 10 and 99
 left.
 
-The other three cannot change anything that the specification defines at the
-ports or registers, whatever the stimulus, so they stay listed here rather
-than answered by a test:
+Release 1.2's RTL changed the draw: sign-off set aside three mutants that
+change only a RAM's idle pins or unused reads (21, 23 and 24) and drew
+others in their place. Its run on commit cd1ef0e (run 23) caught 27 of 30
+and 19 of 20, with survivors 3, 10 and 32 in the first draw and 98 in the
+second. Mutant 98 is release 1.1's 99, the same change.
+
+The survivors change nothing that the specification defines at the ports
+or registers under any stimulus that we found, so they stay listed here:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no port shows it
-   * - ``bit_sampler`` idle stuck at 1
+   * - 3, ``bit_sampler`` idle stuck at 1
      - Idle feeds only busy and the sampler's own clock gate. While the
        sampler works, its buffer is held and the fitter holds its bundle. In
        the cycle after it completes, the fitter's idle is still 0, and from
@@ -112,17 +117,73 @@ than answered by a test:
        reset drops the frame too. So busy is 1 in every such cycle, and the
        gate, open through ``fit_valid``, misses only cycles in which no
        register of the sampler loads.
-   * - frame bank 1 ``port1_read_pending`` stuck at 1
-     - The correlator reads port 1 of every bank in every cycle of a sweep.
-       The extra loads outside sweeps reach only window columns that the
-       first eight columns of the next sweep replace before its first
-       position is marked valid.
-   * - ``window_decoder`` ``decode_ok`` stuck at 1 outside its load cycle
+   * - 10, frame bank 1 ``port1_read_pending`` stuck at 1
+     - The correlator reads port 1 at even columns of a sweep, and the
+       capture loads once after each read. Stuck, it loads in odd columns
+       and outside sweeps too, but the port's clock is gated then, so the
+       macro's outputs still hold the word just read, and the capture takes
+       the word it already holds.
+   * - 32, ``peak_finder`` ``spare_bank`` constant bit inverted
+     - The spare bank becomes none, so the peak finder reads port 1 of the
+       fourth map bank too, the one the correlator may be writing. Its data
+       are never selected, so no map entry or corner changes. The peak
+       finder's unit bench checks the banks read against the specification
+       (see the unit benches).
+   * - 98, ``window_decoder`` ``decode_ok`` stuck at 1 outside its load
+       cycle
      - The position output reads it only when it takes a result. Two results
        are always a sweep apart, long after the output's 33 cycles, so the
        output takes every result in the cycle after the decoder loads it.
        Only ``scan_en`` high in operation, which opens the output's capture
        gate, would show it, and the interface allows that in scan test alone.
+
+We also tried to settle survivors 3, 10 and 98 by proofs of equivalence
+(``make mutant-proofs``, on the RTL of commit ecf1924). Each proof compares
+the RTL with a copy that carries the mutant, synthesized with the registers
+named as in the RTL. Both start from ``rst_n`` and ``axi_rst_n`` held low for
+twelve rounds of both clocks, and each power-up of the mutant must then act
+as one of the RTL's. ``scan_en`` and ``test_mode`` are held at 0, and
+``scan_out`` is left out. A gated clock's edge at the end of the core reset
+does not load a register whose clear ends on it, which the removal checks
+of timing sign-off ensure. Each proof takes one unit and leaves the other
+units as black boxes, whose input pins are compared and whose outputs are
+free. Where the unit needs more from the block, one stated assumption is
+written into both designs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - unit compared
+     - assumption
+     - verdict
+   * - 3, ``bit_sampler`` idle stuck at 1
+     - fitter, sampler, decoder, output and frame control
+     - the log tables are built before the first bundle reaches the decoder
+     - undecided after 1,091 s
+   * - 10, frame bank 1 ``port1_read_pending`` stuck at 1
+     - correlator and frame banks
+     - none
+     - not equivalent under the pairing of registers by name, with no
+       complete trace (81 s), so undecided
+   * - 98, ``window_decoder`` ``decode_ok`` stuck at 1 outside its load
+       cycle
+     - window decoder and position output
+     - the output takes each result in the cycle after the decoder loads it
+     - undecided after 886 s
+
+The whole block without boxes or assumptions (``make mutant-proof-NAME
+MUTANT_FORMULATION=block``) stayed undecided for all three after 1,056 to
+1,137 s, before the rule on the reset's last edge was added. None of the
+three is proved, so each stands in ``signoff/pending`` as a listed miss of
+``make mutant-proofs``. The proof does fail where a mutant shows: in ``make
+mutant-proofs-case`` the sampler's read is stuck at 1, and the proof ends
+not equivalent in 48 s at the frame banks' port 0 pins. On release 1.2's
+RTL the frame bank proof runs too (not equivalent, 66 s, before the reset
+rule), but its black-boxed macro may change its outputs while the real one
+holds them behind the gated clock, so without a macro model it cannot
+decide that mutant. The proofs take about 20 minutes each and run outside
+CI and ``make signoff``.
 
 Memory clock gates
 ------------------
