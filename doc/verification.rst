@@ -127,8 +127,7 @@ or registers under any stimulus that we found, so they stay listed here:
      - The spare bank becomes none, so the peak finder reads port 1 of the
        fourth map bank too, the one the correlator may be writing. Its data
        are never selected, so no map entry or corner changes. The peak
-       finder's unit bench checks the banks read against the specification
-       (see the unit benches).
+       finder's unit bench fails it (below).
    * - 98, ``window_decoder`` ``decode_ok`` stuck at 1 outside its load
        cycle
      - The position output reads it only when it takes a result. Two results
@@ -136,6 +135,15 @@ or registers under any stimulus that we found, so they stay listed here:
        output takes every result in the cycle after the decoder loads it.
        Only ``scan_en`` high in operation, which opens the output's capture
        gate, would show it, and the interface allows that in scan test alone.
+
+Survivor 32 is answered by the peak finder's unit bench, which reads only
+the unit's ports: in every cycle that reads the map it requires exactly
+three banks, the rows ``py - 1``, ``py`` and ``py + 1`` at one word, and at
+each frame's end every row read with its neighbours at all 29 words. On a
+copy with the mutant it failed in every read cycle (``map read of 4 banks
+(enables 1111), expected three``), as the bench before the check did through
+its rule on rows not yet written; both pass on the RTL (54 of 54 unit
+runs). The top-level testbench is locked and does not see it.
 
 We also tried to settle survivors 3, 10 and 98 by proofs of equivalence
 (``make mutant-proofs``, on the RTL of commit ecf1924). Each proof compares
@@ -176,7 +184,10 @@ The whole block without boxes or assumptions (``make mutant-proof-NAME
 MUTANT_FORMULATION=block``) stayed undecided for all three after 1,056 to
 1,137 s, before the rule on the reset's last edge was added. None of the
 three is proved, so each stands in ``signoff/pending`` as a listed miss of
-``make mutant-proofs``. The proof does fail where a mutant shows: in ``make
+``make mutant-proofs``. Survivor 32's proof, peak finder and map banks
+compared, ends not equivalent at map bank 3's ``csb1`` with no complete
+trace (31 s), since the macros are compared at their pins, so it is listed
+as undecided too. The proof does fail where a mutant shows: in ``make
 mutant-proofs-case`` the sampler's read is stuck at 1, and the proof ends
 not equivalent in 48 s at the frame banks' port 0 pins. On release 1.2's
 RTL the frame bank proof runs too (not equivalent, 66 s, before the reset

@@ -21,7 +21,7 @@ MUTANT_LIBRARIES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc
 # delay, about six clk cycles, so twelve rounds hold it for six more.
 MUTANT_RESET_ROUNDS := 12
 
-MUTANT_PROOFS := bit_sampler_idle frame_bank_port1_pending window_decoder_decode_ok
+MUTANT_PROOFS := bit_sampler_idle frame_bank_port1_pending window_decoder_decode_ok peak_finder_spare_bank
 
 # UNITS
 # Back end: the fitter, sampler, decoder and output with frame control,
@@ -34,6 +34,9 @@ mutant_boxes_frame_bank_port1_pending := pixel_ingest frame_control peak_finder 
 # Window decoder and position output.
 mutant_boxes_window_decoder_decode_ok := pixel_ingest frame_control correlator peak_finder lattice_fitter \
     bit_sampler log_table_builder axi_lite_slave control_registers frame_bank map_bank log_bank
+# Peak finder and map banks.
+mutant_boxes_peak_finder_spare_bank := pixel_ingest frame_control correlator lattice_fitter bit_sampler \
+    log_table_builder window_decoder position_output axi_lite_slave control_registers frame_bank log_bank
 # A patch whose change the frame banks show.
 mutant_boxes_bit_sampler_read := $(mutant_boxes_bit_sampler_idle)
 

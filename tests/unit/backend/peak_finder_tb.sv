@@ -191,6 +191,44 @@ module peak_finder_tb;
     end
   end
 
+  // Every map read takes three neighbouring rows, one from each of three banks,
+  // at one word. The fourth bank then holds row py + 2, which the correlator
+  // may be writing through its own port, so it must not be read.
+  int          read_checks;
+  logic [28:0] words_read [POSITIONS];  // [middle row], words read with both neighbours
+
+  always @(posedge clk) begin
+    if (!reset && (map_read_enable != 4'd0)) begin
+      int read_count;
+      int read_rows [$];
+      int read_words [$];
+      read_checks = read_checks + 1;
+      read_count  = 0;
+      read_rows.delete();
+      read_words.delete();
+      for (int b = 0; b < 4; b++) begin
+        if (map_read_enable[b]) begin
+          read_count = read_count + 1;
+          read_rows.push_back(4 * (int'(map_read_address[b]) / 29) + b);
+          read_words.push_back(int'(map_read_address[b]) % 29);
+        end
+      end
+      read_rows.sort();
+      if (read_count != 3) begin
+        fail($sformatf("map read of %0d banks (enables %b), expected three", read_count, map_read_enable));
+      end else if ((read_rows[1] != read_rows[0] + 1) || (read_rows[2] != read_rows[1] + 1)
+                   || (read_rows[1] < 1) || (read_rows[1] > POSITIONS - 2)) begin
+        fail($sformatf("map read of rows %0d, %0d and %0d (enables %b), expected rows py - 1, py and py + 1",
+                       read_rows[0], read_rows[1], read_rows[2], map_read_enable));
+      end else if ((read_words[1] != read_words[0]) || (read_words[2] != read_words[0])) begin
+        fail($sformatf("map read of rows %0d to %0d at words %0d, %0d and %0d, expected one word",
+                       read_rows[0], read_rows[2], read_words[0], read_words[1], read_words[2]));
+      end else begin
+        words_read[read_rows[1]][read_words[0]] = 1'b1;
+      end
+    end
+  end
+
   // The stream holds its word while it is not taken.
   logic        held_valid;
   logic [27:0] held_word;
@@ -254,6 +292,9 @@ module peak_finder_tb;
     scramble_banks();
     received_words.delete();
     end_seen = 1'b0;
+    foreach (words_read[py]) begin
+      words_read[py] = '0;
+    end
 
     @(negedge clk);
     if (!idle) begin
@@ -307,6 +348,13 @@ module peak_finder_tb;
     end
     if (int'(corner_count) != expected_words.size()) begin
       fail($sformatf("%s: count %0d, expected %0d", label, corner_count, expected_words.size()));
+    end
+    for (int py = 1; py < POSITIONS - 1; py++) begin
+      if (words_read[py] != '1) begin
+        fail($sformatf("%s: rows %0d to %0d read together at words %b, expected all 29", label, py - 1, py + 1,
+                       words_read[py]));
+        break;
+      end
     end
     if (end_cycle - last_row_cycle > longest_tail) begin
       longest_tail = end_cycle - last_row_cycle;
@@ -419,6 +467,7 @@ module peak_finder_tb;
     row_gap_min      = 60;
     row_gap_max      = 64;
     longest_tail     = 0;
+    read_checks      = 0;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -504,6 +553,7 @@ module peak_finder_tb;
     fill_random(2047);
     run_frame("after reset", 500);
 
+    $display("peak_finder_tb: %0d map read checks, %0d errors", read_checks, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end
