@@ -27,10 +27,12 @@ Supplies
   and east edges. The top joins them there on met5. The block's static drop
   budget is its share of the 3% per rail limit, measured from those pins
   only; the top's own drop adds to it.
-* Sign-off put the block at 262 mW at tt_025C_1v80 in the sustained
-  workload run (run 13, every revision within 0.5 mW). The SRAMs' share is
-  an estimate, because their Liberty is typical only and their power is
-  taken as 5 mW a macro.
+* Sign-off puts the block at 208.6 mW at tt_025C_1v80 in the sustained
+  workload run (release 1.2's base, run 23; revision B 209.0 mW, run 22;
+  release 1.1 drew 262.0 and 262.5 mW). The
+  SRAMs take 84.1 mW of it, an estimate, because their Liberty is typical
+  only and the limits add 5 mW a macro. Each SRAM port's clock is gated by
+  its chip select, so the SRAMs' own share follows their accesses.
 
 Clocks
 ------
@@ -171,17 +173,18 @@ Timing models
   into every arc, which at the top makes hold on the block's inputs look
   better than flat timing does.
 * The top must balance its clock tree to the insertion delays below. The
-  two clock pins' insertion delays differ by 31 ps at most at any corner.
-  Against the clock edge at the pin, the inputs need up to 3.50 ns of hold
-  at the slow corner.
+  two clock pins' insertion delays differ by 33 ps at most at any corner
+  (28 ps in revision B). Against the clock edge at the pin, the inputs need
+  up to 3.41 ns of hold at the slow corner.
 * Paths into and out of the SRAMs are timed on their typical view at every
   corner, so the arcs that pass an SRAM are estimates. No port reaches an
   SRAM without a register between them.
 
 .. list-table:: Model arcs against the clock edge at the pin, with ideal
-   input slew and no load (``make views-check`` on run 13's layouts).
-   Insertion and clock to output are given as base revision / revision B,
-   setup and hold for the base revision as pixel / AXI4-Lite.
+   input slew and no load (``make views-check`` on release 1.2's layouts,
+   commit cd1ef0e). Insertion and clock to output are given as base
+   revision / revision B, setup and hold for the base revision as pixel /
+   AXI4-Lite.
    :header-rows: 1
 
    * - corner
@@ -191,26 +194,26 @@ Timing models
      - setup, pixel / AXI4-Lite
      - hold, pixel / AXI4-Lite
    * - slow
-     - 4.250 / 4.254 ns
-     - 4.223 / 4.223 ns
-     - 6.968 / 6.970 ns (``pos_*``)
-     - -0.053 / -0.697 ns
-     - 3.425 / 3.502 ns
+     - 4.154 / 4.160 ns
+     - 4.187 / 4.188 ns
+     - 7.135 / 7.136 ns (``pos_*``)
+     - +0.225 / -0.881 ns
+     - 2.997 / 3.405 ns
    * - typical
-     - 2.280 / 2.282 ns
-     - 2.285 / 2.286 ns
-     - 3.678 / 3.679 ns
-     - -0.203 / -0.508 ns
-     - 1.850 / 1.921 ns
+     - 2.252 / 2.255 ns
+     - 2.273 / 2.273 ns
+     - 3.739 / 3.739 ns
+     - -0.095 / -0.576 ns
+     - 1.655 / 1.899 ns
    * - fast
-     - 1.502 / 1.503 ns
-     - 1.517 / 1.517 ns
-     - 2.375 / 2.376 ns
-     - -0.229 / -0.414 ns
-     - 1.230 / 1.298 ns
+     - 1.503 / 1.505 ns
+     - 1.516 / 1.516 ns
+     - 2.433 / 2.433 ns
+     - -0.172 / -0.488 ns
+     - 1.124 / 1.293 ns
 
-Setup and hold of the ports differ between the revisions by 20 ps at most
-(pixel setup at the slow corner, -0.053 ns in the base and -0.047 ns in
+Setup and hold of the ports differ between the revisions by 15 ps at most
+(pixel setup at the slow corner, +0.225 ns in the base and +0.240 ns in
 revision B).
 
 Constraints
@@ -241,8 +244,8 @@ Checks of the views
 * Timed in a wrapper, every port group has clock to output, setup and hold
   arcs, the fast model is faster than the slow one on each, and typical
   lies between them on clock to output.
-* Each SPEF reads back onto ``position_decoder.v`` (83,257 instances and
-  88,904 nets in the base revision, 83,510 and 89,153 in revision B) and
-  annotates every driver that has a load. The 445 drivers without
+* Each SPEF reads back onto ``position_decoder.v`` (86,440 instances and
+  92,082 nets in the base revision, 86,685 and 92,323 in revision B) and
+  annotates every driver that has a load. The 420 drivers without
   parasitics drive no load (unused SRAM and adder outputs and the free
   outputs of tie cells).
