@@ -96,5 +96,7 @@ and 153 edges over before its two detailed routes and ECO 2 0 and 26, ECO 1
 added 220 cells and moved 41 (limits 250 and 864 by the project's count),
 ECO 2 added 25 and moved 1, and ECO 1's flow slack was +0.299 ns.
 
-Not run here: sign-off's other checks, which run 23 makes on the release
-commit, and the power of the ECO revisions.
+Sign-off's power check alone on ECO 2's layout, revision B, gave
+``power_mw=208.99`` against 262.5 mW in release 1.1. Not run here:
+sign-off's other checks, which run 23 makes on the release commit, and the
+power of ECO 1's layout on its own.
