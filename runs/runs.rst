@@ -265,3 +265,15 @@ stage says otherwise. Area is standard-cell area without taps.
      - n/a
      - n/a
      - *Run 22: memory clock gates and reads at even columns* (208.58 mW)
+   * - 25
+     - 0154a31 (trial)
+     - no tree buffer behind the memory gates, to GDS
+     - +0.054 (flow)
+     - 0
+     - +0.101 (flow)
+     - 1 / 0 (route stage left 1)
+     - 0
+     - 85,182
+     - 912,657
+     - *Run 25: cell area of the memory gates, a trial without their tree
+       buffers*

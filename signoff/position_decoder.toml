@@ -107,3 +107,9 @@ reason = "each reset pin passes a two-flop synchroniser in its own domain for bo
 [[goal]]
 figure = "power_mw"
 max = 222
+
+# Release 1.2's power cut may cost at most 1% of release 1.1's cell area
+# (900,878 um2).
+[[goal]]
+figure = "cell_area_um2"
+max = 909886
