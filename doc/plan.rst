@@ -971,10 +971,11 @@ Departures from the architecture plan
 * The corner threshold resets to 80, because the plan's 256 lies above the
   weakest corner scores near +-44 degrees (about 160 at a score shift of 3).
 * The two trees are balanced by delay cells at the axi_clk pin, with
-  axi_clk made 0.3 ns late on the placement estimates, because routing adds
-  that much more to the core-wide clk tree at the slow corner (run 13). The
-  routed mean insertion delays then differ by 1 ps at the slow corner and
-  22 ps at the fast one.
+  axi_clk made late on the placement estimates by what routing adds to the
+  core-wide clk tree at the slow corner: 0.3 ns until release 1.1 (run 13),
+  0.15 ns with the memory clock gates, whose tree gains about 0.22 ns in
+  routing (run 26). The routed mean insertion delays then differ by 13 ps at
+  the slow corner and 7 ps at the fast one (run 26).
 * New flops of an ECO are placed among the registers of the clock leaf they
   join, so that the frozen leaf keeps its slew, and the data wires go to
   them.

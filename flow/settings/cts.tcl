@@ -17,8 +17,10 @@ set balance_limit 24
 # at the slow corner. Balanced to 0.017 ns on placement estimates, clk came out
 # 0.315 ns after axi_clk at the slow corner and 0.083 ns at the fast one (run
 # 11). Each delay cell shifts the fast corner by about a third of the slow
-# one, so axi_clk is made 0.3 ns late at the tree stage.
-set balance_aim -0.3
+# one. With the memory clock gates routing adds only about 0.22 ns (-0.404 ns
+# after the tree stage, -0.184 ns routed, run 23's layout), so axi_clk is
+# made 0.15 ns late at the tree stage.
+set balance_aim -0.15
 
 # REPAIR
 # Setup is repaired with margin while the cells can still move freely, so that
