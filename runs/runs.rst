@@ -277,3 +277,27 @@ stage says otherwise. Area is standard-cell area without taps.
      - 912,657
      - *Run 25: cell area of the memory gates, a trial without their tree
        buffers*
+   * - 23
+     - cd1ef0e
+     - ``make signoff``, first release 1.2 candidate
+     - +0.403 (sign-off, base)
+     - 0
+     - +0.089
+     - 0 / 0 (base)
+     - 0
+     - n/a
+     - 918,470
+     - *Run 23: make signoff on the first release 1.2 candidate* (base
+       SIGNOFF FAIL on the record only)
+   * - 26
+     - 3e08c07 (b25a424 with the new aim)
+     - clock balance aim -0.15 ns, to GDS; sign-off's slack, clocks,
+       electrical and recorded figures
+     - +0.147 (sign-off)
+     - 0
+     - +0.089 (sign-off)
+     - 0 / 0 (base); ECO 1: 132, 164; ECO 2: 0, 96
+     - 0
+     - 85,345
+     - 893,646
+     - *Run 26: the clock balance with the memory gates* (207.49 mW)
