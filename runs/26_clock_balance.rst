@@ -67,3 +67,6 @@ revision's final netlist with its RTL passed (``make equiv``, ``make
 eco1-equiv``, ``make eco2-equiv``), and CI on a clean clone of commit
 3e08c07 passed 23 checks with one listed miss, the utilization, in 23
 minutes.
+
+``runs/layout.png`` is this copy's GDS, drawn by ``make picture``
+(``flow/picture.py``).
