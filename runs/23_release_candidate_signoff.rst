@@ -42,5 +42,20 @@ clock balance's aim (run 26), which brings both within bounds.
 ECO revisions
 -------------
 
-The run went on to ECO 1 and ECO 2 on this base; see the table of runs for
-their verdicts.
+ECO 1 on this base failed on its record alone:
+
+.. code-block:: text
+
+    PASS  frozen       6 of 6 items passed, 827 s
+    PASS  drc          3 of 3 items passed, 4819 s
+    PASS  goals        5 of 5 items passed, 0 s
+    FAIL  record       13 of 16 items passed, 0 s
+            fail excepted_endpoints: 3744, recorded as 3750 (within 0.02)
+            fail power_mw: 208.98, recorded as 262.46 (within 5.25)
+            fail synth_cells: 55698, recorded as 54204 (within 1.08e+03)
+    SIGNOFF FAIL position_decoder_eco1 (not signed off): 29 passed; failed: record
+
+Its frozen check passed against the new base, its goals too (cells added
+and moved within the ECO limits, 208.98 mW against 223), setup +0.403 ns,
+hold +0.089 ns. ECO 2's sign-off was still running when this record was
+written, and the project's scripts had not run.

@@ -287,8 +287,8 @@ stage says otherwise. Area is standard-cell area without taps.
      - 0
      - n/a
      - 918,470
-     - *Run 23: make signoff on the first release 1.2 candidate* (base
-       SIGNOFF FAIL on the record only)
+     - *Run 23: make signoff on the first release 1.2 candidate* (base and
+       ECO 1 SIGNOFF FAIL on the record only)
    * - 26
      - 3e08c07 (b25a424 with the new aim)
      - clock balance aim -0.15 ns, to GDS; sign-off's slack, clocks,
