@@ -219,7 +219,7 @@ not yet run; the README lists what is open.
        ECO patches are applied to the new base and both ECOs run again on
        its routed database.
      - ``make signoff`` of release 1.2 on the base and both ECO revisions
-       (open until it has run).
+       (run 27, SIGNOFF PASS on all three).
    * - M2
      - With reads at even columns, the position whose last column is odd
        reaches its map write 10 cycles after the read address, exactly the

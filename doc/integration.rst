@@ -27,12 +27,12 @@ Supplies
   and east edges. The top joins them there on met5. The block's static drop
   budget is its share of the 3% per rail limit, measured from those pins
   only; the top's own drop adds to it.
-* Sign-off puts the block at 208.6 mW at tt_025C_1v80 in the sustained
-  workload run (release 1.2's base, run 23; revision B 209.0 mW, run 22;
-  release 1.1 drew 262.0 and 262.5 mW). The
-  SRAMs take 84.1 mW of it, an estimate, because their Liberty is typical
-  only and the limits add 5 mW a macro. Each SRAM port's clock is gated by
-  its chip select, so the SRAMs' own share follows their accesses.
+* Sign-off puts the block at 207.5 mW at tt_025C_1v80 in the sustained
+  workload run (release 1.2's base, run 26; revision B 208.0 mW; release 1.1
+  drew 262.0 and 262.5 mW). The SRAMs take 84.1 mW of it, an estimate,
+  because their Liberty is typical only and the limits add 5 mW a macro.
+  Each SRAM port's clock is gated by its chip select, so the SRAMs' own
+  share follows their accesses.
 
 Clocks
 ------
@@ -152,8 +152,8 @@ Netlist
 
 ``position_decoder.v`` is the flow's final netlist. It has no supply pins
 and contains no fill, decap or tap cells, so LVS at the top must take the
-supplies from the layout. It does contain the antenna diodes (57 in the
-base revision) and the tie cells (122).
+supplies from the layout. It does contain the antenna diodes (78 in the
+base revision, 80 in revision B) and the tie cells (121).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -172,19 +172,22 @@ Timing models
   ``set_driving_cell``. The model writer counts the clock pin's driving cell
   into every arc, which at the top makes hold on the block's inputs look
   better than flat timing does.
-* The top must balance its clock tree to the insertion delays below. The
-  two clock pins' insertion delays differ by 33 ps at most at any corner
-  (28 ps in revision B). Against the clock edge at the pin, the inputs need
-  up to 3.41 ns of hold at the slow corner.
+* The top must balance its clock tree to the insertion delays below, which
+  are the latest sinks' arrivals. The ``clk`` figure is 47 to 142 ps above
+  the ``axi_clk`` figure, because the SRAM clocks behind their gates arrive
+  last. The mean arrivals at the registers of the two trees differ by 13 ps
+  at the slow corner and 7 ps at the fast one (``make clock-report``, run
+  26), and the block expects both pins aligned. Against the clock edge at
+  the pin, the inputs need up to 3.26 ns of hold at the slow corner.
 * Paths into and out of the SRAMs are timed on their typical view at every
   corner, so the arcs that pass an SRAM are estimates. No port reaches an
   SRAM without a register between them.
 
 .. list-table:: Model arcs against the clock edge at the pin, with ideal
-   input slew and no load (``make views-check`` on release 1.2's layouts,
-   commit cd1ef0e). Insertion and clock to output are given as base
-   revision / revision B, setup and hold for the base revision as pixel /
-   AXI4-Lite.
+   input slew and no load (``make views-check`` and ``make views-eco2`` in
+   run 27, release 1.2, commit 6b590d3). Insertion and clock
+   to output are given as base revision / revision B, setup and hold for the
+   base revision as pixel / AXI4-Lite.
    :header-rows: 1
 
    * - corner
@@ -194,27 +197,27 @@ Timing models
      - setup, pixel / AXI4-Lite
      - hold, pixel / AXI4-Lite
    * - slow
-     - 4.154 / 4.160 ns
-     - 4.187 / 4.188 ns
-     - 7.135 / 7.136 ns (``pos_*``)
-     - +0.225 / -0.881 ns
-     - 2.997 / 3.405 ns
+     - 4.157 / 4.159 ns
+     - 4.017 / 4.017 ns
+     - 7.277 / 7.276 ns (``pos_*``)
+     - +0.246 / -0.662 ns
+     - 2.951 / 3.259 ns
    * - typical
-     - 2.252 / 2.255 ns
-     - 2.273 / 2.273 ns
-     - 3.739 / 3.739 ns
-     - -0.095 / -0.576 ns
-     - 1.655 / 1.899 ns
+     - 2.254 / 2.255 ns
+     - 2.184 / 2.184 ns
+     - 3.814 / 3.814 ns
+     - -0.081 / -0.507 ns
+     - 1.630 / 1.815 ns
    * - fast
-     - 1.503 / 1.505 ns
-     - 1.516 / 1.516 ns
-     - 2.433 / 2.433 ns
-     - -0.172 / -0.488 ns
-     - 1.124 / 1.293 ns
+     - 1.504 / 1.505 ns
+     - 1.457 / 1.458 ns
+     - 2.473 / 2.473 ns
+     - -0.164 / -0.425 ns
+     - 1.111 / 1.239 ns
 
-Setup and hold of the ports differ between the revisions by 15 ps at most
-(pixel setup at the slow corner, +0.225 ns in the base and +0.240 ns in
-revision B).
+Setup and hold of the ports differ between the revisions by 53 ps at most
+(scan-port hold at the fast corner, 0.780 ns in the base and 0.730 ns in
+revision B), and by 8 ps at most on the functional ports.
 
 Constraints
 ~~~~~~~~~~~
@@ -244,8 +247,8 @@ Checks of the views
 * Timed in a wrapper, every port group has clock to output, setup and hold
   arcs, the fast model is faster than the slow one on each, and typical
   lies between them on clock to output.
-* Each SPEF reads back onto ``position_decoder.v`` (86,440 instances and
-  92,082 nets in the base revision, 86,685 and 92,323 in revision B) and
-  annotates every driver that has a load. The 420 drivers without
+* Each SPEF reads back onto ``position_decoder.v`` (85,359 instances and
+  90,972 nets in the base revision, 85,607 and 91,218 in revision B) and
+  annotates every driver that has a load. The 411 drivers without
   parasitics drive no load (unused SRAM and adder outputs and the free
   outputs of tie cells).

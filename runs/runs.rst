@@ -301,3 +301,15 @@ stage says otherwise. Area is standard-cell area without taps.
      - 85,345
      - 893,646
      - *Run 26: the clock balance with the memory gates* (207.49 mW)
+   * - 27
+     - 6b590d3
+     - ``make signoff``, release 1.2
+     - +0.147 (sign-off, base)
+     - 0
+     - +0.089
+     - 0 / 0 (base)
+     - 0
+     - 85,345
+     - 893,650
+     - *Run 27: make signoff of release 1.2* (SIGNOFF PASS on the base,
+       ECO 1 and ECO 2)
