@@ -78,9 +78,15 @@ module frame_bank (
     end
   end
 
-  // GATE ENABLES
-  // A port clock opens only in a cycle that selects the port.
-  assert property (@(posedge clk) port0_clock_enable |-> !port0_select_n);
-  assert property (@(posedge clk) port1_clock_enable |-> !port1_select_n);
+  // GATED CLOCKS
+  // Every edge that reaches the macro finds its port selected, unless scan or
+  // test mode runs the macro clocks free.
+  port0_clock_when_selected : assert property (
+      @(posedge port0_clock) !port0_select_n || test_enable
+  );
+
+  port1_clock_when_selected : assert property (
+      @(posedge port1_clock) !port1_select_n || test_enable
+  );
 
 endmodule
