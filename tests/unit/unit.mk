@@ -88,7 +88,7 @@ $(UNIT_BUILD)/%.verdict: FORCE
 	verdict=$$($(call unit_judge,$(UNIT_BUILD)/$*.log,$$status)); \
 	echo "$$verdict $*: $$(grep -h -E 'checks|FIGURE|outcome' $(UNIT_BUILD)/$*.log | tr '\n' ' ')" > $@
 
-.PHONY: unit unit-runs unit-case lint lint-case
+.PHONY: unit unit-runs unit-case unit-gate-case lint lint-case
 unit-runs: $(addprefix $(UNIT_BUILD)/,$(addsuffix .verdict,$(unit_runs)))
 
 unit:
@@ -115,6 +115,21 @@ unit-case:
 	    echo "the bench passed a position output that flags failed fits as good"; exit 1; fi
 	@grep -E 'checks|BENCH' $(UNIT_BUILD)/case/position_output.log | head -5
 	@echo "the bench failed the changed unit, as it must"
+
+# A frame bank whose port 0 gate has its test enable stuck high must fail the
+# sampler's bench on the gated-clock assertion.
+unit-gate-case:
+	@mkdir -p $(UNIT_BUILD)/case
+	sed '/u_port0_gate (/,/);/s/\.test_enable(test_enable)/.test_enable(1'"'"'b1)/' rtl/frame_bank.sv \
+	    > $(UNIT_BUILD)/case/frame_bank.sv
+	@! cmp -s rtl/frame_bank.sv $(UNIT_BUILD)/case/frame_bank.sv || { echo "the copy is unchanged"; exit 1; }
+	@if $(call simulate,$(UNIT_BUILD)/case/frame_bank.sv rtl/clock_gate.sv rtl/sample_axis.sv rtl/bit_sampler.sv \
+	        $(UNIT_BACKEND)/bit_sampler_tb.sv,bit_sampler_tb,-Itests/cases +seed=1,1,$(UNIT_BUILD)/case/frame_bank.log) \
+	    && [ "$$($(call unit_judge,$(UNIT_BUILD)/case/frame_bank.log,0))" = pass ]; then \
+	    echo "the bench passed a frame bank whose port 0 clock runs free"; exit 1; fi
+	@grep -m 1 'port0_clock_when_selected' $(UNIT_BUILD)/case/frame_bank.log \
+	    || { echo "the gated-clock assertion did not fire"; exit 1; }
+	@echo "the bench failed the free-running port clock, as it must"
 
 # LINT
 # The whole RTL, with the lint rules that the simulator takes.
