@@ -179,15 +179,16 @@ Registers
    * - 0x000
      - CONTROL
      - read/write
-     - [0] enable, [7:4] score_shift, [8] tie_hold (revision B; reads 0 in
+     - [0] enable, [7:4] score_shift, [8] tie_hold (revisions B and C; reads 0 in
        the base revision)
      - 0x0000_0030
    * - 0x004
      - STATUS
-     - read (revision B: [24] write 1 to clear)
+     - read (revisions B and C: [24] write 1 to clear)
      - [0] table_ready, [1] busy, [7:4] frame_orientation, [15:8]
-       frame_count, [23:16] error_count, [24] margin_flag (revision B, write
-       1 to clear; reads 0 in the base revision)
+       frame_count, [23:16] error_count (stops at 255 in revision C), [24]
+       margin_flag (revisions B and C, write 1 to clear; reads 0 in the base
+       revision)
      - 0 (table_ready rises after the table is built)
    * - 0x008
      - THRESHOLD
@@ -235,7 +236,8 @@ Registers
      - INFO
      - read
      - [3:0] ORIENTATIONS, [15:8] revision code (0x01 for the base revision,
-       0x03 with the tie hold alone, 0x07 for revision B)
+       0x03 with the tie hold alone, 0x07 for revision B, 0x0F for revision
+       C)
      - constant
    * - 0x100 + 16k + 4w
      - TEMPLATE[k][w]
@@ -245,8 +247,9 @@ Registers
      - 0
 
 Writes to read-only registers and to unused bits are ignored and answered
-OKAY. In revision B, STATUS is read-only but for margin_flag, which a write
-of 1 clears. Unused bits read 0. frame_count and error_count wrap at 256.
+OKAY. In revisions B and C, STATUS is read-only but for margin_flag, which a write
+of 1 clears. Unused bits read 0. frame_count wraps at 256. error_count wraps
+at 256 in the base revision and revision B, and stops at 255 in revision C.
 
 Register rules:
 
@@ -303,6 +306,11 @@ Requests that meet
      - the flag is 1 afterwards
    * - a clear of margin_flag while it is 0
      - nothing changes
+   * - a discarded frame and a failed word in one ``clk`` cycle
+     - error_count rises by 2 in that cycle; in revision C a sum above 255
+       gives 255, so 253 + 2, 254 + 1 and 254 + 2 give 255, and 255 stays
+   * - a core reset while error_count is 255 (revision C)
+     - the count reads 0 after the reset, and counts again from there
    * - an AXI reset while a transfer is in flight
      - the transfer is lost without a response; a register write that had
        reached the core may have taken effect

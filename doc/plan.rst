@@ -661,6 +661,25 @@ because a gate there replaces about 2,100 cells of hold multiplexers. Revision
 B adds the tie hold's history gate (see *Tie hold (ECO 1)*). The memory
 clock gates below take ``test_mode`` or ``scan_en``.
 
+Spare flops. Each spare group (see *Spare cells*) holds one
+``sdfrtp_1`` whose clock pin hangs on the free clock of its chain's domain
+before the tree is built, so that the tree gives it a leaf among the
+registers around it and a revision that uses it changes no clock net. The
+five groups beside the AXI slave have an axi_clk flop nearest, and the other
+125 a clk flop, so five spare flops are on ``axi_clk`` and 125 on ``clk``. Its data input is tied low and its reset
+high, so in functional mode it loads 0 on every edge; only its clock pin
+draws power, which sign-off's power figure includes. Registers with a reset
+in this block take it asynchronously (``sdfrtp``), so a revision that puts a
+spare flop on a reset net adds the same recovery and removal checks as any
+such register. It joins the scan chain
+of the nearest rising-edge chain flop, ahead of that flop, and so is
+shifted and captures 0 like any register. Every chain keeps its start and
+end, so no chain ends on a synchronizer's first stage. The chains of clk grow
+from 912 or 913 flops to 916 to 927, and the axi_clk chain from 104 to 109
+(run 29). A revision that uses
+a spare flop takes its data and reset pins by metal, and it stays on its
+leaf and in its chain.
+
 Memory clocks. The SRAM macros' Liberty charges the same internal power on
 every rising edge of a port's clock, whether the port is selected or not, and
 in silicon an unselected edge still runs the port's clock buffers. So each
@@ -715,10 +734,13 @@ port of each macro has its own clock gate in its bank wrapper, 28 in all:
   reset in the case of a log bank's port 0. The kit gives the macros a
   functional model and typical Liberty only, which say nothing of this state,
   and it has not been simulated at transistor level (see the design review).
-* An assertion beside each gate fails whenever the gate's enable is high in
-  a cycle in which the port's chip select is not asserted. The enable and the
-  chip select are separate assignments from the port's request, so an enable
-  stuck open fails the testbench.
+* An assertion beside each gate watches the gated clock that reaches the
+  macro. At each of its rising edges the port's ``csb``, sampled at that edge,
+  must be low, or the bank's test enable high, as it is in scan and test
+  mode. A gate whose enable or test enable is stuck open therefore fails the
+  testbench at the first edge that selects nothing. An unknown ``csb`` at a
+  gated edge fails too, and the benches' resets make every enable known
+  before the first gated edge.
 * The gated clocks are leaves of the clk tree. Hold into the macro pins is
   checked at the fast corner on the gated clocks, with the macros' typical
   views, so its margin is an estimate.
@@ -734,7 +756,7 @@ Die 3,016 x 2,320 um (7.0 mm2, 1.30:1, long edge north), core inset 10 um.
     +---------------------------------------------------------------------------+
     | ingest, bank write          AXI slave, registers        output, CORDIC    |
     | [F0] [F1] [F2] [F3]   MX: write port north, read port south  | [L0] MX     |
-    | ===== correlator: column reader, tiles, compare (east) =======| decoder    |
+    | ===== correlator: column reader, tiles, compare (west) =======| decoder    |
     | [F4] [F5] [F6] [F7]   R0: read port north, write port south  | [L1] R0     |
     | ---- channel: map write control, peak finder, lattice fitter --- sampler - |
     | [M0]        [M1]        [M2]        [M3]   R0: read port north, write south|
@@ -785,6 +807,116 @@ synthesized cells + 54,350 um2 of taps + 3,232,931 um2 of macros) /
 6,884,903 um2 of core = 56.5%, against 60.05% on the placed scan netlist
 (run 22). Release 1.1 gave 56.4% and 59.99%.
 
+Spare cells
+~~~~~~~~~~~
+
+The base carries groups of spare cells, so that a change after the base
+layers' masks are made needs new masks of the metal layers only. A stage
+after global placement adds them, finds every object by query, and writes
+the chain list anew.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - cells
+     - count
+     - serves
+   * - ``inv_2``
+     - 3
+     - inversions, an OR or AND from a NOR or NAND
+   * - ``nand2_2``, ``nor2_2``
+     - 2 each
+     - two-input functions
+   * - ``nand3_2``, ``nor3_2``, ``and4_2``
+     - 1 each
+     - wide terms, such as a count's all-ones decode
+   * - ``or2_2``
+     - 2
+     - read-mux terms
+   * - ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``
+     - 1 each
+     - AND-OR and OR-AND terms, a select, a parity or compare bit
+   * - ``buf_2``, ``dlygate4sd3_1``
+     - 1 each
+     - a long wire from a small driver, a hold delay
+   * - ``diode_2``
+     - 2
+     - a rewired net that breaks the antenna rule
+   * - ``sdfrtp_1``
+     - 1
+     - a register, on a clock leaf and in a scan chain
+   * - ``conb_1``
+     - 1
+     - the group's tie
+
+Every input of a spare logic cell and a diode's pin is tied to the group's
+low tie, so that no spare switches and metal alone can free a pin. Outputs
+are left open. A spare flop's pins are D on the low tie, RESET_B on the high
+tie, CLK on the free ``clk``, SCE on ``scan_en``, SCD on the chain element
+before it and Q on the SCD of the flop after it (see *Spare flops*). A tie
+drives the 41 tied inputs of its group, all within the group's two rows. The logic cells are marked don't-touch, so repair and
+the ECO stages leave them alone, and the ECO stages check that every spare
+is as it was. Spare flops are left free, because the tree builder stops on a
+don't-touch register.
+
+Count and regions. The changes that the block has taken set the mix. ECO
+2's hand patch is nine logic cells and one register (two NOR3, two OR2, an
+AND3B, an AND4, a NAND2 and two A21O), the other 14 of its 24 cells being
+repair buffers. It maps onto two groups: the NOR3s, OR2s, AND4 and NAND2
+directly, the AND3B as an inverter and the second group's AND4 with one
+input on a high tie, each A21O as an A21OI and an inverter, and the register
+onto a spare flop. Revision C's change maps onto eleven cells of three groups
+beside the control registers (see *Revision C by metal*). ECO 1's 168 cells
+are no metal change, and it adds cells, as before. Each group is 21 spares
+and a tie, 179 um2.
+
+One group stands in each 150 um square of the core that holds 100 or more
+placed cells after global placement, at the centre of those cells, in two
+rows that the legalizer then places. A change within a unit's logic then
+has its own square's group and those of the squares around it, so two
+groups lie within about 150 um and three within about 200 um of any
+register. Squares with fewer cells hold only ports' and repair buffers. The
+base gets 130 groups, 2,730 spare cells and 130 tie cells, 23,260 um2, which
+is 2.6% of the base's cell area (run 29):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - groups
+   * - correlator band, west: column reader, tiles, compare
+     - 42
+   * - band, middle: tiles, frame control, control registers
+     - 36
+   * - band, east end: peak finder, fitter, sampler, output
+     - 24
+   * - east column: log banks, window decoder
+     - 17
+   * - north strip: ingest, AXI slave, register read-back, output
+     - 7
+   * - map channel: map writes, peak-finder reads
+     - 4
+
+Reach. At the slow corner a small cell of the base (an ``xnor2_1`` or
+``a21oi_1``) breaks the 0.75 ns slew limit beyond about 50 to 60 um of new
+wire, where a register's output reaches about 100 um (run 30). The groups
+stand 150 um apart, so the nearest is often farther than a small cell
+reaches. A metal change therefore taps register outputs and buffered nets,
+and where it must change a small gate's output it takes that gate's inputs
+and replaces its output net from a spare instead of extending it. A spare
+``buf_2`` beside a source carries a signal farther. The spare report (``make
+spare-report``) gives the distance from every register to its nearest
+groups.
+
+The compare. ECO 1's compare cells land in x 750 to 900 um, y 1,200 to
+1,300 um, and their paths end at the entry registers near x 960 um. No group
+takes sites in x 720 to 1,010 um, y 1,160 to 1,330 um, and the compare's
+groups stand north and south of that box. With spares kept only off the
+cells' own box, the base's compare entry paths kept 1.19 ns of setup slack
+in place of 1.40 ns, and ECO 1 ended at -0.180 ns of setup slack at the slow
+corner (run 28). With the box that takes in the entry registers, they keep
+1.32 ns and ECO 1 ends at +0.188 ns (run 29).
+
 Power grid
 ----------
 
@@ -818,7 +950,7 @@ Timing budgets
 Revisions
 ---------
 
-Two revisions ship. The base revision is the RTL frozen at commit 9150d2e
+Three revisions ship. The base revision is the RTL frozen at commit 9150d2e
 (tag ``rtl-freeze``). Release 1.0 of both revisions is built from commit
 11137f7. Revision B adds two functional changes to it by ECO,
 first the tie hold and then the vote-margin flag. Each change is a patch to
@@ -834,6 +966,11 @@ reads at even columns. Neither changes a port, a register or the function,
 and both ECO patches apply to the new base as they did to the old, with only
 their line numbers moved. Both ECOs are run again on the new routed base,
 within their limits counted against it.
+
+Release 1.3 adds spare cells to the base (see *Spare cells*), runs both
+ECOs again on it, and adds revision C, revision B with a saturating error
+count, by a change of the metal layers alone (see *Revision C by metal*).
+INFO's revision code reads 0x0F in revision C.
 
 The base revision leaves room for both. CONTROL bit 8 and STATUS bit 24 read
 0 there, the compare is one key comparison per orientation with a selected
@@ -894,6 +1031,103 @@ event is lost. A core reset clears the flag, and an AXI reset alone leaves it
 as it is. The flag is a register on the free clk with its set and clear in
 front of it, so that no gate's enable has to cover the set, the clear and the
 reset.
+
+Saturating error count (revision C)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+STATUS.error_count stops at 255 instead of wrapping at 256, because a count
+that wraps lets firmware that polls slowly read a burst of 256 errors as
+none. A discarded frame and a failed fit can both come in one ``clk`` cycle,
+so the count can rise by 2 at once, and any sum above 255 gives 255:
+
+.. list-table::
+   :header-rows: 1
+
+   * - count before
+     - rise
+     - count after
+   * - 252
+     - 2
+     - 254
+   * - 253
+     - 1
+     - 254
+   * - 253
+     - 2
+     - 255
+   * - 254
+     - 1 or 2
+     - 255
+   * - 255
+     - 1 or 2
+     - 255
+
+A core reset clears the count to 0, and a STATUS read in the first cycle
+after the reset reads 0. STATUS.frame_count still wraps at 256. INFO's
+revision code reads 0x0F, bit 3 marking this change. Nothing else changes
+at the ports or the registers.
+
+The change is the third ECO on revision B's routed layout, and the first
+made by metal alone (see *Revision C by metal*, which gives its gates).
+
+Revision C by metal
+~~~~~~~~~~~~~~~~~~~
+
+Revision C is revision B with the saturating error count, made on revision
+B's routed layout by metal alone. It may change the masks of met1 to met4
+and of the cuts mcon, via, via2 and via3. The masks of li1 and every layer
+below it, met5 and via4 stay as revision B's, so the base layers' masks and
+the grid's top serve both revisions.
+
+* The RTL and test change is a patch applied after ECO 1's and ECO 2's.
+* The layout stage reads revision B's routed database and its extraction,
+  takes spares by master nearest to the logic that they join, frees their
+  inputs from the tie, connects them, removes the wires of the changed nets
+  only, and routes those nets again on met1 to met4 with every cell, fill
+  included, where it stood. A net that then breaks the antenna rule takes a
+  free spare diode of a group near its load and is routed again. The stage
+  stops on any added, removed or moved cell, on a router or antenna
+  violation, on a pin over the slew or load limits, and on a setup or hold
+  miss at either corner, since it has no cell to repair with. A hold miss
+  is then mended in the patch with a spare delay cell or buffer. The tie
+  nets of the taken spares are changed nets too, and are routed again, so
+  that no tied input of the group is left open.
+* The change (see *Saturating error count (revision C)*). The count has its
+  own clock gate, ``u_error_count_gate``, whose enable in revision B is an
+  OR3 of the discarded frame ``d``, the failed word ``f`` and the reset. The
+  adder takes the rise as ``u = NAND2(d, f)``, the upper bit's inverse, and
+  forms the low bit as ``(d | f) & u``. Revision C replaces ``u`` by
+  ``NAND3(d, f, count[7:1] != 127)``, so that at 254 and 255 the upper bit is
+  dropped and the low bit becomes ``d | f``: 254 + 2 gives 255. The gate's
+  enable becomes ``reset | ((d | f) & count != 255)``, so that at 255 the
+  count holds, while the gate stays open through a reset as every gate with
+  reset registers behind it does. Two AND4s, an inverter and a NAND2 decode
+  the count, a NAND3 gives the new ``u``, a NOR2, two inverters and an
+  O21AI give the enable, and INFO bit 3 is an OR2 at the read register, fed
+  by a spare buffer beside the select register: eleven spares of three
+  groups. Equivalence of revision C's netlist with its RTL proves the
+  result whatever the adder's form. The first plan
+  ORed a carry into each of the eight sum bits at the count's inputs, which
+  needs about 15 cells and extends the outputs of the adder's small cells by
+  60 to 250 um, and 29 to 33 pins broke the slew limit (run 30).
+* The router may move wires of nets next to the changed ones on met1 to
+  met4, clock wires among them; the clock tree's cells, places and sinks
+  stay. The layout has fill cells and no metal fill, so no fill shape
+  changes.
+* Sign-off's frozen check starts from revision B's final layout and keeps
+  the base layers, ports, pins, pin order, outline and clock tree, with met5
+  and via4 as its frozen layers, and the goals are no cell added or moved.
+  li1 is left out of the frozen layers: each new mcon via carries an li1
+  square inside the pin that it lands on, which that check counts as a new
+  li1 shape although the li1 mask does not change. The mask change list
+  shows that instead.
+* The mask change list compares revision B's and revision C's GDS layer by
+  layer on merged polygons, names every layer that differs, and fails if one
+  differs outside met1 to met4 and their cuts. It fails on the base against
+  revision B, whose new cells change the layers below met1.
+* ECO 1 and ECO 2 add cells as before and take no spare: their stages skip
+  spare flops when they join new flops to a chain, and check at the end
+  that every spare is as it was.
 
 Sizing and RTL freeze
 ---------------------
