@@ -63,7 +63,7 @@ synth: $(SYNTH_NETLIST)
 # LAYOUT STAGES
 # Each stage starts from the database of the one before it, and reads its own
 # settings beside the floorplan's.
-LAYOUT_STAGES := floorplan grid scan_swap place_initial scan_stitch place_global place_repair place_detail \
+LAYOUT_STAGES := floorplan grid scan_swap place_initial scan_stitch place_global spares place_repair place_detail \
     cts route route_detail
 previous_floorplan := synth
 previous_grid := floorplan
@@ -71,7 +71,8 @@ previous_scan_swap := grid
 previous_place_initial := scan_swap
 previous_scan_stitch := place_initial
 previous_place_global := scan_stitch
-previous_place_repair := place_global
+previous_spares := place_global
+previous_place_repair := spares
 previous_place_detail := place_repair
 previous_place_report := place_detail
 previous_cts := place_detail
@@ -85,6 +86,7 @@ settings_scan_swap := scan
 settings_scan_stitch := scan
 settings_place_initial := place
 settings_place_global := place
+settings_spares := place scan spares
 settings_place_repair := place
 settings_place_detail := place
 settings_place_report := place
@@ -101,6 +103,7 @@ kit_route_detail := $(FAST_LIBRARY)
 kit_final := $(FAST_LIBRARY) $(wildcard $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre)
 
 # Scripts that a stage sources beside common.tcl and its settings.
+sources_spares := flow/chains.tcl
 sources_route := flow/reroute.tcl
 sources_route_detail := flow/reroute.tcl
 
@@ -160,9 +163,9 @@ gds_merge = $(KLAYOUT) -zz -r flow/gds_merge.py -rd def=$(1) -rd output=$(2) \
     -rd cell_lef=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
     -rd macro_lefs="$(wildcard $(FLOW_BUILD)/macros/*.lef)" \
     -rd layouts="$(CELL_GDS) $(SRAM_GDS)" > $(3) 2>&1
-# $(call draw,GDS,PNG,LOG)
+# $(call draw,GDS,PNG,LOG[,DEF whose spare groups are marked])
 draw = $(KLAYOUT) -zz -r flow/picture.py -rd gds=$(1) -rd output=$(2) -rd layers=$(LAYER_PROPERTIES) \
-    -rd width=$(PICTURE_WIDTH) > $(3) 2>&1
+    -rd width=$(PICTURE_WIDTH) $(if $(4),-rd def=$(4)) > $(3) 2>&1
 
 $(FLOW_BUILD)/gds.hash: FORCE $(FLOW_BUILD)/final.hash
 	$(call hash_inputs,flow/gds_merge.py $(CELL_GDS) $(SRAM_GDS) $(FLOW_BUILD)/final.hash)
@@ -174,7 +177,7 @@ $(FLOW_BUILD)/picture.hash: FORCE $(FLOW_BUILD)/gds.hash
 	$(call hash_inputs,flow/picture.py $(LAYER_PROPERTIES) $(FLOW_BUILD)/gds.hash)
 
 $(PICTURE): $(FLOW_BUILD)/picture.hash $(FINAL_GDS)
-	$(call draw,$(FINAL_GDS),$(FLOW_BUILD)/layout.png,$(FLOW_BUILD)/picture.log)
+	$(call draw,$(FINAL_GDS),$(FLOW_BUILD)/layout.png,$(FLOW_BUILD)/picture.log,$(FINAL_DEF))
 	cp $(FLOW_BUILD)/layout.png $@
 
 floorplan: $(FLOW_BUILD)/grid.odb
@@ -359,7 +362,7 @@ layout-check: final gds
 # sign-off's layout checks, the hand-off views and the project's scripts run
 # side by side, each at its own thread count, so that CI keeps within the
 # machine's cores (scripts/run_ci.sh).
-CI_FUNCTION ?= model-test cases-check cases-check-case lint lint-case unit unit-case function
+CI_FUNCTION ?= model-test cases-check cases-check-case lint lint-case unit unit-case unit-gate-case function
 CI_LAYOUT ?= final gds
 CI_SIGNOFF ?= layout-check
 CI_VIEWS ?= views views-check
@@ -374,9 +377,9 @@ ci:
 # then the project's own scripts, the hand-off views of both shipped
 # revisions among them. It ends on each verdict and the scripts' count.
 SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
-SIGNOFF_BUILDS ?= final gds eco-sources eco1-synth eco2-synth eco1-gds eco2-gds
-SIGNOFF_SCRIPTS ?= scan-shift reset-x check-floorplan clock-report route-overflow utilization eco1-count eco2-count eco-overflow \
-    eco1-equiv eco2-equiv views-check views-eco2
+SIGNOFF_BUILDS ?= final gds eco-sources eco1-synth eco2-synth eco3-synth eco1-gds eco2-gds eco3-gds
+SIGNOFF_SCRIPTS ?= scan-shift reset-x check-floorplan clock-report route-overflow utilization eco1-count eco2-count eco3-count \
+    eco-overflow mask-changes mask-changes-case eco1-equiv eco2-equiv eco3-equiv views-check views-eco2 views-eco3
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff utilization
@@ -544,6 +547,7 @@ clock-report:
 	exit $$status
 include flow/pictures.mk
 include eco/layout.mk
+include scripts/masks.mk
 
 # ECO SYNTHESIS
 # Each revision's patched RTL is synthesized as the base is. Sign-off proves
@@ -560,11 +564,12 @@ $(1)-synth: $(ECO_BUILD)/$(1)/synth/position_decoder.v
 endef
 $(eval $(call eco_synthesis,eco1,$(ECO1_SOURCES)))
 $(eval $(call eco_synthesis,eco2,$(ECO2_SOURCES)))
-.PHONY: eco1-synth eco2-synth
+$(eval $(call eco_synthesis,eco3,$(ECO3_SOURCES)))
+.PHONY: eco1-synth eco2-synth eco3-synth
 
 # ECO EQUIVALENCE
 # Each revision's routed netlist is proved equal to its patched RTL.
-.PHONY: eco1-equiv eco2-equiv
+.PHONY: eco1-equiv eco2-equiv eco3-equiv
 eco1-equiv: eco1-final eco-sources
 	@$(MAKE) --no-print-directory equiv NETLIST=$(ECO1_BUILD)/final.v RTL_FILES="$(ECO1_RTL_FILES)" \
 	    CHECK_BUILD=$(CHECK_BUILD)/eco1
@@ -573,11 +578,18 @@ eco2-equiv: eco2-final eco-sources
 	@$(MAKE) --no-print-directory equiv NETLIST=$(ECO2_BUILD)/final.v RTL_FILES="$(ECO2_RTL_FILES)" \
 	    CHECK_BUILD=$(CHECK_BUILD)/eco2
 
-# HAND-OFF VIEWS OF REVISION B
-# The same views and checks, from the second ECO's routed results.
-.PHONY: views-eco2
+eco3-equiv: eco3-final eco-sources
+	@$(MAKE) --no-print-directory equiv NETLIST=$(ECO3_BUILD)/final.v RTL_FILES="$(ECO3_RTL_FILES)" \
+	    CHECK_BUILD=$(CHECK_BUILD)/eco3
+
+# HAND-OFF VIEWS OF REVISIONS B AND C
+# The same views and checks, from the second and third ECOs' routed results.
+.PHONY: views-eco2 views-eco3
 views-eco2: eco2-gds
 	$(MAKE) --no-print-directory views views-check FLOW_BUILD=$(ECO2_BUILD) VIEWS_BUILD=build/views/eco2
+
+views-eco3: eco3-gds
+	$(MAKE) --no-print-directory views views-check FLOW_BUILD=$(ECO3_BUILD) VIEWS_BUILD=build/views/eco3
 
 
 # POWER RECORD
@@ -587,3 +599,18 @@ include scripts/power.mk
 # MUTANT PROOFS
 # make mutant-proofs, about 20 minutes a proof; not part of CI or make signoff.
 include tests/mutants/mutants.mk
+
+# SPARE REPORT
+# How far each unit's registers stand from the nearest spare groups, and the
+# cell density of the compare, spares counted. SPARE_DATABASE=path reads
+# another layout, such as the first ECO's.
+SPARE_DATABASE ?= $(FLOW_BUILD)/final.odb
+SPARE_BOXES ?= compare 680 1130 1240 1390
+SPARE_WINDOW ?= 50
+.PHONY: spare-report
+spare-report:
+	@mkdir -p $(CHECK_BUILD)/spares
+	@SPARE_DATABASE=$(SPARE_DATABASE) SPARE_BOXES="$(SPARE_BOXES)" SPARE_WINDOW=$(SPARE_WINDOW) \
+	    $(call layout,scripts/spare_report.tcl,$(CHECK_BUILD)/spares/$(basename $(notdir $(SPARE_DATABASE))).log); \
+	status=$$?; grep -E '^(spare|unit|u_|all|other|density)' $(CHECK_BUILD)/spares/$(basename $(notdir $(SPARE_DATABASE))).log; \
+	[ $$status -eq 0 ] || { tail -5 $(CHECK_BUILD)/spares/$(basename $(notdir $(SPARE_DATABASE))).log; exit 1; }

@@ -10,8 +10,10 @@ eco_default_goal := $(.DEFAULT_GOAL)
 ECO_BUILD := build/eco
 ECO1_SOURCES := $(ECO_BUILD)/eco1/src
 ECO2_SOURCES := $(ECO_BUILD)/eco2/src
+ECO3_SOURCES := $(ECO_BUILD)/eco3/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco2/*.patch))
+ECO3_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard eco/eco3/*.patch))
 ECO_COPIED_FILES := $(shell find rtl model tb tests/cases -type f ! -path '*/__pycache__/*' ! -name '*.pyc' \
     | LC_ALL=C sort) design.json
 
@@ -73,13 +75,19 @@ $(ECO_BUILD)/eco1.hash: FORCE
 $(ECO_BUILD)/eco2.hash: FORCE
 	$(call hash_inputs,$(ECO_COPIED_FILES) $(ECO2_PATCHES) eco/eco.mk)
 
+$(ECO_BUILD)/eco3.hash: FORCE
+	$(call hash_inputs,$(ECO_COPIED_FILES) $(ECO3_PATCHES) eco/eco.mk)
+
 $(ECO1_SOURCES)/design.json: $(ECO_BUILD)/eco1.hash
 	$(call eco_copy,eco1,$(ECO1_PATCHES))
 
 $(ECO2_SOURCES)/design.json: $(ECO_BUILD)/eco2.hash
 	$(call eco_copy,eco2,$(ECO2_PATCHES))
 
-eco-sources: $(ECO1_SOURCES)/design.json $(ECO2_SOURCES)/design.json
+$(ECO3_SOURCES)/design.json: $(ECO_BUILD)/eco3.hash
+	$(call eco_copy,eco3,$(ECO3_PATCHES))
+
+eco-sources: $(ECO1_SOURCES)/design.json $(ECO2_SOURCES)/design.json $(ECO3_SOURCES)/design.json
 
 # The RTL of a revision in design.json order. Before its copy exists, the list
 # is the frozen one moved into the copy's folder.
@@ -93,6 +101,7 @@ eco_rtl_files = $(shell python3 -c 'import json, os, sys; \
 
 ECO1_RTL_FILES = $(call eco_rtl_files,$(ECO1_SOURCES))
 ECO2_RTL_FILES = $(call eco_rtl_files,$(ECO2_SOURCES))
+ECO3_RTL_FILES = $(call eco_rtl_files,$(ECO3_SOURCES))
 
 # LINT
 # Every revision's RTL passes the simulator's lint rules, as the frozen RTL
@@ -103,8 +112,12 @@ ECO_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))
 eco-lint: eco-sources
 	@mkdir -p $(ECO_LINT)
 	@failed=0; \
-	for revision in eco1 eco2; do \
-	    if [ $$revision = eco1 ]; then files="$(ECO1_RTL_FILES)"; else files="$(ECO2_RTL_FILES)"; fi; \
+	for revision in eco1 eco2 eco3; do \
+	    case $$revision in \
+	        eco1) files="$(ECO1_RTL_FILES)" ;; \
+	        eco2) files="$(ECO2_RTL_FILES)" ;; \
+	        eco3) files="$(ECO3_RTL_FILES)" ;; \
+	    esac; \
 	    if $(call lint,$$files,$(ECO_TOP),$(ECO_LINT)/$$revision.log); then \
 	        echo "lint $$revision: passed"; \
 	    else \

@@ -1,6 +1,7 @@
 # ECO LAYOUTS
 # Each revision applies its gate patch to the routed layout of the revision
-# before it: the tie hold to the base, the vote-margin flag to the tie hold.
+# before it: the tie hold to the base, the vote-margin flag to the tie hold,
+# and the saturating count to revision B, by metal alone on its spare cells.
 # A start folder holds final.odb, both corners' SPEF, the chain list and the
 # SRAM views, as the final stage leaves them.
 ifndef ECO1_START
@@ -11,14 +12,18 @@ ifndef ECO2_START
 ECO2_START := $(ECO1_BUILD)
 endif
 ECO2_BUILD ?= build/eco2
+ifndef ECO3_START
+ECO3_START := $(ECO2_BUILD)
+endif
+ECO3_BUILD ?= build/eco3
 
 ECO_RESULTS := final.odb final_slow.spef final_fast.spef scan_chains.txt
 ECO_KIT_FILES := $(FAST_LIBRARY) $(wildcard $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre)
 ECO_SETTINGS := $(addprefix flow/settings/,place.tcl cts.tcl route.tcl scan.tcl)
 
-.PHONY: eco1-final eco2-final eco1-gds eco2-gds eco1-count eco2-count
+.PHONY: eco1-final eco2-final eco3-final eco1-gds eco2-gds eco3-gds eco1-count eco2-count eco3-count
 
-# $(call eco_revision,NAME,START,BUILD)
+# $(call eco_revision,NAME,START,BUILD,SCRIPT)
 define eco_revision
 $(3)/tools.txt: FORCE
 	@mkdir -p $$(@D)
@@ -28,12 +33,12 @@ $(3)/tools.txt: FORCE
 # The start's results are hashed by content, so that a rebuilt base redoes
 # the revision while an untouched one does not.
 $(3)/final.hash: FORCE $(3)/tools.txt $(addprefix $(2)/,$(ECO_RESULTS))
-	$$(call hash_inputs,flow/eco.tcl flow/reroute.tcl $$(FLOW_COMMON) $$(ECO_SETTINGS) eco/$(1)/netlist.tcl $$(ECO_KIT_FILES) \
+	$$(call hash_inputs,$(4) flow/eco_common.tcl flow/chains.tcl flow/reroute.tcl $$(FLOW_COMMON) $$(ECO_SETTINGS) eco/$(1)/netlist.tcl $$(ECO_KIT_FILES) \
 	    $$(SDC_FILES) $(addprefix $(2)/,$(ECO_RESULTS)) $$(wildcard $(2)/macros/*.lef $(2)/macros/*.lib) $(3)/tools.txt)
 
 $(3)/final.odb: $(3)/final.hash $(addprefix $(2)/,$(ECO_RESULTS))
 	rm -rf $(3)/macros && cp -r $(2)/macros $(3)/macros
-	ECO_START=$(2) ECO_OUTPUT=$(3) ECO_PATCH=eco/$(1)/netlist.tcl $$(call layout,flow/eco.tcl,$(3)/eco.log) \
+	ECO_START=$(2) ECO_OUTPUT=$(3) ECO_PATCH=eco/$(1)/netlist.tcl $$(call layout,$(4),$(3)/eco.log) \
 	    || { tail -20 $(3)/eco.log; exit 1; }
 	@grep -E '^eco: .* (took|violations)' $(3)/eco.log
 
@@ -57,17 +62,18 @@ $(1)-count: $(3)/final.odb
 	status=$$$$?; grep -E '^(start|added|removed|resized|moved|FAIL|ECO COUNT)' $(3)/count.log; \
 	grep -q '^ECO COUNT' $(3)/count.log || tail -5 $(3)/count.log; exit $$$$status
 endef
-$(eval $(call eco_revision,eco1,$(ECO1_START),$(ECO1_BUILD)))
-$(eval $(call eco_revision,eco2,$(ECO2_START),$(ECO2_BUILD)))
+$(eval $(call eco_revision,eco1,$(ECO1_START),$(ECO1_BUILD),flow/eco.tcl))
+$(eval $(call eco_revision,eco2,$(ECO2_START),$(ECO2_BUILD),flow/eco.tcl))
+$(eval $(call eco_revision,eco3,$(ECO3_START),$(ECO3_BUILD),flow/eco_metal.tcl))
 
 # GLOBAL-ROUTE OVERFLOW
 # Every global-route session that an ECO stage's detailed routes follow must
 # leave no gcell edge over the adjusted capacity, as in the route stages. A log
 # without counts, or a count line that does not parse, fails.
 .PHONY: eco-overflow
-eco-overflow: eco1-final eco2-final
+eco-overflow: eco1-final eco2-final eco3-final
 	@failed=0; \
-	for log in $(ECO1_BUILD)/eco.log $(ECO2_BUILD)/eco.log; do \
+	for log in $(ECO1_BUILD)/eco.log $(ECO2_BUILD)/eco.log $(ECO3_BUILD)/eco.log; do \
 	    if [ ! -f $$log ]; then echo "FAIL: no log $$log"; failed=1; continue; fi; \
 	    awk -v file=$$log ' \
 	        /^route_overflow eco_/ { \

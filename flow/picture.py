@@ -1,3 +1,4 @@
+import re
 import sys
 
 import pya
@@ -29,6 +30,41 @@ while not iterator.at_end():
     properties.visible = (source.layer, source.datatype) in shown
     view.set_layer_properties(iterator, properties)
     iterator.next()
+
+# SPARES
+# Each spare group of the DEF shows as a red box around its cells, 10 um
+# wider on every side, since a cell is under a pixel here.
+def spare_groups(def_path):
+    groups = {}
+    units = 1000
+    with open(def_path) as def_file:
+        text = def_file.read()
+    found = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if found:
+        units = int(found.group(1))
+    for name, x, y in re.findall(r"- (spare_c\d+_r\d+)_\S+ \S+ \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text):
+        box = groups.setdefault(name, [int(x), int(y), int(x), int(y)])
+        box[0], box[1] = min(box[0], int(x)), min(box[1], int(y))
+        box[2], box[3] = max(box[2], int(x)), max(box[3], int(y))
+    return units, groups
+
+marked = globals().get("def")
+if marked:
+    units, groups = spare_groups(marked)
+    if not groups:
+        sys.exit(f"picture: no spare group in {marked}")
+    marker = layout.layer(pya.LayerInfo(255, 0, "spares"))
+    margin = 10.0
+    for x0, y0, x1, y1 in groups.values():
+        box = pya.DBox(x0 / units - margin, y0 / units - margin, x1 / units + margin, y1 / units + 3 + margin)
+        layout.top_cell().shapes(marker).insert(box)
+    properties = pya.LayerPropertiesNode()
+    properties.source = "255/0@1"
+    properties.fill_color = 0xe00000
+    properties.frame_color = 0xe00000
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
+    print(f"picture: {len(groups)} spare groups marked")
 
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] settings place.tcl]
-open_stage place_global
+open_stage spares
 
 estimate_parasitics -placement
 

@@ -109,7 +109,9 @@ figure = "power_mw"
 max = 222
 
 # Release 1.2's power cut may cost at most 1% of release 1.1's cell area
-# (900,878 um2).
+# (900,878 um2), 909,886 um2, and release 1.3's spare groups add their own
+# area: 2,730 spare cells and 130 ties, 23,260 um2 (the spare stage's log,
+# run 29). 909,886 + 23,260 = 933,146 um2.
 [[goal]]
 figure = "cell_area_um2"
-max = 909886
+max = 933146

@@ -1,0 +1,56 @@
+# REGISTERS AND NETS
+set info_select [register {u_control_registers.select[10]}]
+set read_revision [register {u_control_registers.request_read_data[11]}]
+for {set bit 0} {$bit < 8} {incr bit} {
+    set count($bit) [pin_net [register "u_control_registers.error_count\[$bit\]"] Q]
+}
+set gate [[ord::get_db_block] findInst u_control_registers.u_error_count_gate.u_gate]
+if {$gate eq "NULL"} { error "no error count gate" }
+
+# The gate's enable is an OR3 of the discarded frame, the reset and the
+# failed word, and the rise's upper bit reaches the adder as its inverse, a NAND2 of
+# the first two. These cells are small and stand beside the count, 60 um and
+# more from any spare, so their outputs are replaced rather than extended.
+set enable_or [[[$gate findITerm GATE] getNet] getFirstOutput]
+set enable_or [$enable_or getInst]
+if {[[$enable_or getMaster] getName] ne "sky130_fd_sc_hd__or3_1"} { error "the count's enable is no OR3" }
+set discarded [pin_net $enable_or A]
+set reset_term [pin_net $enable_or B]
+set failed [pin_net $enable_or C]
+set upper_low ""
+foreach iterm [$discarded getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__nand2_1" && [pin_net $inst B] eq $failed} {
+        set upper_low [pin_net $inst Y]
+    }
+}
+if {$upper_low eq ""} { error "no NAND2 of the discarded frame and the failed word" }
+
+# SATURATION
+# The nearer AND4 takes count[3:1], whose bit 3 broke the slew limit over the
+# farther one's 106 um. At 254 the rise's upper bit is dropped, and the adder's own OR of the two
+# errors then adds 1. At 255 the gate stays closed and the count holds.
+use sky130_fd_sc_hd__and4_2 $enable_or [list A $count(3) B $count(2) C $count(1) D revc_count_high X revc_count_254]
+use sky130_fd_sc_hd__and4_2 $enable_or [list A $count(7) B $count(6) C $count(5) D $count(4) X revc_count_high]
+use sky130_fd_sc_hd__inv_2 $enable_or [list A revc_count_254 Y revc_count_254_low]
+use sky130_fd_sc_hd__nand3_2 $enable_or [list A $discarded B $failed C revc_count_254_low Y revc_upper_low]
+foreach iterm [$upper_low getITerms] {
+    if {[$iterm isInputSignal]} { reconnect [$iterm getInst] [[$iterm getMTerm] getName] revc_upper_low }
+}
+use sky130_fd_sc_hd__nand2_2 $enable_or [list A revc_count_254 B $count(0) Y revc_count_full_low]
+use sky130_fd_sc_hd__inv_2 $enable_or [list A revc_count_full_low Y revc_count_full]
+
+# The gate stays open through a reset, as every gate with reset registers
+# behind it does: reset or (an error and the count not full).
+use sky130_fd_sc_hd__nor2_2 $enable_or [list A $discarded B $failed Y revc_no_error]
+use sky130_fd_sc_hd__inv_2 $enable_or [list A $reset_term Y revc_reset_low]
+use sky130_fd_sc_hd__o21ai_2 $gate [list A1 revc_no_error A2 revc_count_full B1 revc_reset_low Y revc_enable]
+reconnect $gate GATE revc_enable
+lappend report_nets revc_upper_low revc_enable
+
+# READ-BACK
+# INFO's revision code gains bit 3. The read register stands about 170 um from
+# the select register, so a spare buffer beside the select drives the way.
+use sky130_fd_sc_hd__buf_2 $info_select [list A [pin_net $info_select Q] X revc_info_select]
+use sky130_fd_sc_hd__or2_2 $read_revision [list A [pin_net $read_revision D] B revc_info_select X revc_read_data_11]
+reconnect $read_revision D revc_read_data_11
