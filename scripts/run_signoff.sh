@@ -14,11 +14,26 @@ verdicts=()
 status=0
 
 # SIGN-OFF RUNS
-# One at a time, since a whole run takes most of the machine's memory.
+# Two at a time by default: two whole runs side by side at 4 jobs each took
+# at most 40.6 GB of the machine's 48 GB (run 31), and three do not fit.
+run_one() {
+    local config=$1 name
+    name=$(basename "$config" .toml)
+    signoff run "$config" -j "${SIGNOFF_JOBS:-4}" > "build/signoff/$name.log" 2>&1
+}
+running=0
+for config in "${configs[@]}"; do
+    if [ "$running" -ge "${SIGNOFF_PARALLEL:-2}" ]; then
+        wait -n
+        running=$((running - 1))
+    fi
+    run_one "$config" &
+    running=$((running + 1))
+done
+wait
 for config in "${configs[@]}"; do
     name=$(basename "$config" .toml)
     log=build/signoff/$name.log
-    signoff run "$config" -j "${SIGNOFF_JOBS:-8}" > "$log" 2>&1
     verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -n 1)
     [ -n "$verdict" ] || verdict="SIGNOFF ERROR $name: no verdict in $log"
     case "$verdict" in
