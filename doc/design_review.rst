@@ -7,7 +7,13 @@ with a failing case. The first round gave R1 to R15, the second S1 to S6. P1 was
 while the reference model decoded frames near the edge of the yaw range.
 Release 1.2's memory clock gates and the column reader's reads at even
 columns went through the same review, by a reader with only the
-requirements and the changed specification, and gave M1 to M7. The
+requirements and the changed specification, and gave M1 to M7. Release
+1.3's spare cells and revision C were reviewed twice: the review of the
+release's plan gave C1 to C5, whose fixes went into the specification
+first, and a reader
+with only the requirements, the specification and the interface document
+then worked concrete cases through the written plan and gave D1 to D22.
+E1 to E3 came from reading release 1.2 itself. The
 table keeps each finding, the fix now in the specification, and the test or
 run that covers it. Bench runs are named by their plusargs (``test=...``),
 and unit benches by their folder under ``tests/unit``. A cover marked open is
@@ -282,3 +288,227 @@ not yet run; the README lists what is open.
        select are separate assignments from the port's request; the macro
        test is removed; the macro hold margin is marked an estimate.
      - The specification as changed; the assertions in every bench run.
+   * - C1
+     - Freezing li1 fails revision C on its first rewired spare: a spare
+       output has no wire in revision B, and reaching it needs an mcon via,
+       whose li1 square the frozen check counts as a new li1 shape though
+       the li1 mask does not change where it lies inside the pin.
+     - high
+     - The frozen layers are met5 and via4, base_layers keeps the cells, and
+       the mask change list (merged polygons per GDS layer) shows li1
+       unchanged.
+     - Sign-off's frozen check on revision C (run 31) and ``make
+       mask-changes``.
+   * - C2
+     - Spares in the compare take the sites that ECO 1's cells need: run 19
+       found 126 of its 168 cells in one box, and a blockage there cost
+       0.199 ns of setup.
+     - high
+     - No spare group in x 720 to 1,010 um, y 1,160 to 1,330 um, which holds
+       ECO 1's cells and the entry registers that their paths end on; the
+       compare's density with spares and ECO 1's cells is counted.
+     - ECO 1 on the spare base: +0.188 ns of setup in the stage, 36.3% of
+       the compare box and at most 47.3% in any 100 um window (run 29);
+       sign-off's ECO 1 run (run 31).
+   * - C3
+     - A patch that saturates at 253 or more still turns every listed case
+       into 255.
+     - medium
+     - 252 + 2 and 253 + 1 must give 254, and the bench's count stops at
+       255 in place of its wrap.
+     - Revision C's ``test=error_count``; a copy that saturates at 253
+       failed it with 23 errors.
+   * - C4
+     - Spares sized on ECO 2's 24 cells miss revision C's mix (nine logic
+       cells and a register in ECO 2 against about nine ORs, an AND of
+       count[7:1] and one more gate).
+     - medium
+     - A generic mix of 21 cells a group, with the specification showing
+       that ECO 2 maps onto two groups and revision C onto three.
+     - The spare inventory (run 29) and revision C's stage, which took 11
+       spares of three groups (run 30).
+   * - C5
+     - ``make signoff`` grows to four configurations and cannot pass without
+       new records, since the spares move the base's figures and revision C
+       has none.
+     - medium
+     - All four configurations are signed off on the candidate and their
+       figures committed first; two sign-offs run side by side only if
+       their measured memory fits.
+     - Run 31 (records and memory) and the release run's record.
+   * - D1
+     - Revision C's first enable, ``(d | f | reset) & count != 255``, closes
+       the count's gate through a core reset at 255, against the rule that
+       every gate with reset registers behind it is open during reset.
+     - high
+     - The enable is ``reset | ((d | f) & count != 255)``, an O21AI. The
+       count's reset is asynchronous, so it cleared either way.
+     - ``test=error_count`` resets at 255 and reads STATUS in the first
+       cycle after; ``make eco3-equiv`` (run 31).
+   * - D2
+     - 254 + 2 gives 254 if the adder adds the rise as ``{d & f, d ^ f}``
+       and only the upper bit is dropped.
+     - high
+     - The specification gives the adder's form in revision B's netlist
+       (``u = NAND2(d, f)``, low bit ``(d | f) & u``), so dropping the upper
+       bit makes the low bit ``d | f``; equivalence with the RTL proves the
+       result whatever the form.
+     - ``make eco3-equiv`` and sign-off's equivalence of revision C;
+       ``test=error_count``'s 254 + 2 case.
+   * - D3
+     - With spares the compare kept 1.19 ns and ECO 1 ended at -0.180 ns, so
+       revision B fails setup and revision C's stage, which stops on any
+       miss, cannot finish.
+     - high
+     - The keep-out takes in the entry registers (run 29).
+     - Runs 28 and 29; sign-off's ECO 1 and ECO 2 runs (run 31).
+   * - D4
+     - The interface document says error_count wraps and lists no revision
+       code 0x0F, and has no row for a discard and a failed word in one
+       cycle.
+     - medium
+     - STATUS, INFO and the register rules say which revision does what,
+       and two rows join *Requests that meet*.
+     - The interface document as changed.
+   * - D5
+     - The specification gives no latency from a discard or a failed word
+       to the count, so a bench cannot aim the rise of 2.
+     - medium
+     - The bench measures both latencies through the ports and fails if a
+       required case never happened.
+     - ``test=error_count``; a bench aiming one cycle late failed on "the
+       count never rose by 2 from 252".
+   * - D6
+     - "Every spare input is tied low" read literally ties a spare flop's
+       scan pins and breaks its chain.
+     - medium
+     - The specification lists each pin of the spare flop.
+     - ``make scan-shift`` through every chain with the spares, base and
+       revision C (run 31).
+   * - D7
+     - The requirements name two revisions, and revision C and the spares
+       serve no function of the base.
+     - medium
+     - None in the design: release 1.3 adds revision C and the spares, and
+       ships GDS, LEF, Liberty, netlist, SPEF and SDC of all three
+       revisions.
+     - Sign-off's revision C run (run 31); ``make views-eco3`` in the
+       release run (open).
+   * - D8
+     - The frozen check can fail if the router moves clock or neighbouring
+       wires, or metal fill changes.
+     - medium
+     - Wires on met1 to met4 may move; the clock tree check keeps cells,
+       places and sinks; the layout has no metal fill.
+     - Sign-off's frozen check on revision C, 8 of 8 (run 31).
+   * - D9
+     - Each used spare output needs a new mcon, and freeing a tied pin can
+       leave the group's other tied inputs open.
+     - medium
+     - The tie nets of the taken spares are routed again as changed nets;
+       the mask change list shows li1 unchanged.
+     - ``make mask-changes``, sign-off's LVS of revision C (run 31).
+   * - D10
+     - A rewired path that misses hold at the fast corner has no cell to mend
+       it.
+     - medium
+     - The stage stops on the miss; the patch then takes a spare delay cell
+       or buffer.
+     - Revision C's stage: fast hold as revision B's, +0.100 ns (run 29's
+       layout).
+   * - D11
+     - A spare diode may stand too far from a long rewired net's gate.
+     - low
+     - The stage takes the nearest free diode of the load's groups and
+       routes again; no jumper is offered. Listed as a weakness.
+     - Revision C's stage found no antenna violation; sign-off's antenna
+       check (run 31).
+   * - D12
+     - The groups stand farther apart than a small cell can drive, some
+       regions have few groups, and the compare's density was not counted.
+     - medium
+     - The specification states the reach and the rule that follows from it
+       (tap registers and buffered nets, replace a small gate's output);
+       ``make spare-report`` gives each unit's distances and the compare's
+       density.
+     - ``make spare-report`` on run 29 (median 73 um, 95% 125 um; the map
+       row's capture registers up to 1,034 um from a group, listed).
+   * - D13
+     - The gate that holds error_count is not in the gate list; if shared,
+       closing it would freeze frame_count.
+     - medium
+     - The specification names ``u_error_count_gate``, which clocks
+       error_count alone.
+     - The specification as changed; revision C's netlist equivalence.
+   * - D14
+     - Spares are neither fixed nor all don't-touch, so a later stage could
+       move or resize them.
+     - low
+     - The ECO stages lock every unchanged cell around legalization and
+       check at their end that every spare is as it was.
+     - "2860 spare cells as in the start" in both ECO stages (run 29).
+   * - D15
+     - The spare flops' domain and reset style are not stated.
+     - low
+     - 125 on clk, five on axi_clk; the block's reset registers reset
+       asynchronously.
+     - The spare stage's log (run 29).
+   * - D16
+     - Unused spare flops still draw clock power.
+     - low
+     - Reworded; sign-off's power figure includes them.
+     - Sign-off's power check (run 31).
+   * - D17
+     - Chain lengths after the spares are not stated.
+     - low
+     - Stated: 916 to 927 on clk, 109 on axi_clk.
+     - ``make scan-shift`` (run 31).
+   * - D18
+     - One tie drives 41 inputs.
+     - low
+     - None: the tie's net stays within its group's two rows.
+     - Sign-off's electrical check of the base (run 31).
+   * - D19
+     - ECO 2's logic was given as 10 cells where the list holds nine.
+     - low
+     - Nine logic cells and a register.
+     - The specification as changed.
+   * - D20
+     - The utilization with the spares is not restated.
+     - low
+     - Restated in the pending list from ``make utilization``.
+     - ``make utilization`` (run 31).
+   * - D21
+     - The floorplan figure put the compare at the band's east end.
+     - low
+     - The figure says west, where the placer puts it.
+     - The specification as changed.
+   * - D22
+     - The mask change list did not say which datatypes it compares.
+     - low
+     - Every GDS layer and datatype in either file is compared on merged
+       polygons, and texts by string and place. Pin and label datatypes of
+       an allowed layer count with it; any other change fails, a moved
+       label on li1 among them.
+     - ``make mask-changes`` and ``make mask-changes-case``.
+   * - E1
+     - The memory-gate assertions restated their own enable's assignment,
+       so they could not fail unless that line was edited, and watched no
+       gated clock.
+     - medium
+     - Each asserts at its port clock's rising edge that the port is
+       selected or test enabled.
+     - Bad copies (a test enable and a gate enable stuck open) failed every
+       bench run; ``make unit-gate-case``.
+   * - E2
+     - The README's picture was run 13's placement coloured by unit.
+     - low
+     - The README shows the release's layout with the spare groups marked.
+     - ``make picture``.
+   * - E3
+     - The base's setup slack fell from +0.527 to +0.147 ns on the lattice
+       fitter's indexer, unexplained.
+     - low
+     - Read in run 31: one cycle from the search pointer through the
+       32-entry store's read multiplexers and the box comparison.
+     - Run 31's record.

@@ -62,11 +62,13 @@ Keep-outs
 Revisions
 ---------
 
-Two revisions ship: the base revision and revision B, which adds the tie hold
-and the vote-margin flag by two ECOs on the base's routed layout. The
-outline, the pins, their order and layers, the supply pins, the SRAMs, the
-clock tree and the power grid are the same in both, which sign-off's frozen
-table of each ECO checks. What a chip top sees differ only in the registers:
+Three revisions ship: the base revision; revision B, which adds the tie hold
+and the vote-margin flag by two ECOs on the base's routed layout; and
+revision C, revision B with a saturating error count made by metal alone on
+revision B's layout. The outline, the pins, their order and layers, the
+supply pins, the SRAMs, the clock tree and the power grid are the same in
+all three, which sign-off's frozen table of each ECO checks. What a chip top
+sees differ only in the registers:
 
 .. list-table::
    :header-rows: 1
@@ -74,18 +76,96 @@ table of each ECO checks. What a chip top sees differ only in the registers:
    * - register
      - base revision
      - revision B
+     - revision C
    * - CONTROL bit 8
      - reads 0, writes ignored
      - tie_hold, read/write, reset 0
+     - as revision B
    * - STATUS bit 24
      - reads 0, writes ignored
      - margin_flag, set by the hardware, write 1 to clear
+     - as revision B
+   * - STATUS bits 23:16
+     - error_count, wraps at 256
+     - as the base revision
+     - error_count, stops at 255
    * - INFO bits 15:8
      - 0x01
      - 0x07
+     - 0x0F
 
 Firmware tells the revisions apart by INFO. With tie_hold at its reset value
-of 0, revision B decodes every frame exactly as the base revision does.
+of 0, revisions B and C decode every frame exactly as the base revision does.
+
+Revision C changes the masks of met1 to met4 and of the cuts mcon, via, via2
+and via3 only; every layer below met1, met5 and via4 are revision B's. The
+mask change list (``make mask-changes``) compares the two GDS files layer by
+layer on merged polygons; on run 29's layouts it found these layers changed,
+all inside x 1,301 to 2,152 um, y 1,544 to 1,767 um:
+
+.. code-block:: text
+
+    mcon 67/44   2.5 um2      via2 69/44    7.1 um2
+    met1 68/20   246.2 um2    met3 70/20  447.2 um2
+    via  68/44   7.6 um2      via3 70/44    1.8 um2
+    met2 69/20   153.9 um2    met4 71/20   97.3 um2
+
+Spare cells
+-----------
+
+The base holds 130 groups of spare cells in the logic's regions, one in each
+150 um square that holds 100 or more placed cells, so that a later change
+can be made in the metal layers alone (the specification's section *Spare
+cells*). Each group has a tie cell, and every spare input is tied to it.
+They are in the netlist under names ``spare_cCC_rRR_*``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - per group
+     - count
+   * - ``sdfrtp_1``, on a clock leaf and in a scan chain
+     - 1
+     - 130 (125 on clk, 5 on axi_clk)
+   * - ``inv_2``
+     - 3
+     - 390
+   * - ``nand2_2``, ``nor2_2``, ``or2_2``
+     - 2 each
+     - 260 each
+   * - ``nand3_2``, ``nor3_2``, ``and4_2``, ``a21oi_2``, ``o21ai_2``,
+       ``mux2_2``, ``xor2_2``, ``buf_2``, ``dlygate4sd3_1``
+     - 1 each
+     - 130 each
+   * - ``diode_2``
+     - 2
+     - 260
+   * - ``conb_1`` (the tie)
+     - 1
+     - 130
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - groups
+   * - correlator band, west: column reader, tiles, compare
+     - 42
+   * - band, middle: tiles, frame control, control registers
+     - 36
+   * - band, east end: peak finder, fitter, sampler, output
+     - 24
+   * - east column: log banks, window decoder
+     - 17
+   * - north strip: ingest, AXI slave, register read-back, output
+     - 7
+   * - map channel: map writes, peak-finder reads
+     - 4
+
+Revision C took 11 of them, in the groups ``spare_c09_r11``,
+``spare_c10_r11`` and ``spare_c11_r11`` beside the control registers. The
+spares add 23,260 um2 of cells and their flops' clock load to the base.
 
 Hand-off views
 --------------
@@ -94,9 +174,11 @@ We build the views for the chip top with ``make views``. It reads the
 routed layout of the flow (``final.odb``, ``final.v`` and ``final.gds`` in
 ``build/flow``) and never reruns a flow stage. Each view stage hashes its
 inputs and is redone only when their content changes. The base revision's
-views stay in ``build/views/base`` and revision B's, which ``make views-eco2``
+views stay in ``build/views/base``, revision B's, which ``make views-eco2``
 builds from the second ECO's layout in ``build/eco2``, in
-``build/views/eco2``. They are not committed, so the sign-off's ``[[rebuilt]]``
+``build/views/eco2``, and revision C's, which ``make views-eco3`` builds from
+the third ECO's layout in ``build/eco3``, in ``build/views/eco3``. They are
+not committed, so the sign-off's ``[[rebuilt]]``
 table does not apply to them. ``make views-check`` reads them back with
 OpenROAD, a reader other than the tool that wrote them, and prints the
 figures below.
@@ -105,7 +187,8 @@ figures below.
    :header-rows: 1
 
    * - view
-     - file in ``build/views/base`` and ``build/views/eco2``
+     - file in ``build/views/base``, ``build/views/eco2`` and
+       ``build/views/eco3``
      - corner and extraction rules
    * - GDS
      - ``position_decoder.gds``
@@ -152,8 +235,9 @@ Netlist
 
 ``position_decoder.v`` is the flow's final netlist. It has no supply pins
 and contains no fill, decap or tap cells, so LVS at the top must take the
-supplies from the layout. It does contain the antenna diodes (78 in the
-base revision, 80 in revision B) and the tie cells (121).
+supplies from the layout. It does contain the antenna diodes (64 in each
+revision on run 29's layouts, with 260 spare diodes beside them) and the
+tie cells (121, with 130 spare ties).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -185,7 +269,8 @@ Timing models
 
 .. list-table:: Model arcs against the clock edge at the pin, with ideal
    input slew and no load (``make views-check`` and ``make views-eco2`` in
-   run 27, release 1.2, commit 6b590d3). Insertion and clock
+   run 27, release 1.2, commit 6b590d3; release 1.3's views are rebuilt by
+   its release run and not yet read here). Insertion and clock
    to output are given as base revision / revision B, setup and hold for the
    base revision as pixel / AXI4-Lite.
    :header-rows: 1

@@ -76,6 +76,26 @@ model. Its twelve runs:
    * - ``test=bad_frames``, ``test=vote``
      - blank, short and broken frames, few corners and scrambled dots
 
+Each revision's patch changes one run and keeps the rest: revision B's bench
+runs ``test=tie_hold`` and ``test=margin_flag``, and revision C's runs
+``test=error_count`` in place of ``test=bad_frames``, with the bad frames
+first. That run drives the count through the ports alone, with bursts of
+discarding beats and blank frames whose failed words land in the cycle of a
+discard. It measures both latencies to the count first (2 cycles from a
+discarding beat's acceptance, 3 from a failed word), since the specification
+gives neither, and compares all 556 STATUS reads cycle by cycle with the
+bench's count, which stops at 255 in place of its wrap. It then checks that
+every boundary case happened: 252 + 2 and 253 + 1 give 254; 253 + 2, 254 + 1,
+254 + 2, 255 + 1 and 255 + 2 give 255. A core reset in mid-count and two at
+255, each followed by a STATUS read in the first cycle after it, must read 0.
+A copy of the RTL that saturates at 253 failed it with 23 errors, revision
+B's wrapping count failed it, and a bench that aimed the discard one cycle
+late failed on "the count never rose by 2 from 252". A rise of 2 cannot be
+seen at the ports as such, since the capped sum does not depend on the
+order of the two events; the bench infers it from the measured latencies.
+frame_count's wrap is not exercised (256 words, about 950,000 cycles). The
+run adds about 10 s, and revision C's twelve runs take 85 s together.
+
 Mutants
 -------
 
@@ -199,11 +219,17 @@ CI and ``make signoff``.
 Memory clock gates
 ------------------
 
-Each SRAM port's clock gate has an assertion beside it that fails whenever
-the gate's enable is high in a cycle in which the port's chip select is not
-asserted. A copy of the RTL whose frame bank port 1 enable is tied high
-failed all twelve bench runs on that assertion (sign-off's bench check on
-commit 43e8fe1's sources with that one line changed). The correlator unit
+Each SRAM port's clock gate has an assertion beside it that watches the
+gated clock: at each rising edge that reaches the macro, the port's ``csb``
+must be low or the bank's test enable high. Release 1.2's assertions
+restated the enable's own assignment and watched no gated clock, so they
+could not fail. With the new ones, a frame bank whose port 0 gate has its
+test enable tied high, and a map bank whose port 1 gate enable is tied
+high, failed every bench run (sign-off's bench check, 0 of 12) and the unit
+benches that use those banks, while the unchanged RTL passed 12 of 12 and 54
+of 54 unit runs. ``make unit-gate-case`` repeats the first in CI. The
+assertions see the bank's test enable, so ``test_mode`` stuck high at the
+top passes them. The correlator unit
 bench checks the column reader's schedule against the specification: a read
 of every bank at each even column with its word address, none at odd
 columns or outside a sweep, and each map write at most 10 cycles after the
@@ -230,9 +256,10 @@ Own checks
      - the latest netlist of the flow is proved equal to the RTL, scan held
        off
      - a netlist copy with an output buffer turned into an inverter
-   * - ``make eco1-equiv``, ``make eco2-equiv``
+   * - ``make eco1-equiv``, ``make eco2-equiv``, ``make eco3-equiv``
      - each ECO revision's routed netlist is proved equal to its patched
-       RTL, scan held off (equivalent on run 13's layouts and in run 16).
+       RTL, scan held off (equivalent on run 13's layouts and in run 16;
+       revision C's on run 29's layout).
        Sign-off's own comparison leaves 4 compare points of each ECO
        revision, the correlator's entry registers among them, to random
        cycles (run 16), and this proof covers them

@@ -313,3 +313,49 @@ stage says otherwise. Area is standard-cell area without taps.
      - 893,650
      - *Run 27: make signoff of release 1.2* (SIGNOFF PASS on the base,
        ECO 1 and ECO 2)
+   * - 28
+     - 3c884fa (spare keep-out at ECO 1's cells only)
+     - spare groups, flow to GDS, ECO 1 and ECO 2
+     - +0.030 (flow); ECO 1 -0.180
+     - 0
+     - +0.103 (flow)
+     - 0 / 0 (base); ECO 1: 119, 126
+     - 0
+     - 87,712
+     - n/a
+     - *Runs 28 and 29: spare cells in the base*
+   * - 29
+     - 3c884fa
+     - keep-out over the compare's entry registers, to GDS, three ECOs
+     - +0.343 (flow); ECO 1 +0.188
+     - 0
+     - +0.100 (flow)
+     - 0 / 0 (base); ECO 1: 129, 152, 28; ECO 2: 0, 68; revision C: 0
+     - 0
+     - 87,712
+     - 931,741
+     - *Runs 28 and 29: spare cells in the base* (the candidate)
+   * - 30
+     - 3c884fa (patch trials)
+     - revision C by metal on revision B, five patches
+     - as revision B
+     - 0
+     - as revision B
+     - 2, then 0 on run 29's layout
+     - 0
+     - 0 added
+     - n/a
+     - *Run 30: revision C by metal on the spares* (11 spares)
+   * - 31
+     - b69e360
+     - sign-off of the four candidate layouts, records
+     - +0.393 (sign-off, all four)
+     - 0
+     - +0.092
+     - as run 29
+     - 0
+     - 87,712
+     - 931,741
+     - *Run 31: sign-off of the release 1.3 candidate* (ECO 1 SIGNOFF PASS;
+       base and revision C fail on the record only, and the base on the
+       cell area goal since raised by the spares' area)
