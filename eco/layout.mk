@@ -24,11 +24,13 @@ ECO_SETTINGS := $(addprefix flow/settings/,place.tcl cts.tcl route.tcl scan.tcl)
 .PHONY: eco1-final eco2-final eco3-final eco1-gds eco2-gds eco3-gds eco1-count eco2-count eco3-count
 
 # $(call eco_revision,NAME,START,BUILD,SCRIPT)
+# Each rewrite of a file goes through a temporary of its own, so that makes
+# run side by side (the views and the proofs) never share one.
 define eco_revision
 $(3)/tools.txt: FORCE
 	@mkdir -p $$(@D)
-	@{ ($$(tool_versions)) 2>&1 | sed '/^generated-by/d'; sha256sum $$(KIT_FILES); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@{ ($$(tool_versions)) 2>&1 | sed '/^generated-by/d'; sha256sum $$(KIT_FILES); } > $$@.new.$$$$$$$$; \
+	if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 
 # The start's results are hashed by content, so that a rebuilt base redoes
 # the revision while an untouched one does not.
