@@ -81,9 +81,16 @@ eco2-count`` 25 added and 20 moved (limit 879), ``make eco3-count`` 0 and
 SHIFT PASS on the base and on revision C, every chain at its listed length
 (916 to 927 on clk, 109 on axi_clk); ``make clock-report`` CLOCK REPORT
 PASSED, clk's mean insertion 41 ps before axi_clk's at the slow corner and
-36 ps at the fast one. The hand-off views of all three revisions and the
-ECO 1 and ECO 2 proofs were not run on this candidate; the release run
-runs them.
+36 ps at the fast one; ``make eco1-equiv`` and ``make eco2-equiv``
+EQUIVALENCE PASS. ``make views-eco3`` built revision C's GDS, LEF, Liberty
+at three corners, netlist, SPEF and SDC. The models, the abstract and the
+slow and typical SPEF were read back, each ending VIEWS CHECK PASS; the fast
+SPEF's read-back had not ended when this record was written. 277 pins in the models and the abstract, 87,959 instances and 91,067
+nets in the netlist, and 2,809 drivers without a SPEF entry, all without
+loads (the unused spares' outputs among them). Its slow model gives the
+position word 7.407 ns from the clock pin and the AXI4-Lite inputs up to
+3.718 ns of hold. The base's and revision B's views were not rebuilt in
+this run; the release run rebuilds all three.
 
 Memory and time. Each whole run took 80 to 82 minutes at 4 jobs, and the
 largest single process held 10 to 13 GB. Two whole runs side by side (base
