@@ -18,8 +18,7 @@ module bit_sampler (
     input  logic [7:0]         fit_count,
     input  logic [7:0]         fit_pixel_threshold,
     input  logic               fit_buffer,
-    input  logic               ingest_write,
-    input  logic [2:0]         ingest_write_bank,
+    input  logic               column_read,
     output logic               read,
     output logic [2:0]         read_bank,
     output logic [7:0]         read_address,
@@ -58,7 +57,6 @@ module bit_sampler (
   localparam logic [1:0] TERM_A          = 2'd1;
   localparam logic [1:0] TERM_B          = 2'd2;
   localparam logic [1:0] TERM_ORIGIN     = 2'd3;
-  localparam int         SLOTS           = 3;
 
   state_t state;
 
@@ -77,7 +75,6 @@ module bit_sampler (
   logic             stage2_valid;
   logic             stage3_valid;
   logic             stage4_valid;
-  logic [SLOTS-1:0] slot_valid;
   logic             take_new;
 
   // FRAME CONTROL
@@ -94,8 +91,7 @@ module bit_sampler (
   assign start            = (state == WAITING) && fit_valid && !fit_ready && !cells_valid;
   assign failed           = start && !fit_ok;
   assign setup_done       = (state == SETUP) && (setup_step == LAST_SETUP_STEP);
-  assign complete         = (state == DRAINING) && !request_valid && (slot_valid == '0)
-                            && !stage2_valid && !stage3_valid && !stage4_valid;
+  assign complete         = (state == DRAINING) && !request_valid && !stage2_valid && !stage3_valid && !stage4_valid;
   assign cells_valid_next = failed || complete || (cells_valid && !cells_ready);
   assign waiting_next     = (state == WAITING) ? !(start && fit_ok) : complete;
 
@@ -159,10 +155,6 @@ module bit_sampler (
   // Q becomes 2 Q + d_i a and then Q + d_j b, and 2 o is added last. The
   // cells then follow by adding 2b down a column, and 2a to the column's
   // row 0 for the next column.
-  //
-  // Cells are taken column by column because b runs within 45 degrees of +y,
-  // so consecutive reads move through the banks. Along a row they can stay in
-  // one bank and trail ingest, which moves one bank every 16 beats.
   logic signed [9:0] multiplier_i;
   logic signed [9:0] multiplier_j;
   logic [2:0]        part_double;    // operation now, per part of Q
@@ -289,88 +281,42 @@ module bit_sampler (
   );
 
   // READ SCHEDULE
-  // Ingest writes win port 0, so a read presented to the bank that ingest
-  // writes in that cycle is lost. It is parked in a slot and tried again once
-  // ingest has moved to another bank, while later cells go ahead. Results are
-  // therefore written by cell number.
-  logic                  new_in_frame;
-  logic [6:0]            new_address;
-  logic [2:0]            new_bank;
-  logic [1:0]            new_byte;
-  logic                  conflict;
-  logic                  request_done;
-  logic                  park;
-  logic                  request_load;
-  logic                  take_slot;
-  logic [SLOTS-1:0]      slot_ready;
-  logic [SLOTS-1:0]      slot_take;
-  logic [SLOTS-1:0]      slot_park;
-  logic [SLOTS-1:0][2:0] slot_bank;
-  logic [SLOTS-1:0][6:0] slot_address;
-  logic [SLOTS-1:0][1:0] slot_byte;
-  logic [SLOTS-1:0][7:0] slot_cell;
-  logic [6:0]            taken_address;
-  logic [2:0]            taken_bank;
-  logic [1:0]            taken_byte;
-  logic [7:0]            taken_cell;
-  logic                  request_in_frame;
-  logic [1:0]            request_byte;
-  logic [7:0]            request_cell;
+  // The sampler reads port 1 in the cycles that the correlator leaves free.
+  // The correlator wins a cycle that both want, and since it reads at even
+  // columns only, the sampler's read goes in the cycle after.
+  logic       new_in_frame;
+  logic [6:0] new_address;
+  logic [2:0] new_bank;
+  logic [1:0] new_byte;
+  logic       conflict;
+  logic       request_done;
+  logic       request_load;
+  logic       request_in_frame;
+  logic [1:0] request_byte;
+  logic [7:0] request_cell;
 
   assign new_in_frame = in_frame_x && in_frame_y;
   assign new_address  = {pixel_y[5:3], pixel_x[5:2]};
   assign new_bank     = pixel_y[2:0];
   assign new_byte     = pixel_x[1:0];
 
-  assign conflict     = read && ingest_write && (ingest_write_bank == read_bank);
+  assign conflict     = read && column_read;
   assign request_done = request_valid && !conflict;
-  assign park         = conflict && (slot_valid != '1);
-  assign request_load = !request_valid || request_done || park;
-
-  // A parked cell goes first when ingest does not write its bank in this
-  // cycle, which it will most likely not write in the next either, when the
-  // read is presented. The lowest such slot wins, and a new park takes the
-  // lowest free slot.
-  for (genvar k = 0; k < SLOTS; k++) begin : slots
-    localparam logic [SLOTS-1:0] LOWER = SLOTS'((1 << k) - 1);
-
-    assign slot_ready[k] = slot_valid[k] && !(ingest_write && (ingest_write_bank == slot_bank[k]));
-    assign slot_take[k]  = request_load && slot_ready[k] && ((slot_ready & LOWER) == '0);
-    assign slot_park[k]  = park && !slot_valid[k] && ((~slot_valid & LOWER) == '0);
-  end
-
-  assign take_slot = request_load && (slot_ready != '0);
-  assign take_new  = request_load && !take_slot && (state == SAMPLING);
-
-  always_comb begin
-    taken_address = '0;
-    taken_bank    = '0;
-    taken_byte    = '0;
-    taken_cell    = '0;
-    for (int k = 0; k < SLOTS; k++) begin
-      if (slot_take[k]) begin
-        taken_address = slot_address[k];
-        taken_bank    = slot_bank[k];
-        taken_byte    = slot_byte[k];
-        taken_cell    = slot_cell[k];
-      end
-    end
-  end
+  assign request_load = !request_valid || request_done;
+  assign take_new     = request_load && (state == SAMPLING);
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       request_valid <= 1'b0;
       read          <= 1'b0;
-      slot_valid    <= '0;
       stage2_valid  <= 1'b0;
       stage3_valid  <= 1'b0;
       stage4_valid  <= 1'b0;
     end else begin
       if (request_load) begin
-        request_valid <= take_slot || take_new;
-        read          <= take_slot || (take_new && new_in_frame);
+        request_valid <= take_new;
+        read          <= take_new && new_in_frame;
       end
-      slot_valid   <= (slot_valid & ~slot_take) | slot_park;
       stage2_valid <= request_done;
       stage3_valid <= stage2_valid;
       stage4_valid <= stage3_valid;
@@ -378,27 +324,12 @@ module bit_sampler (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (take_slot) begin
-      request_in_frame <= 1'b1;
-      request_byte     <= taken_byte;
-      request_cell     <= taken_cell;
-      read_bank        <= taken_bank;
-      read_address     <= {fit_buffer, taken_address};
-    end else if (take_new) begin
+    if (take_new) begin
       request_in_frame <= new_in_frame;
       request_byte     <= new_byte;
       request_cell     <= next_cell;
       read_bank        <= new_bank;
       read_address     <= {fit_buffer, new_address};
-    end
-
-    for (int k = 0; k < SLOTS; k++) begin
-      if (slot_park[k]) begin
-        slot_bank[k]    <= read_bank;
-        slot_address[k] <= read_address[6:0];
-        slot_byte[k]    <= request_byte;
-        slot_cell[k]    <= request_cell;
-      end
     end
   end
 
@@ -468,9 +399,14 @@ module bit_sampler (
                              && $stable(fit_u) && $stable(fit_v) && $stable(fit_buffer)
   );
 
-  // A returned pixel comes from a read that ingest did not displace.
-  read_never_meets_ingest : assert property (
-      @(posedge clk) disable iff (reset) stage2_valid && stage2_in_frame |-> $past(read && !(ingest_write && ingest_write_bank == read_bank))
+  // A returned pixel comes from a read that the correlator did not take.
+  read_never_meets_column : assert property (
+      @(posedge clk) disable iff (reset) stage2_valid && stage2_in_frame |-> $past(read && !column_read)
+  );
+
+  // A read that the correlator displaced goes in the next cycle.
+  read_waits_one_cycle : assert property (
+      @(posedge clk) disable iff (reset) conflict |=> read && !column_read
   );
 
 endmodule

@@ -1,21 +1,21 @@
-// Frame bank: one 256 x 32 macro with a capture register on each read port.
+// Frame bank: one 256 x 32 macro, written on port 0 and read on port 1.
 module frame_bank (
     input  logic        clk,
     input  logic        test_enable,
-    input  logic        port0_enable,
     input  logic        port0_write,
     input  logic [7:0]  port0_address,
     input  logic [31:0] port0_write_data,
-    output logic [31:0] port0_read_data,
     input  logic        port1_enable,
+    input  logic        port1_sample,      // the read is the sampler's
     input  logic [7:0]  port1_address,
-    output logic [31:0] port1_read_data
+    output logic [31:0] port1_read_data,
+    output logic [31:0] port1_sample_data
 );
 
-  logic [31:0] port0_macro_data;
+  logic [31:0] port0_unused_data;
   logic [31:0] port1_macro_data;
-  logic        port0_read_pending;
   logic        port1_read_pending;
+  logic        port1_sample_pending;
 
   // MACRO CLOCK GATES
   // The macro draws its clock power on every edge of a port's clock, selected
@@ -27,9 +27,9 @@ module frame_bank (
   logic port0_select_n;
   logic port1_select_n;
 
-  assign port0_select_n     = ~port0_enable;
+  assign port0_select_n     = ~port0_write;
   assign port1_select_n     = ~port1_enable;
-  assign port0_clock_enable = port0_enable;
+  assign port0_clock_enable = port0_write;
   assign port1_clock_enable = port1_enable;
 
   clock_gate u_port0_gate (
@@ -53,7 +53,7 @@ module frame_bank (
       .wmask0(4'b1111),
       .addr0 (port0_address),
       .din0  (port0_write_data),
-      .dout0 (port0_macro_data),
+      .dout0 (port0_unused_data),
       .clk1  (port1_clock),
       .csb1  (port1_select_n),
       .addr1 (port1_address),
@@ -63,20 +63,25 @@ module frame_bank (
   // READ CAPTURE
   // Each capture loads exactly once after its read and holds otherwise, since
   // the macro drives its outputs unknown shortly after every rising edge of
-  // its port clock.
+  // its port clock. The sampler's reads have a capture of their own, so the
+  // word that the correlator holds for its odd column survives them.
   always_ff @(posedge clk) begin
-    port0_read_pending <= port0_enable & ~port0_write;
-    port1_read_pending <= port1_enable;
+    port1_read_pending   <= port1_enable & ~port1_sample;
+    port1_sample_pending <= port1_enable & port1_sample;
   end
 
   always_ff @(posedge clk) begin
-    if (port0_read_pending) begin
-      port0_read_data <= port0_macro_data;
-    end
     if (port1_read_pending) begin
       port1_read_data <= port1_macro_data;
     end
+    if (port1_sample_pending) begin
+      port1_sample_data <= port1_macro_data;
+    end
   end
+
+  // HAZARD
+  // A read of the word being written in the same cycle returns undefined data.
+  assert property (@(posedge clk) port0_write && port1_enable |-> port0_address != port1_address);
 
   // GATED CLOCKS
   // Every edge that reaches the macro finds its port selected, unless scan or

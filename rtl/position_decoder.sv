@@ -169,27 +169,29 @@ module position_decoder #(
   assign memory_test_enable = test_mode | scan_en;
 
   // FRAME BANKS
-  logic [7:0]       frame_port0_enable;
   logic [7:0]       frame_port0_write;
-  logic [7:0][7:0]  frame_port0_address;
+  logic [7:0]       frame_port0_address;
   logic [31:0]      frame_port0_write_data;
-  logic [7:0][31:0] frame_port0_read_data;
-  logic             frame_port1_enable;
+  logic [7:0]       frame_port1_enable;
+  logic [7:0]       frame_port1_sample;
   logic [7:0][7:0]  frame_port1_address;
   logic [7:0][31:0] frame_port1_read_data;
+  logic [7:0][31:0] frame_port1_sample_data;
+  logic             column_read;
+  logic [7:0][7:0]  column_address;
 
   for (genvar b = 0; b < 8; b++) begin : frame_banks
     frame_bank u_bank (
         .clk              (clk),
         .test_enable      (memory_test_enable),
-        .port0_enable     (frame_port0_enable[b]),
         .port0_write      (frame_port0_write[b]),
-        .port0_address    (frame_port0_address[b]),
+        .port0_address    (frame_port0_address),
         .port0_write_data (frame_port0_write_data),
-        .port0_read_data  (frame_port0_read_data[b]),
-        .port1_enable     (frame_port1_enable),
+        .port1_enable     (frame_port1_enable[b]),
+        .port1_sample     (frame_port1_sample[b]),
         .port1_address    (frame_port1_address[b]),
-        .port1_read_data  (frame_port1_read_data[b])
+        .port1_read_data  (frame_port1_read_data[b]),
+        .port1_sample_data(frame_port1_sample_data[b])
     );
   end
 
@@ -310,8 +312,8 @@ module position_decoder #(
       .template_write_data  (template_write_data),
       .template_write_strobe(template_write_strobe),
       .template_terms       (template_terms),
-      .frame_read_enable    (frame_port1_enable),
-      .frame_read_address   (frame_port1_address),
+      .frame_read_enable    (column_read),
+      .frame_read_address   (column_address),
       .frame_read_data      (frame_port1_read_data),
       .map_write            (map_port0_write),
       .map_write_address    (map_port0_address),
@@ -445,12 +447,11 @@ module position_decoder #(
       .fit_count        (fit_count),
       .fit_pixel_threshold(fit_pixel_threshold),
       .fit_buffer       (fit_buffer),
-      .ingest_write     (ingest_write),
-      .ingest_write_bank(ingest_write_bank),
+      .column_read      (column_read),
       .read             (sampler_read),
       .read_bank        (sampler_read_bank),
       .read_address     (sampler_read_address),
-      .read_data        (frame_port0_read_data),
+      .read_data        (frame_port1_sample_data),
       .release_frame    (release_frame),
       .release_buffer   (release_buffer),
       .cells_valid      (cells_valid),
@@ -467,13 +468,15 @@ module position_decoder #(
       .idle             (sampler_idle)
   );
 
-  // Port 0 of each frame bank: ingest writes win, the sampler reads in the
-  // cycles that ingest leaves free.
-  for (genvar b = 0; b < 8; b++) begin : frame_port0
+  // Port 0 of each frame bank takes ingest's writes. Port 1 takes the
+  // correlator's reads at even columns, and the sampler's in the other cycles.
+  for (genvar b = 0; b < 8; b++) begin : frame_ports
     assign frame_port0_write[b]   = ingest_write && (ingest_write_bank == 3'(b));
-    assign frame_port0_enable[b]  = frame_port0_write[b] || (sampler_read && (sampler_read_bank == 3'(b)));
-    assign frame_port0_address[b] = frame_port0_write[b] ? ingest_write_address : sampler_read_address;
+    assign frame_port1_sample[b]  = sampler_read && (sampler_read_bank == 3'(b)) && !column_read;
+    assign frame_port1_enable[b]  = column_read || frame_port1_sample[b];
+    assign frame_port1_address[b] = column_read ? column_address[b] : sampler_read_address;
   end
+  assign frame_port0_address    = ingest_write_address;
   assign frame_port0_write_data = ingest_write_data;
 
   // LOG TABLE

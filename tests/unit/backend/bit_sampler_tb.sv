@@ -39,6 +39,9 @@ module bit_sampler_tb;
   logic [2:0]         ingest_write_bank;
   logic [7:0]         ingest_write_address;
   logic [31:0]        ingest_write_data;
+  logic               column_read;
+  logic [7:0][7:0]    column_address;
+  logic [7:0][31:0]   column_data;
   logic               read;
   logic [2:0]         read_bank;
   logic [7:0]         read_address;
@@ -77,8 +80,7 @@ module bit_sampler_tb;
       .fit_count          (fit_count),
       .fit_pixel_threshold(fit_pixel_threshold),
       .fit_buffer         (fit_buffer),
-      .ingest_write       (ingest_write),
-      .ingest_write_bank  (ingest_write_bank),
+      .column_read        (column_read),
       .read               (read),
       .read_bank          (read_bank),
       .read_address       (read_address),
@@ -100,28 +102,30 @@ module bit_sampler_tb;
   );
 
   // FRAME BANKS
-  // Port 0 is shared as in the top: an ingest write takes the bank, and the
-  // sampler's read goes to the other banks.
+  // The ports are shared as in the top: ingest writes port 0, and on port 1
+  // the column reads take every bank and the sampler's read waits.
   logic [7:0]      port0_write;
-  logic [7:0]      port0_enable;
-  logic [7:0][7:0] port0_address;
+  logic [7:0]      port1_sample;
+  logic [7:0]      port1_enable;
+  logic [7:0][7:0] port1_address;
 
   for (genvar b = 0; b < 8; b++) begin : banks
     assign port0_write[b]   = ingest_write && (ingest_write_bank == 3'(b));
-    assign port0_enable[b]  = port0_write[b] || (read && (read_bank == 3'(b)));
-    assign port0_address[b] = port0_write[b] ? ingest_write_address : read_address;
+    assign port1_sample[b]  = read && (read_bank == 3'(b)) && !column_read;
+    assign port1_enable[b]  = column_read || port1_sample[b];
+    assign port1_address[b] = column_read ? column_address[b] : read_address;
 
     frame_bank u_bank (
-        .clk             (clk),
-        .test_enable     (1'b0),
-        .port0_enable    (port0_enable[b]),
-        .port0_write     (port0_write[b]),
-        .port0_address   (port0_address[b]),
-        .port0_write_data(ingest_write_data),
-        .port0_read_data (read_data[b]),
-        .port1_enable    (1'b0),
-        .port1_address   (8'd0),
-        .port1_read_data ()
+        .clk              (clk),
+        .test_enable      (1'b0),
+        .port0_write      (port0_write[b]),
+        .port0_address    (ingest_write_address),
+        .port0_write_data (ingest_write_data),
+        .port1_enable     (port1_enable[b]),
+        .port1_sample     (port1_sample[b]),
+        .port1_address    (port1_address[b]),
+        .port1_read_data  (column_data[b]),
+        .port1_sample_data(read_data[b])
     );
   end
 
@@ -140,9 +144,22 @@ module bit_sampler_tb;
 
   // FRAME CONTENTS
   // The sampled buffer holds the frame and the other buffer random data.
-  // Ingest pauses while the frame is loaded, so that no write in flight lands
-  // in the new frame, and then writes the other buffer.
+  // Traffic pauses while the frame is loaded, so that no write in flight
+  // lands in the new frame, and then goes to the other buffer.
   logic [7:0] frame [64][64];  // [y][x]
+
+  function automatic logic [31:0] get_word(input int bank, input int address);
+    case (bank)
+      0: return banks[0].u_bank.u_sram.mem[address];
+      1: return banks[1].u_bank.u_sram.mem[address];
+      2: return banks[2].u_bank.u_sram.mem[address];
+      3: return banks[3].u_bank.u_sram.mem[address];
+      4: return banks[4].u_bank.u_sram.mem[address];
+      5: return banks[5].u_bank.u_sram.mem[address];
+      6: return banks[6].u_bank.u_sram.mem[address];
+      default: return banks[7].u_bank.u_sram.mem[address];
+    endcase
+  endfunction
 
   task automatic load_frame(input logic buffer);
     for (int y = 0; y < 64; y++) begin
@@ -155,36 +172,74 @@ module bit_sampler_tb;
   endtask
 
   task automatic switch_buffers(input logic buffer);
-    ingest_pause = 1'b1;
+    traffic_pause = 1'b1;
     repeat (3) @(negedge clk);
     load_frame(buffer);
-    ingest_buffer = !buffer;
-    ingest_pause  = 1'b0;
+    other_buffer  = !buffer;
+    traffic_pause = 1'b0;
   endtask
 
-  // INGEST
-  // Mode 0 writes nothing, mode 1 writes rows of 16 beats back to back at
-  // the full stream rate, mode 2 writes a random bank in most cycles.
-  int   ingest_mode;
-  logic ingest_pause;
-  logic ingest_buffer;
+  // TRAFFIC
+  // Mode 0 is quiet. Modes 1 and 2 are ingest on port 0: rows of 16 beats
+  // back to back at the full stream rate, or a random bank in most cycles.
+  // Modes 3 and 4 are column reads of every bank on port 1: at every other
+  // cycle as in a sweep, or at random but never in two cycles running.
+  int   traffic;
+  logic traffic_pause;
+  logic other_buffer;
   int   ingest_beat;
 
   always @(negedge clk) begin
+    logic last_read;
+    last_read    = column_read === 1'b1;
     ingest_write = 1'b0;
-    if (reset || ingest_pause) begin
+    column_read  = 1'b0;
+    if (reset || traffic_pause) begin
       ingest_write = 1'b0;
-    end else if (ingest_mode == 1) begin
+    end else if (traffic == 1) begin
       ingest_write         = 1'b1;
       ingest_write_bank    = 3'((ingest_beat / 16) % 8);
-      ingest_write_address = 8'(128 * int'(ingest_buffer) + 16 * ((ingest_beat / 128) % 8) + ingest_beat % 16);
+      ingest_write_address = 8'(128 * int'(other_buffer) + 16 * ((ingest_beat / 128) % 8) + ingest_beat % 16);
       ingest_beat          = ingest_beat + 1;
-    end else if (ingest_mode == 2 && ($urandom % 4 != 0)) begin
+    end else if (traffic == 2 && ($urandom % 4 != 0)) begin
       ingest_write         = 1'b1;
       ingest_write_bank    = 3'($urandom);
-      ingest_write_address = 8'(128 * int'(ingest_buffer) + ($urandom % 128));
+      ingest_write_address = 8'(128 * int'(other_buffer) + ($urandom % 128));
+    end else if (traffic == 3) begin
+      column_read = !last_read;
+    end else if (traffic == 4) begin
+      column_read = !last_read && ($urandom % 3 != 0);
     end
     ingest_write_data = $urandom;
+    for (int b = 0; b < 8; b++) begin
+      column_address[b] = 8'(128 * int'(other_buffer) + ($urandom % 128));
+    end
+  end
+
+  // Each column read's word stays in the bank's port 1 capture for the two
+  // cycles after the read, whatever the sampler reads in between.
+  logic [7:0][31:0] column_expected [3];
+  logic [2:0]       column_pending;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      column_pending <= '0;
+    end else begin
+      for (int k = 1; k < 3; k++) begin
+        for (int b = 0; b < 8; b++) begin
+          if (column_pending[k] && column_data[b] !== column_expected[k][b]) begin
+            fail($sformatf("bank %0d port 1 capture %h, the column read gave %h", b, column_data[b],
+                           column_expected[k][b]));
+          end
+        end
+      end
+      column_pending <= {column_pending[1:0], column_read === 1'b1};
+      column_expected[2] <= column_expected[1];
+      column_expected[1] <= column_expected[0];
+      for (int b = 0; b < 8; b++) begin
+        column_expected[0][b] <= get_word(b, int'(column_address[b]));
+      end
+    end
   end
 
   // REFERENCE
@@ -456,10 +511,10 @@ module bit_sampler_tb;
     longest       = 0;
     fit_valid     = 1'b0;
     cells_ready   = 1'b0;
-    ingest_mode   = 0;
+    traffic       = 0;
     ingest_beat   = 0;
-    ingest_buffer = 1'b1;
-    ingest_pause  = 1'b0;
+    other_buffer  = 1'b1;
+    traffic_pause = 1'b0;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -473,24 +528,25 @@ module bit_sampler_tb;
     @(negedge clk);
     reset = 1'b0;
 
-    // Model cases, with ingest at the full stream rate.
-    ingest_mode = 1;
+    // Model cases, under a sweep's column reads or ingest at the full
+    // stream rate.
     for (int f = 0; f < CASE_COUNT; f++) begin
+      traffic = (f % 2 == 0) ? 3 : 1;
       run_case(f);
     end
 
     // Lattices at several yaws and pitches.
     for (int trial = 0; trial < 12; trial++) begin
-      ingest_mode = trial % 3;
+      traffic = trial % 5;
       random_frame();
       fit_fields(1'b1);
       realistic_fit(4.5 + 0.1 * (trial % 11), -45.0 + 7.5 * trial);
       switch_buffers(fit_buffer);
-      run_fit($sformatf("lattice %0d, ingest %0d", trial, ingest_mode), trial % 4, 400);
+      run_fit($sformatf("lattice %0d, traffic %0d", trial, traffic), trial % 4, 400);
     end
 
     // Full-width centres.
-    ingest_mode = 1;
+    traffic = 3;
     for (int sign = -1; sign <= 1; sign += 2) begin
       random_frame();
       fit_fields(1'b1);
@@ -500,8 +556,8 @@ module bit_sampler_tb;
     end
 
     // Random fits, mostly outside the frame.
-    ingest_mode = 2;
     for (int trial = 0; trial < 6; trial++) begin
+      traffic = (trial % 2 == 0) ? 4 : 2;
       random_frame();
       fit_fields(1'b1);
       random_fit();

@@ -83,27 +83,37 @@ module correlator_tb #(
   );
 
   // BANKS
-  logic [7:0]       load_enable;
   logic [7:0]       load_write;
   logic [7:0]       load_address;
   logic [31:0]      load_data;
-  logic [7:0][31:0] frame_port0_data;
+  logic [7:0]       sample_enable;
+  logic [7:0]       sample_address;
+  logic [7:0]       frame_port1_sample;
+  logic [7:0]       frame_port1_enable;
+  logic [7:0][7:0]  frame_port1_address;
+  logic [7:0][31:0] frame_sample_data;
   logic [3:0]       map_read_enable;
   logic [8:0]       map_read_address;
   logic [3:0][31:0] map_read_data;
 
+  // Port 1 is shared as in the top, with the bench's own reads in the
+  // sampler's place.
   for (genvar b = 0; b < 8; b++) begin : frame_banks
+    assign frame_port1_sample[b]  = sample_enable[b] && !frame_read_enable;
+    assign frame_port1_enable[b]  = frame_read_enable || frame_port1_sample[b];
+    assign frame_port1_address[b] = frame_read_enable ? frame_read_address[b] : sample_address;
+
     frame_bank u_bank (
-        .clk             (clk),
-        .test_enable     (1'b0),
-        .port0_enable    (load_enable[b]),
-        .port0_write     (load_write[b]),
-        .port0_address   (load_address),
-        .port0_write_data(load_data),
-        .port0_read_data (frame_port0_data[b]),
-        .port1_enable    (frame_read_enable),
-        .port1_address   (frame_read_address[b]),
-        .port1_read_data (frame_read_data[b])
+        .clk              (clk),
+        .test_enable      (1'b0),
+        .port0_write      (load_write[b]),
+        .port0_address    (load_address),
+        .port0_write_data (load_data),
+        .port1_enable     (frame_port1_enable[b]),
+        .port1_sample     (frame_port1_sample[b]),
+        .port1_address    (frame_port1_address[b]),
+        .port1_read_data  (frame_read_data[b]),
+        .port1_sample_data(frame_sample_data[b])
     );
   end
 
@@ -220,6 +230,23 @@ module correlator_tb #(
   always @(posedge clk) begin
     if (!reset && $isunknown({idle, rows_written, frame_read_enable, map_write, frame_orientation, map_signature})) begin
       fail("a control output is unknown");
+    end
+  end
+
+  // SAMPLER TRAFFIC
+  // Through a sweep, reads of the other buffer wait for the cycles that the
+  // column reader leaves free, as the sampler's do. The map then shows any
+  // that reached a capture the correlator holds.
+  bit sample_traffic;
+
+  always @(negedge clk) begin
+    if (checking) begin
+      sample_traffic = 1'b1;
+      sample_enable  = ($urandom % 4 != 0) ? 8'(1 << ($urandom % 8)) : 8'd0;
+      sample_address = 8'(128 * int'(!sweep_buffer) + ($urandom % 128));
+    end else if (sample_traffic) begin
+      sample_traffic = 1'b0;
+      sample_enable  = '0;
     end
   end
 
@@ -353,10 +380,11 @@ module correlator_tb #(
     template_word         = 2'd0;
     template_write_data   = '0;
     template_write_strobe = '0;
-    load_enable           = '0;
     load_write            = '0;
     load_address          = '0;
     load_data             = '0;
+    sample_enable         = '0;
+    sample_address        = '0;
     map_read_enable       = '0;
     map_read_address      = '0;
     checking              = 1'b0;
@@ -369,7 +397,6 @@ module correlator_tb #(
   task automatic load_frame(input int buffer);
     for (int y = 0; y < 64; y++) begin
       for (int w = 0; w < 16; w++) begin
-        load_enable  = 8'(1 << (y % 8));
         load_write   = 8'(1 << (y % 8));
         load_address = 8'(128 * buffer + 16 * (y / 8) + w);
         load_data    = {8'(pixel[buffer][y][4*w+3]), 8'(pixel[buffer][y][4*w+2]),
@@ -377,25 +404,25 @@ module correlator_tb #(
         @(negedge clk);
       end
     end
-    load_enable = '0;
-    load_write  = '0;
+    load_write = '0;
   endtask
 
-  // A few port 0 reads, captured the cycle after the read.
-  task automatic check_port0(input int buffer);
+  // A few reads on the sampler's side of port 1, captured the cycle after
+  // the read.
+  task automatic check_sample_reads(input int buffer);
     for (int n = 0; n < 16; n++) begin
       int y;
       int w;
-      y            = $urandom_range(63);
-      w            = $urandom_range(15);
-      load_enable  = 8'(1 << (y % 8));
-      load_address = 8'(128 * buffer + 16 * (y / 8) + w);
+      y              = $urandom_range(63);
+      w              = $urandom_range(15);
+      sample_enable  = 8'(1 << (y % 8));
+      sample_address = 8'(128 * buffer + 16 * (y / 8) + w);
       @(negedge clk);
-      load_enable = '0;
+      sample_enable = '0;
       @(negedge clk);
-      if (frame_port0_data[y % 8] != {8'(pixel[buffer][y][4*w+3]), 8'(pixel[buffer][y][4*w+2]),
-                                      8'(pixel[buffer][y][4*w+1]), 8'(pixel[buffer][y][4*w])}) begin
-        fail($sformatf("port 0 read of row %0d word %0d gave %h", y, w, frame_port0_data[y % 8]));
+      if (frame_sample_data[y % 8] != {8'(pixel[buffer][y][4*w+3]), 8'(pixel[buffer][y][4*w+2]),
+                                       8'(pixel[buffer][y][4*w+1]), 8'(pixel[buffer][y][4*w])}) begin
+        fail($sformatf("sample read of row %0d word %0d gave %h", y, w, frame_sample_data[y % 8]));
       end
     end
   endtask
@@ -613,7 +640,7 @@ module correlator_tb #(
     // Random pixels and random ternary templates.
     random_frame(0);
     load_frame(0);
-    check_port0(0);
+    check_sample_reads(0);
     random_templates();
     load_templates();
     sweep(0, 3, "random");
@@ -622,7 +649,7 @@ module correlator_tb #(
     // scores saturate and tie.
     random_frame(1);
     load_frame(1);
-    check_port0(1);
+    check_sample_reads(1);
     biased_templates();
     load_templates();
     sweep(1, 0, "saturated");
