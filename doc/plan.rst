@@ -174,7 +174,7 @@ any unit holds a frame.
      - 600 budget
      - during the next frame's sweep, on the second bank of sums
    * - bit sampler
-     - 400 budget
+     - 369 at most, 200 outside a sweep (see *Bit sampler*)
      - during the next frame's sweep
    * - window decoder and output
      - 300 budget
@@ -526,10 +526,20 @@ sample is 0. When the fit failed, the sampler reads nothing, releases the buffer
 once, and the matrix is not defined. Bit ``ri + 13 rj`` of the
 matrix and of its valid mask holds cell ``(ri, rj)``.
 
-The sampler reads the frame's buffer through port 0 of the frame banks, one
-pixel a read, in a cycle in which ingest is not writing that bank; ingest
-always wins and the sampler tries again. The order of reads is free. When the
-matrix is complete the buffer is released.
+The sampler reads the frame's buffer through port 1 of the frame banks, one
+pixel a read, in the cycles that the correlator's column reader leaves free.
+Port 0 carries ingest's writes alone, so the stream never delays a read. The
+column reader wins a cycle that both want, and because it reads only at even
+columns, never in two cycles running, the sampler's read goes in the next
+cycle. Each bank captures the sampler's reads in a register of its own, so
+the word held for the correlator's odd column is kept. The order of reads is
+free. When the matrix is complete the buffer is released.
+
+From the cycle in which the sampler takes up a successful fit to the cycle in
+which it releases the buffer, both counted, it takes at most 369 cycles: 26 to
+take the fit and set up the first cell centre, at most two for each of the
+169 reads, and 5 to return the last pixel and release. With port 1 free it
+takes 200.
 
 Log table
 ---------
