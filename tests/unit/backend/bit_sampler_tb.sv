@@ -6,6 +6,7 @@ module bit_sampler_tb;
   `include "cases.svh"
 
   localparam real HALF = 4.8075;
+  localparam int  BUDGET = 369;  // a good fit taken to its buffer released
 
   // CLOCK AND RESET
   logic clk;
@@ -499,7 +500,7 @@ module bit_sampler_tb;
         fail($sformatf("case %0d: the model's matrix differs from the bench reference", f));
       end
     end
-    run_fit($sformatf("case %0d", f), 3, 400);
+    run_fit($sformatf("case %0d", f), 3, BUDGET);
   endtask
 
   // SEQUENCE
@@ -542,7 +543,7 @@ module bit_sampler_tb;
       fit_fields(1'b1);
       realistic_fit(4.5 + 0.1 * (trial % 11), -45.0 + 7.5 * trial);
       switch_buffers(fit_buffer);
-      run_fit($sformatf("lattice %0d, traffic %0d", trial, traffic), trial % 4, 400);
+      run_fit($sformatf("lattice %0d, traffic %0d", trial, traffic), trial % 4, BUDGET);
     end
 
     // Full-width centres.
@@ -552,7 +553,7 @@ module bit_sampler_tb;
       fit_fields(1'b1);
       cancelling_fit(sign);
       switch_buffers(fit_buffer);
-      run_fit($sformatf("cancelling %0d", sign), 1, 400);
+      run_fit($sformatf("cancelling %0d", sign), 1, BUDGET);
     end
 
     // Random fits, mostly outside the frame.
@@ -562,7 +563,7 @@ module bit_sampler_tb;
       fit_fields(1'b1);
       random_fit();
       switch_buffers(fit_buffer);
-      run_fit($sformatf("random %0d", trial), 0, 400);
+      run_fit($sformatf("random %0d", trial), 0, BUDGET);
     end
 
     // Failed fits release the buffer at once.
@@ -588,7 +589,7 @@ module bit_sampler_tb;
     if (!idle || cells_valid || fit_ready || read || release_frame) begin
       fail("not idle after reset");
     end
-    run_fit("after reset", 1, 400);
+    run_fit("after reset", 1, BUDGET);
 
     $display("FIGURE sampler_cycles %0d", longest);
     if (errors == 0) begin
