@@ -292,9 +292,10 @@ Requests that meet
    * - a POSITION_X read while a new word arrives
      - the read returns either the old or the new word's x, and the holding
        register holds the rest of that same word
-   * - ingest and the bit sampler on one bank's port 0
-     - ingest writes, the sampler reads in a later cycle; the order of the
-       sampler's reads is free
+   * - the correlator's column read and a bit sampler read on the frame
+       banks' port 1 in one cycle
+     - the column read goes first and the sampler's read follows in the next
+       cycle, which is always free; the order of the sampler's reads is free
    * - the map write and a peak finder read of one map word
      - cannot happen: the peak finder reads only rows that have been written,
        and the next sweep waits for the peak finder to end; an assertion
