@@ -137,3 +137,30 @@ foreach {bit held} [list 4 eco1_held_polarity 2 [lindex $history 2] 1 [lindex $h
         A1 eco1_held_tie A2 $held B1 eco1_held_tie_n B2 [pin_net $entry D] X eco1_entry_$bit]
     reconnect $entry D eco1_entry_$bit
 }
+
+# FRAME ORIENTATION
+# The sweep's first entry loads the orientation registers whatever its score.
+# The score registers stay as they are, because they start at 0.
+set sweep_start [pin_net [register u_frame_control.sweep_start] Q]
+set map_write {}
+for {set bit 0} {$bit < 4} {incr bit} {
+    lappend map_write [pin_net [register "u_correlator.map_write\[$bit\]"] Q]
+}
+set first_orientation [register {u_correlator.best_orientation[0]}]
+flop [[$first_orientation getMaster] getName] {u_correlator.best_empty$_DFF_P_} [list \
+    CLK [pin_net $first_orientation CLK] D eco1_best_empty_next Q u_correlator.best_empty]
+lassign $map_write write_0 write_1 write_2 write_3
+cell sky130_fd_sc_hd__or4_1 eco1_entry_valid [list A $write_0 B $write_1 C $write_2 D $write_3 X eco1_entry_valid]
+cell sky130_fd_sc_hd__and2b_1 eco1_best_empty_hold [list \
+    A_N eco1_entry_valid B u_correlator.best_empty X eco1_best_empty_hold]
+cell sky130_fd_sc_hd__or2_1 eco1_best_empty_next [list \
+    A $sweep_start B eco1_best_empty_hold X eco1_best_empty_next]
+cell sky130_fd_sc_hd__and3b_1 eco1_first_entry [list \
+    A_N $sweep_start B u_correlator.best_empty C eco1_entry_valid X eco1_first_entry]
+for {set bit 0} {$bit < 4} {incr bit} {
+    set orientation [register "u_correlator.best_orientation\[$bit\]"]
+    cell sky130_fd_sc_hd__mux2_1 eco1_best_orientation_$bit [list \
+        A0 [pin_net $orientation D] A1 [pin_net [register "u_correlator.entry\[$bit\]"] Q] \
+        S eco1_first_entry X eco1_best_orientation_$bit]
+    reconnect $orientation D eco1_best_orientation_$bit
+}

@@ -139,11 +139,45 @@
    end
  
    assign entry_valid    = |map_write;
-@@ -339,6 +374,11 @@
+@@ -285,18 +320,27 @@
+   );
+ 
+   // FRAME ORIENTATION
+-  // Starting from score 0 at orientation 0 with a strict compare keeps the
+-  // first position that holds the greatest score.
++  // The sweep's first entry sets the orientation whatever its score, and a
++  // later one only with a strictly greater score. A frame whose scores are all
++  // 0 therefore keeps the orientation of position (0, 0), which is the history
++  // under the tie hold. The score needs no such rule, because it starts at 0.
+   logic [10:0] best_score;
+   logic [3:0]  best_orientation;
++  logic        best_empty;
+ 
+   always_ff @(posedge clk) begin
+     if (sweep_start) begin
+       best_score       <= '0;
+       best_orientation <= '0;
+-    end else if (entry_valid && entry[15:5] > best_score) begin
+-      best_score       <= entry[15:5];
+-      best_orientation <= entry[3:0];
++      best_empty       <= 1'b1;
++    end else if (entry_valid) begin
++      best_empty <= 1'b0;
++      if (entry[15:5] > best_score) begin
++        best_score <= entry[15:5];
++      end
++      if (best_empty || entry[15:5] > best_score) begin
++        best_orientation <= entry[3:0];
++      end
+     end
+   end
+ 
+@@ -339,6 +383,12 @@
    // Templates and the score shift hold still while positions are in flight.
    assert property (@(posedge clk) disable iff (reset) !idle |-> template_write == '0);
    assert property (@(posedge clk) disable iff (reset) !idle && $past(!idle) |-> $stable(score_shift));
 +  assert property (@(posedge clk) disable iff (reset) !idle && $past(!idle) |-> $stable(tie_hold) && $stable(history));
++  assert property (@(posedge clk) disable iff (reset) !idle && best_empty |-> best_score == '0);
 +
 +  // The tie hold changes an entry only on a tie, and then keeps its score.
 +  assert property (@(posedge clk) disable iff (reset) entry != $past(best_entry) |-> $past(held_tie));
