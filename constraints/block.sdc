@@ -68,7 +68,11 @@ set_input_delay 0.0 -clock axi_clk [get_ports axi_rst_n]
 # their own domain (in scan mode they reach the flops directly). Their paths
 # are bounded rather than timed to a clock, which keeps the network short.
 set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
-# An asynchronous input has no hold relation to either clock.
+# In functional mode the synchronisers leave no hold relation to either clock.
+# In scan mode the pins reach the asynchronous clears and the register clock
+# gates' enables directly, and the tester changes them only while the tester
+# clock is stopped (Interface, Scan), so no shift or capture edge is near a
+# change. Neither mode has a hold relation to time.
 set_false_path -hold -from $reset_inputs
 
 # SLEW LIMIT

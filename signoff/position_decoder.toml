@@ -90,7 +90,7 @@ reason = "the flops are swapped to scan cells after the floorplan and stitched i
 scheme = "other"
 from = ["rst_n", "axi_rst_n"]
 modes = ["scan"]
-reason = "test_mode bypasses both synchronisers, so the pins reset their domains directly; the tester changes them only between scan loads"
+reason = "test_mode bypasses both synchronisers, so the pins reset their domains and the register clock gates' enables directly; the tester changes them only while the tester clock is stopped (Interface, Scan)"
 
 [[crossing]]
 scheme = "reset"
