@@ -64,6 +64,24 @@ $(1)-count: $(3)/final.odb
 	status=$$$$?; grep -E '^(start|added|removed|resized|moved|FAIL|ECO COUNT)' $(3)/count.log; \
 	grep -q '^ECO COUNT' $(3)/count.log || tail -5 $(3)/count.log; exit $$$$status
 endef
+# The count fails a moved, turned or changed macro and a changed supply
+# wire: each case changes ECO 1's record so, and must end in that failure.
+ECO_COUNT_CASES := macro_moved:macro macro_turned:macro macro_master:macro supply_wire:supply
+.PHONY: eco-count-case
+eco-count-case: $(ECO1_BUILD)/final.odb
+	@failed=0; \
+	for entry in $(ECO_COUNT_CASES); do \
+	    case=$${entry%%:*}; kind=$${entry#*:}; log=$(ECO1_BUILD)/count_case_$$case.log; \
+	    if ECO_COUNT_CASE=$$case ECO_START=$(ECO1_START) ECO_OUTPUT=$(ECO1_BUILD) $(call layout,scripts/eco_count.tcl,$$log); then \
+	        echo "FAIL: the ECO count passed the case $$case"; failed=1; \
+	    elif grep -q '^ECO COUNT FAIL' $$log && grep -q "^FAIL $$kind " $$log; then \
+	        echo "the ECO count failed the case $$case, as it must: $$(grep -m 1 "^FAIL $$kind " $$log)"; \
+	    else \
+	        echo "FAIL: the case $$case ended without its failure line"; tail -n 5 $$log; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
 $(eval $(call eco_revision,eco1,$(ECO1_START),$(ECO1_BUILD),flow/eco.tcl))
 $(eval $(call eco_revision,eco2,$(ECO2_START),$(ECO2_BUILD),flow/eco.tcl))
 $(eval $(call eco_revision,eco3,$(ECO3_START),$(ECO3_BUILD),flow/eco_metal.tcl))

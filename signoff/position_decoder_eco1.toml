@@ -105,12 +105,15 @@ reason = "each reset pin passes a two-flop synchroniser in its own domain for bo
 
 # ECO
 # The revision is a scripted change of the previous revision's routed layout.
+# met5 and via4 carry the power grid, which the requirements freeze with the
+# macros and the clock tree, so they stay as the start has them.
 
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_control_registers.tie_hold*", "u_frame_control.frame_tie_hold*", "u_frame_control.frame_history*"]
-reason = "the tie hold adds the CONTROL.tie_hold register on a clk leaf and the frame copies of it and of the 3-bit history on the frame copy gate's leaf; they are the only new sinks of the clock tree"
+layers = ["met5", "via4"]
+except = ["u_control_registers.tie_hold*", "u_frame_control.frame_tie_hold*", "u_frame_control.frame_history*", "u_correlator.best_empty*"]
+reason = "the tie hold adds the CONTROL.tie_hold register on a clk leaf, the frame copies of it and of the 3-bit history on the frame copy gate's leaf, and the correlator's first-entry flag on the leaf of the frame orientation registers; they are the only new sinks of the clock tree"
 
 [[goal]]
 figure = "cells_added"

@@ -105,10 +105,13 @@ reason = "each reset pin passes a two-flop synchroniser in its own domain for bo
 
 # ECO
 # The revision is a scripted change of the previous revision's routed layout.
+# met5 and via4 carry the power grid, which the requirements freeze with the
+# macros and the clock tree, so they stay as the start has them.
 
 [frozen]
 start = "build/eco1/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["met5", "via4"]
 except = ["u_control_registers.margin_flag*"]
 reason = "the vote-margin flag adds the STATUS.margin_flag register on a clk leaf; it is the only new sink of the clock tree"
 
