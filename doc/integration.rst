@@ -50,8 +50,12 @@ Resets
 ------
 
 * ``rst_n`` and ``axi_rst_n`` are asynchronous, active low, and synchronized
-  inside. ``rst_n`` must be low for at least two ``clk`` cycles to be sure to
-  take effect. Under ``test_mode`` both act directly.
+  inside. A ``rst_n`` pulse that a rising ``clk`` edge samples low gives a full
+  core reset. One that no edge samples may be missed, and no pulse gives a
+  partial reset.
+* Under ``test_mode`` both act directly, on the asynchronous clears and the
+  register clock gates' enables, and have no hold check. In scan test,
+  ``rst_n`` and ``axi_rst_n`` change only while the tester clock is stopped.
 
 Keep-outs
 ---------

@@ -96,7 +96,10 @@ Ports
      - one-cycle strobe of a new position word
 
 Every output is driven by a register, and every input is captured by a
-register near its pin.
+register near its pin. ``pix_valid``, ``pix_frame_start`` and
+``pix_line_end`` also reach ``pix_ready``'s register through the ingest
+logic, so that ``pix_ready`` falls right after a beat that completes a frame.
+That path is timed with the pixel inputs' 3.8 ns input delay.
 
 Pixel stream
 ------------
@@ -163,7 +166,8 @@ SLVERR answers:
 * a write of a TEMPLATE register while STATUS.busy is 1 (the register is not
   written),
 * a transfer accepted before a core reset and not answered by the core before
-  it.
+  it. A write whose address or data was accepted before a core reset gets
+  SLVERR and is not performed.
 
 Registers
 ---------
@@ -267,7 +271,8 @@ Register rules:
   them. Read POSITION_X first.
 * MAP_SIGNATURE is loaded at the end of each sweep, and CORNER_SIGNATURE and
   CORNER_COUNT[15:0] at the end of each frame's peak finding, so they belong to
-  the frame whose position word comes next. Read them before the following
+  the frame whose position word comes next. CORNER_COUNT[23:16] is loaded when
+  the frame's solve ends, before its word. Read them before the following
   sweep ends, which is at least 3,648 cycles after that word.
 
 * CONTROL.tie_hold 1 makes a frame's tied scores take the previous swept
@@ -330,8 +335,9 @@ Requests that meet
 Resets
 ------
 
-* ``rst_n`` low for two ``clk`` cycles or more gives a full core reset. The
-  AXI port closes at the next axi_clk edge, before the core enters reset, and
+* A ``rst_n`` pulse that a rising ``clk`` edge samples low gives a full core
+  reset. One that no edge samples may be missed, and no pulse gives a partial
+  reset. The AXI port closes at the next axi_clk edge, before the core enters reset, and
   opens again after it. During a core reset ``pix_ready`` and ``pos_valid``
   are 0, ``pos_data`` is 0, and the AXI port accepts nothing. The AXI domain
   keeps answering transfers it had accepted.
@@ -341,7 +347,7 @@ Resets
 * A core reset clears margin_flag and tie_hold with every other core register,
   and the first frame after it ties to orientation 0 as in the base revision.
 * Both resets are synchronized inside, so they may be asserted and released at
-  any time. Under ``test_mode`` both pins act directly.
+  any time. Under ``test_mode`` both pins act directly (see Scan).
 * At power-up the outputs are undefined until the reset has passed its
   synchronizer and stretch stages, which takes six ``clk`` edges after
   ``rst_n`` is low (three ``axi_clk`` edges for the AXI ready outputs). The
@@ -354,4 +360,7 @@ Scan
 In scan test ``test_mode`` is 1 and both clock pins are driven by the tester
 clock of up to 25 MHz. ``scan_en`` 1 shifts the 16 chains, each from
 ``scan_in[c]`` to ``scan_out[c]``. No chain mixes the two clock domains.
-``scan_out`` has no meaning outside scan test.
+``scan_out`` has no meaning outside scan test. In scan test, ``rst_n`` and
+``axi_rst_n`` change only while the tester clock is stopped, because under
+``test_mode`` they drive the asynchronous clears and the register clock gates'
+enables directly and have no hold check.

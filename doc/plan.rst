@@ -229,8 +229,9 @@ absolute value finds every corner, the polarity bit tells them apart, and the
 orientations cover 90 degrees.
 
 The sweep also tracks the frame orientation: the ``k*`` of the first position
-in raster order whose score is greater than the scores of all earlier
-positions. It is reported in STATUS.frame_orientation when the sweep ends, and
+in raster order that holds the frame's greatest score. For a frame whose
+scores are all 0 that is position ``(0, 0)``, whose ``k*`` under the tie hold
+is the history ``h``. It is reported in STATUS.frame_orientation when the sweep ends, and
 the first ECO's history register takes it from there.
 
 Map writes and the map signature
@@ -414,8 +415,9 @@ orientations near +-45 degrees cannot swap the roles of ``a`` and ``b``.
 
 The fitter keeps two stores:
 
-* the indexed store, the 32 corners indexed last, searched from the newest to
-  the oldest,
+* the indexed store, the 32 corners indexed last. The store is searched entry
+  by entry from the newest, and the first entry that ``c`` matches by any step
+  indexes it,
 * the pending store, up to 32 corners not yet indexed, in arrival order.
   A 33rd pending corner pushes out the oldest, which is lost.
 
@@ -634,8 +636,9 @@ edge, and the core enters reset three clk cycles after the request, which is
 after that edge. The core leaves reset when the stretched request ends, and
 the AXI domain opens the port again at its first edge after that. A transfer
 that the port accepted before it closed, and that the core had not answered,
-gets SLVERR. A ``rst_n`` pulse shorter than one clk cycle may be missed; one
-of two clk cycles or more always gives a full core reset.
+gets SLVERR. A pulse that a rising clk edge samples low gives a full core
+reset. One that no edge samples may be missed, and no pulse gives a partial
+reset.
 
 A core reset alone resets every core register to its reset value, drops every
 frame in flight, frees both buffers, clears the counts and the position word
