@@ -300,6 +300,16 @@ Own checks
        edges and a line that does not read; and the ECO layouts of run 18
        (ECO 1: 108, 130 and 0; ECO 2: 0 and 60, run 19). It passed on a
        log whose every count is zero
+   * - ``make eco1-count``, ``make eco2-count``, ``make eco3-count``
+     - each revision's cells added and moved against the ECO limits, counted
+       against its start; every macro kept with its master, place and
+       orientation, and every shape and via of the VPWR and VGND special
+       wires kept
+     - ``make eco-count-case``, four changes of ECO 1's record (a macro
+       moved, turned, given the other SRAM master, and a VPWR shape
+       stretched), each of which must end in its failure line; the record
+       is changed, not the layout, because the two SRAMs' pins differ and no
+       master swap between them exists
    * - ``make utilization``
      - the placed design's utilization against the specification's 53%
      - every layout so far (run 13: 60.0%)
