@@ -15,20 +15,25 @@
  from stage_render import View, lattice_corners, render
  
  REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-@@ -30,6 +30,9 @@
+@@ -30,6 +30,10 @@
  def case_list(orientations=7):
      middle = orientations // 2
      saturated = Settings(score_shift=0, corner_threshold=800, pixel_threshold=128, pitch=0x0500)
 +    triple, pair = hold_groups(orientations)
 +    triple_yaw = round(orientation_angle(triple[1], orientations) - 0.4, 1)
 +    pair_yaw = round(orientation_angle(pair[0], orientations) + 0.9, 1)
++    seed_orientation = orientations - 2
      return [
          Case("yaw0_centre", View(512.30, 300.70, 0.0),
               "yaw 0, every corner of the valid area found, both polarities"),
-@@ -79,11 +82,23 @@
+@@ -79,11 +83,28 @@
               "yaw 44.5, corners split between the two edge bins"),
          Case("yaw_m44p9_split", View(801.6, 95.3, -44.9, noise=6.0, seed=31),
               "yaw -44.9 with noise, corners split between the two edge bins"),
++        Case("history_seed", View(612.4, 377.9, orientation_angle(seed_orientation, orientations)),
++             f"yaw of orientation {seed_orientation}, a history for the flat frame to hold", good=False),
++        Case("flat", View(500.0, 500.0, 0.0, code="blank", field=90), "every pixel 90, every position ties at 0",
++             good=False),
 +        Case("hold_triple", View(415.35, 233.8, triple_yaw),
 +             f"hold templates, orientations {triple[0]} to {triple[2]} tie at most corners", good=False,
 +             template_set=2),
@@ -43,13 +48,14 @@
  WORKLOAD = ("yaw0_centre", "yaw0p5", "yaw10", "yaw30", "yaw_m44", "noise10", "parity_x", "wrap_x")
  
 +# Cases with a table of results for the tie hold on, one record for each history orientation
-+HOLD_CASES = ("yaw0_centre", "yaw10", "yaw44", "tie", "hold_triple", "hold_pair", "hold_few")
++HOLD_CASES = ("yaw0_centre", "yaw10", "yaw44", "tie", "history_seed", "flat", "hold_triple", "hold_pair",
++              "hold_few")
 +HISTORY_VALUES = 8
 +
  
  def tie_templates(templates):
      tied = templates.copy()
-@@ -92,10 +107,34 @@
+@@ -92,10 +113,34 @@
      return tied
  
  
@@ -84,7 +90,7 @@
  def write_hex(path, values, digits):
      with open(path, "w") as handle:
          for value in values:
-@@ -145,8 +184,9 @@
+@@ -145,8 +190,9 @@
  
      default_set = default_templates(orientations)
      tie_set = tie_templates(default_set)
@@ -96,7 +102,7 @@
  
      cases = case_list(orientations)
      frames_hex = []
-@@ -156,6 +196,7 @@
+@@ -156,6 +202,7 @@
      corners_index_hex = []
      fits_hex = []
      cells_hex = []
@@ -104,8 +110,14 @@
      report = []
      failures = []
  
-@@ -169,11 +210,14 @@
+@@ -167,13 +214,20 @@
  
+         frames_hex.extend(frame_beats(frame))
+ 
++        # history_seed must leave orientation ORIENTATIONS - 2 for the flat frame to hold
++        if case.name == "history_seed" and result.map.frame_orientation != orientations - 2:
++            raise ValueError(f"history_seed has frame orientation {result.map.frame_orientation}")
++
          # expected words
          ok = fit.ok
 -        expected = [word.x, word.y, (word.yaw << 16) | word.quality, result.map.signature,
@@ -124,7 +136,7 @@
  
          maps_hex.extend(int(entry) for entry in result.map.entries.reshape(-1))
  
-@@ -204,6 +248,8 @@
+@@ -204,6 +258,8 @@
      write_hex(os.path.join(output, "frames.hex"), frames_hex, 8)
      write_hex(os.path.join(output, "templates.hex"), template_words(default_set), 8)
      write_hex(os.path.join(output, "templates_tie.hex"), template_words(tie_set), 8)
@@ -133,7 +145,7 @@
      write_hex(os.path.join(output, "expected.hex"), expected_hex, 8)
      write_hex(os.path.join(output, "maps.hex"), maps_hex, 4)
      write_hex(os.path.join(output, "corners.hex"), corners_hex, 8)
-@@ -246,12 +292,16 @@
+@@ -246,12 +302,16 @@
          return f"localparam int {name} [CASE_COUNT] = '{{{', '.join(str(value) for value in values)}}};"
  
      workload = [number for number, case in enumerate(cases) if case.name in WORKLOAD]
@@ -150,7 +162,7 @@
      ]
      lines += [f"localparam int {identifier(case.name)} = {number};" for number, case in enumerate(cases)]
      lines += [
-@@ -261,6 +311,10 @@
+@@ -261,6 +321,10 @@
          array("CASE_PIXEL_THRESHOLD", [case.settings.pixel_threshold for case in cases]),
          array("CASE_PITCH", [case.settings.pitch for case in cases]),
          array("CASE_TEMPLATE_SET", [case.template_set for case in cases]),
@@ -161,7 +173,7 @@
          "",
          f"localparam int WORKLOAD_LENGTH = {len(workload)};",
          f"localparam int WORKLOAD [WORKLOAD_LENGTH] = '{{{', '.join(str(number) for number in workload)}}};",
-@@ -288,8 +342,18 @@
+@@ -288,8 +352,21 @@
      split_note = (f"In ``yaw44p5_split`` the corners split between the two edge orientations, "
                    f"whose polarity bits are inverted relative to each other; the fitter folds them, "
                    f"and {split['indexed']} corners get an index.")
@@ -173,7 +185,10 @@
 +                 f"and so do {pair[0]} and {pair[1]}. A negated copy has the same score and the opposite polarity, "
 +                 f"so a compare that takes the history orientation without its polarity gives another map. The "
 +                 f"cases ``hold_triple`` and ``hold_pair`` are drawn where each group wins at most corners, and "
-+                 f"``hold_few`` is a frame whose fit fails under the same templates.")
++                 f"``hold_few`` is a frame whose fit fails under the same templates. With the default "
++                 f"templates, ``history_seed`` is drawn at the angle of orientation {orientations - 2} and has that "
++                 f"frame orientation. Every pixel of ``flat`` is 90, so every S_k and every score is 0 and every "
++                 f"position ties. With the hold on, its whole map and its frame orientation take ``h``.")
      text = README.format(command=COMMAND, orientations=orientations, table="\n".join(table),
 -                         workload=workload, threshold=GOOD.corner_threshold,
 +                         workload=workload, threshold=GOOD.corner_threshold, held=held,
@@ -181,7 +196,7 @@
                           entries=POSITIONS * POSITIONS, entries_plain=POSITIONS * POSITIONS, split_note=textwrap.fill(split_note, 78))
      with open(path, "w") as handle:
          handle.write(text)
-@@ -324,7 +388,8 @@
+@@ -324,7 +401,8 @@
  
  Every case uses score shift 3, corner threshold {threshold}, pixel threshold
  128 and pitch 0x0500 with the default templates, except ``tie`` (tie
@@ -191,7 +206,7 @@
  can therefore run the good cases back to back with no register writes between
  frames. The corner threshold of 80 is also the reset value, well below the
  weakest corner score of frames near +-45 degrees (about 160). The workload is
-@@ -342,6 +407,21 @@
+@@ -342,6 +420,21 @@
  good cases come first, up to ``noise10``, and the workload is taken from them.
  {split_note}
  
@@ -213,7 +228,7 @@
  Files
  -----
  
-@@ -365,6 +445,13 @@
+@@ -365,6 +458,13 @@
       - 4 x ORIENTATIONS
       - the default set with template ORIENTATIONS div 2 + 1 replaced by
         template ORIENTATIONS div 2, so that the compare meets ties
@@ -227,7 +242,7 @@
     * - ``expected.hex``
       - 16 a case, line 16 f + i
       - see below
-@@ -391,7 +478,8 @@
+@@ -391,7 +491,8 @@
     * - ``cases.svh``
       - SystemVerilog
       - case count, ORIENTATIONS, one ``CASE_<NAME>`` index a case, the
@@ -339,7 +354,7 @@
  from stage_render import SEQUENCE, View, lattice_corners, render
  
  TEMPLATES = model.default_templates(7)
-@@ -190,6 +191,129 @@
+@@ -190,6 +191,145 @@
          self.assertTrue((result.entries == 0).all())
  
  
@@ -433,6 +448,22 @@
 +        for tie_hold, history in ((0, 4), (0, 7), (1, 0)):
 +            result = model.correlate(frame, self.HOLD_SET, 3, tie_hold, history)
 +            self.assertEqual(result.signature, base.signature)
++
++    def test_flat_frame_keeps_the_history(self):
++        # Every position of the flat frame ties, position (0, 0) among them, so the frame
++        # orientation is h and the next frame holds it too.
++        held = replace(GOOD, tie_hold=1)
++        flat = render(View(500.0, 500.0, 0.0, code="blank", field=90))
++        decoder = model.Decoder()
++        seed = decoder.sweep(render(View(612.4, 377.9, model.orientation_angle(6, 8))), self.TEMPLATES, held)
++        self.assertEqual(seed.map.frame_orientation, 6)
++        for _ in range(2):
++            result = decoder.sweep(flat, self.TEMPLATES, held)
++            self.assertTrue((result.map.sums == 0).all())
++            self.assertTrue((result.map.entries == 6).all())
++            self.assertEqual(result.map.frame_orientation, 6)
++            self.assertEqual(decoder.history, 6)
++        self.assertEqual(model.decode_frame(flat, self.TEMPLATES, GOOD).map.frame_orientation, 0)
 +
 +    def test_history_across_frames(self):
 +        held = replace(GOOD, tie_hold=1)
