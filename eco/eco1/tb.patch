@@ -146,7 +146,7 @@
    endtask
  
    // Drives rst_n low for low_cycles clk cycles from the next edge and follows the core reset
-@@ -1778,6 +1820,142 @@
+@@ -1825,6 +1867,153 @@
      check_counts();
    endtask
  
@@ -282,6 +282,17 @@
 +    base = word_count;
 +    queue_held(CASE_HOLD_TRIPLE);
 +    check_words_until(base + 1, WORD_LATENCY);
++
++    // two flat frames after a seed of orientation ORIENTATIONS - 2
++    // Every position of a flat frame ties at score 0, position (0, 0) among them, so its frame
++    // orientation is the history, and the second flat frame holds it again.
++    switch_case(CASE_HISTORY_SEED);
++    base = word_count;
++    queue_held(CASE_HISTORY_SEED);
++    queue_held(CASE_FLAT);
++    queue_held(CASE_FLAT);
++    check_words_until(base + 3, WORD_LATENCY);
++    if (history != CASE_ORIENTATIONS - 2) fail($sformatf("bench: the flat frames leave history %0d", history));
 +    wait_idle(WORD_LATENCY);
 +    check_counts();
 +  endtask
@@ -289,7 +300,7 @@
    task automatic test_bad_frames();
      int good;
      int other;
-@@ -2026,6 +2204,7 @@
+@@ -2073,6 +2262,7 @@
        "reset_short":  watchdog_cycles = 60000;
        "registers":    watchdog_cycles = 60000;
        "templates":    watchdog_cycles = 60000;
@@ -297,7 +308,7 @@
        "bad_frames":   watchdog_cycles = 80000;
        "settings":     watchdog_cycles = 60000;
        "disable":      watchdog_cycles = 50000;
-@@ -2048,6 +2227,7 @@
+@@ -2095,6 +2285,7 @@
        "reset_short":  test_reset_short();
        "registers":    test_registers();
        "templates":    test_templates();
