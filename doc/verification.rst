@@ -353,7 +353,9 @@ and ``margin_flag`` the vote test.
        the next sweep; CONTROL bit 8 written by byte 1 alone; an AXI reset
        alone in mid-frame keeps the bit and the history, a core reset clears
        both and the first frame after it ties to orientation 0; INFO's
-       revision code
+       revision code; two flat frames, every position tied at score 0, after
+       a frame of orientation ORIENTATIONS - 2 keep that orientation in every
+       map entry and in STATUS.frame_orientation
    * - ``margin_flag``
      - the flag set by an x margin and by a y margin below 2, not by a margin
        of 2 or a failed fit; write 1 to clear with ``s_axi_wstrb[3]``, and
@@ -361,11 +363,12 @@ and ``margin_flag`` the vote test.
        first cycle after each reset ends; each domain's reset alone in
        mid-traffic
 
-Expected maps, signatures and words come from the patched model. Its 43 unit
+Expected maps, signatures and words come from the patched model. Its 44 unit
 tests pass on revision B, among them one that shows a compare taking the
 highest tied index failing the tie rule. The runs were seen to pass on
-both revisions in Verilator; the tie-hold run on the base RTL was not run
-here.
+both revisions in Verilator, except the flat frames of ``tie_hold``: the
+RTL reports frame orientation 0 for the first and ties the second to 0. The
+tie-hold run on the base RTL was not run here.
 
 In the four-state simulator the assertion ``queue_within_store`` of the
 lattice indexer failed five times in the first 48 ns of every run. The core
