@@ -61,7 +61,7 @@ $(1)-gds: $(3)/final.gds
 
 $(1)-count: $(3)/final.odb
 	@ECO_START=$(2) ECO_OUTPUT=$(3) $$(call layout,scripts/eco_count.tcl,$(3)/count.log); \
-	status=$$$$?; grep -E '^(start|added|removed|resized|moved|FAIL|ECO COUNT)' $(3)/count.log; \
+	status=$$$$?; grep -E '^(start|added|removed|resized|moved|macros|supply|FAIL|ECO COUNT)' $(3)/count.log; \
 	grep -q '^ECO COUNT' $(3)/count.log || tail -5 $(3)/count.log; exit $$$$status
 endef
 # The count fails a moved, turned or changed macro and a changed supply
