@@ -6,6 +6,8 @@ module bit_sampler_tb;
   `include "cases.svh"
 
   localparam real HALF = 4.8075;
+  localparam int  SAMPLER_BUDGET = 400;              // fit taken to matrix complete
+  localparam int  WAIT_LIMIT     = 4 * SAMPLER_BUDGET;
 
   // CLOCK AND RESET
   logic clk;
@@ -165,10 +167,14 @@ module bit_sampler_tb;
   // INGEST
   // Mode 0 writes nothing, mode 1 writes rows of 16 beats back to back at
   // the full stream rate, mode 2 writes a random bank in most cycles.
+  // Modes 3 to 5 write in every cycle: 3 a stream that restarts its frame
+  // within every 16 beats, so that each beat lands in bank 0; 4 each bank in
+  // turn; 5 the bank of the read that the sampler presents in that cycle.
   int   ingest_mode;
   logic ingest_pause;
   logic ingest_buffer;
   int   ingest_beat;
+  int   restart_length;
 
   always @(negedge clk) begin
     ingest_write = 1'b0;
@@ -183,6 +189,24 @@ module bit_sampler_tb;
       ingest_write         = 1'b1;
       ingest_write_bank    = 3'($urandom);
       ingest_write_address = 8'(128 * int'(ingest_buffer) + ($urandom % 128));
+    end else if (ingest_mode == 3) begin
+      if (ingest_beat >= restart_length) begin
+        ingest_beat    = 0;
+        restart_length = 1 + int'($urandom % 16);
+      end
+      ingest_write         = 1'b1;
+      ingest_write_bank    = 3'd0;
+      ingest_write_address = 8'(128 * int'(ingest_buffer) + ingest_beat);
+      ingest_beat          = ingest_beat + 1;
+    end else if (ingest_mode == 4) begin
+      ingest_write         = 1'b1;
+      ingest_write_bank    = 3'(ingest_beat % 8);
+      ingest_write_address = 8'(128 * int'(ingest_buffer) + ($urandom % 128));
+      ingest_beat          = ingest_beat + 1;
+    end else if (ingest_mode == 5) begin
+      ingest_write         = 1'b1;
+      ingest_write_bank    = read ? read_bank : 3'($urandom);
+      ingest_write_address = 8'(128 * int'(ingest_buffer) + (read ? int'(read_address[6:0]) : ($urandom % 128)));
     end
     ingest_write_data = $urandom;
   end
@@ -264,7 +288,26 @@ module bit_sampler_tb;
     start_cycle = cycle;
     do begin
       @(posedge clk);
-    end while (!fit_ready);
+    end while (!fit_ready && (cycle - start_cycle < WAIT_LIMIT));
+
+    // A sampler that ingest starves gets the banks back once the stream
+    // stops, so that the matrix is still checked and the bench goes on.
+    if (!fit_ready) begin
+      fail($sformatf("%s: no matrix %0d cycles after the fit, ingest mode %0d", label, WAIT_LIMIT, ingest_mode));
+      ingest_mode = 0;
+      do begin
+        @(posedge clk);
+      end while (!fit_ready && (cycle - start_cycle < 2 * WAIT_LIMIT));
+      if (!fit_ready) begin
+        fail($sformatf("%s: no matrix with ingest stopped either", label));
+        reset = 1'b1;
+        @(negedge clk);
+        reset     = 1'b0;
+        fit_valid = 1'b0;
+        @(negedge clk);
+        return;
+      end
+    end
     @(negedge clk);
 
     // The bundle is gone once it has been taken.
@@ -413,7 +456,7 @@ module bit_sampler_tb;
   logic [31:0] case_fits [CASE_COUNT * 16];
   logic [31:0] case_cells [CASE_COUNT * 12];
 
-  task automatic run_case(input int f);
+  task automatic run_case(input int f, input string note = "");
     logic [168:0] model_bits;
     logic [168:0] model_valid;
     for (int n = 0; n < 1024; n++) begin
@@ -444,7 +487,7 @@ module bit_sampler_tb;
         fail($sformatf("case %0d: the model's matrix differs from the bench reference", f));
       end
     end
-    run_fit($sformatf("case %0d", f), 3, 400);
+    run_fit($sformatf("case %0d%s", f, note), 3, SAMPLER_BUDGET);
   endtask
 
   // SEQUENCE
@@ -486,7 +529,7 @@ module bit_sampler_tb;
       fit_fields(1'b1);
       realistic_fit(4.5 + 0.1 * (trial % 11), -45.0 + 7.5 * trial);
       switch_buffers(fit_buffer);
-      run_fit($sformatf("lattice %0d, ingest %0d", trial, ingest_mode), trial % 4, 400);
+      run_fit($sformatf("lattice %0d, ingest %0d", trial, ingest_mode), trial % 4, SAMPLER_BUDGET);
     end
 
     // Full-width centres.
@@ -496,7 +539,7 @@ module bit_sampler_tb;
       fit_fields(1'b1);
       cancelling_fit(sign);
       switch_buffers(fit_buffer);
-      run_fit($sformatf("cancelling %0d", sign), 1, 400);
+      run_fit($sformatf("cancelling %0d", sign), 1, SAMPLER_BUDGET);
     end
 
     // Random fits, mostly outside the frame.
@@ -506,7 +549,7 @@ module bit_sampler_tb;
       fit_fields(1'b1);
       random_fit();
       switch_buffers(fit_buffer);
-      run_fit($sformatf("random %0d", trial), 0, 400);
+      run_fit($sformatf("random %0d", trial), 0, SAMPLER_BUDGET);
     end
 
     // Failed fits release the buffer at once.
@@ -532,7 +575,24 @@ module bit_sampler_tb;
     if (!idle || cells_valid || fit_ready || read || release_frame) begin
       fail("not idle after reset");
     end
-    run_fit("after reset", 1, 400);
+    run_fit("after reset", 1, SAMPLER_BUDGET);
+
+    // Ingest writing in every cycle, as a stream of frame starts does, must
+    // not hold the sampler beyond its budget.
+    for (int mode = 3; mode <= 5; mode++) begin
+      ingest_mode = mode;
+      ingest_beat = 0;
+      run_case(0, $sformatf(", ingest %0d", mode));
+      for (int trial = 1; trial < 3; trial++) begin
+        ingest_mode = mode;
+        random_frame();
+        fit_fields(1'b1);
+        realistic_fit(4.6 + 0.4 * trial, -30.0 + 25.0 * trial);
+        switch_buffers(fit_buffer);
+        run_fit($sformatf("lattice %0d, ingest %0d", trial, mode), 1, SAMPLER_BUDGET);
+      end
+    end
+    ingest_mode = 0;
 
     $display("FIGURE sampler_cycles %0d", longest);
     if (errors == 0) begin
