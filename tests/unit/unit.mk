@@ -65,9 +65,12 @@ $(foreach count,4 $(UNIT_ORIENTATIONS),$(eval $(call unit_bench,correlator_tb.k$
 $(eval $(call unit_bench,correlator_tb.cases,correlator_tb, \
     $(UNIT_CORRELATOR_RTL) $(UNIT_CORRELATOR)/correlator_tb.sv,-GORIENTATIONS=$(UNIT_ORIENTATIONS) +cases,correlator,7))
 
-# Lattice fitter and its solver.
+# Lattice fitter and its solver; the period bench streams the corners of heavy
+# frames at the peak finder's pace.
 $(eval $(call unit_bench,lattice_fitter_tb,lattice_fitter_tb, \
     $(UNIT_FITTER_RTL) $(UNIT_FITTER)/lattice_fitter_tb.sv,-Itests/cases -I$(UNIT_FITTER),lattice_fitter,1))
+$(eval $(call unit_bench,fitter_period_tb,fitter_period_tb, \
+    $(UNIT_FITTER_RTL) $(UNIT_FITTER)/fitter_period_tb.sv,-Itests/cases/fitter_period,lattice_fitter,1))
 $(eval $(call unit_bench,lattice_solver_tb,lattice_solver_tb, \
     rtl/lattice_solver.sv rtl/serial_multiplier.sv rtl/serial_divider.sv $(UNIT_FITTER)/lattice_solver_tb.sv, \
     -I$(UNIT_FITTER),lattice_solver,1))
