@@ -338,8 +338,16 @@ $(MODEL_BUILD)/cases/cases.svh: FORCE
 	rm -rf $(MODEL_BUILD)/cases
 	python3 model/make_cases.py --output $(MODEL_BUILD)/cases --report $(MODEL_BUILD)/cases_check_report.txt
 
-cases-check: $(MODEL_BUILD)/cases/cases.svh
+PERIOD_CASES := tests/cases/fitter_period
+PERIOD_FILES := corners.hex indices.hex fits.hex frames.svh
+
+$(MODEL_BUILD)/fitter_period/frames.svh: FORCE
+	rm -rf $(MODEL_BUILD)/fitter_period
+	python3 $(PERIOD_CASES)/make_fitter_period.py --output $(MODEL_BUILD)/fitter_period > /dev/null
+
+cases-check: $(MODEL_BUILD)/cases/cases.svh $(MODEL_BUILD)/fitter_period/frames.svh
 	$(call compare_cases,tests/cases)
+	for file in $(PERIOD_FILES); do cmp $(PERIOD_CASES)/$$file $(MODEL_BUILD)/fitter_period/$$file || exit 1; done
 
 # A copy with one expected word changed must fail the comparison.
 cases-check-case: $(MODEL_BUILD)/cases/cases.svh
