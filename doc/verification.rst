@@ -14,8 +14,10 @@ Reference model
 The model follows the specification to the bit and gives every intermediate
 result. Its renderer draws frames of one fixed stage map, and the case
 generator writes the test inputs and expected results to ``tests/cases``
-(its README lists each case). ``make model`` runs the model's tests and
-checks that the committed cases are what the generator writes today.
+(its README lists each case). A second script, beside its output in
+``tests/cases/fitter_period``, writes the corner streams of the fitter's
+period bench. ``make model`` runs the model's tests and checks that the
+committed cases are what both scripts write today.
 
 Unit testbenches
 ----------------
@@ -24,13 +26,28 @@ Each group of units has its own bench under ``tests/unit``: the front end
 (registers and resets, ingest and frame control, position output, three seeds each), the
 back end (log table builder, peak finder, bit sampler, window decoder), the
 correlator with its tiles and banks (four orientations, the model's count,
-and the model's cases) and the lattice fitter with its solver. ``make unit``
-runs each bench in the four-state simulator from three start states: every
-register unknown, as a netlist starts; every register at zero; and random
-two-state values in the registers of the units under test, drawn from the
-bench's seed. A run passes when the simulator ends without error and the
-last verdict line of the bench is ``BENCH PASS``. The 54 runs passed on the
-RTL of commit 1b0cbb4 in 3 minutes at six runs side by side.
+and the model's cases) and the lattice fitter with its solver. Two of the
+checks load a unit as the frame schedule can:
+
+* Sampler: ingest writes a bank in every cycle (bank 0, each bank in turn,
+  the bank being read) during sampling, and the matrix must be right within
+  the 400-cycle budget.
+* Fitter period: the corners of four uniform random frames and of a
+  constructed 784-corner frame, offered at the sweep's pace back to back,
+  must get the model's indices and fits, each end token within 4,998 cycles
+  of its frame start.
+
+``make unit`` runs each bench in the four-state simulator from three start
+states: every register unknown, as a netlist starts; every register at zero;
+and random two-state values in the registers of the units under test, drawn
+from the bench's seed. A run passes when the simulator ends without error and
+the last verdict line of the bench is ``BENCH PASS``. Of the 57 runs, 51 pass
+on the RTL of commit 26d1e93 in 106 s at three runs side by side. The six runs
+of those two checks fail on the faults they were written for. Ingest on bank 0,
+or on the bank being read, holds the sampler until it stops (each bank in
+turn costs it nothing). The fitter takes its end tokens 8,162 to 9,218 cycles
+after the frame start on three of the random frames, and 38,413 cycles after
+it on the constructed one.
 ``make unit-case`` runs the position output's bench on a copy whose
 ``word_failed`` follows a good fit instead of a failed one, which fails with
 2,450 errors. ``make lint`` lints the whole RTL with the
@@ -308,7 +325,7 @@ Own checks
        routing layers, scan chains
      - ``make check-floorplan-case``, committed bad settings
    * - ``make unit``
-     - each unit bench passes from three start states (54 runs)
+     - each unit bench passes from three start states (57 runs)
      - ``make unit-case``, the position output with ``word_failed``
        inverted
    * - ``make lint``, ``make eco-lint``
@@ -316,7 +333,8 @@ Own checks
        lint rules (all three passed on commit 0fd3fdd)
      - ``make lint-case``, a copy with a width cut
    * - ``make cases-check``
-     - the committed cases equal what the model writes
+     - the committed cases, and the fitter period cases, equal what the
+       model's scripts write
      - ``make cases-check-case``, a copy with one expected word changed
    * - ``make views-check``
      - the hand-off views read back: LEF outline and pins, the models' pins
