@@ -9,6 +9,23 @@ module peak_finder_tb;
   localparam int  POSITIONS = 57;
   localparam int  ENTRIES   = POSITIONS * POSITIONS;
 
+  // SWEEP TIMING
+  // Map row py is complete when its last column, read 64 (py + 1) cycles
+  // after the sweep start, has been written at most ten cycles later, and
+  // rows_written counts it in the next cycle. The bench clears rows_written
+  // a cycle after the frame start and waits a row gap plus ROW_LATENCY for
+  // row 0, so row py shows from 64 (py + 1) + 11 cycles on, the last row
+  // from 3,659.
+  localparam int ROW_CYCLES  = 3648 / POSITIONS;
+  localparam int ROW_LATENCY = 10;
+
+  // The peak finder is idle from the edge that takes the end token, frame
+  // control registers the next sweep start in the cycle after, and the peak
+  // finder takes it at the edge after that. Frames therefore start two cycles
+  // after the token, and a period of 5,000 cycles leaves 4,998 for the token.
+  localparam int FRAME_END_LIMIT = 5000 - 2;
+  localparam int TAIL_LIMIT      = 120;  // after the last map row
+
   // CLOCK AND RESET
   logic clk;
   logic reset;
@@ -285,6 +302,8 @@ module peak_finder_tb;
   int row_gap_max;
   int last_row_cycle;
   int longest_tail;
+  int first_row_delay;
+  bit timing_checked;
 
   task automatic run_frame(input string label, input int threshold);
     int start_cycle;
@@ -312,7 +331,8 @@ module peak_finder_tb;
 
     // rows_written reads 0 for at least the cycle after the sweep start.
     for (int py = 0; py < POSITIONS; py++) begin
-      repeat (row_gap_min + ($urandom % (row_gap_max - row_gap_min + 1)) + ((py == 0) ? 1 : 0)) @(negedge clk);
+      repeat (row_gap_min + ($urandom % (row_gap_max - row_gap_min + 1)) + ((py == 0) ? first_row_delay : 0))
+        @(negedge clk);
       put_row(py);
       rows_written = 6'(py + 1);
     end
@@ -354,6 +374,16 @@ module peak_finder_tb;
         fail($sformatf("%s: rows %0d to %0d read together at words %b, expected all 29", label, py - 1, py + 1,
                        words_read[py]));
         break;
+      end
+    end
+    if (timing_checked && end_seen) begin
+      if (end_cycle - start_cycle > FRAME_END_LIMIT) begin
+        fail($sformatf("%s: end token %0d cycles after the frame start, limit %0d", label, end_cycle - start_cycle,
+                       FRAME_END_LIMIT));
+      end
+      if (end_cycle - last_row_cycle > TAIL_LIMIT) begin
+        fail($sformatf("%s: end token %0d cycles after the last map row, limit %0d", label,
+                       end_cycle - last_row_cycle, TAIL_LIMIT));
       end
     end
     if (end_cycle - last_row_cycle > longest_tail) begin
@@ -422,6 +452,69 @@ module peak_finder_tb;
     end
   endtask
 
+  // Corners on the marked positions, each neighbour a random margin below
+  // its lowest adjacent corner, so that dx and dy spread over most of -16
+  // to 16. Positions with no adjacent corner stay below the threshold.
+  localparam int PATTERN_THRESHOLD = 1024;
+
+  // Every corner row holds 28 corners at odd columns (LATTICE), rows
+  // alternate between odd and even columns (STAGGERED), or only the last
+  // nine corner rows, 39 to 55, are filled (LAST_ROWS).
+  typedef enum {LATTICE, STAGGERED, LAST_ROWS} pattern_t;
+
+  bit corner_wanted [POSITIONS][POSITIONS];
+
+  task automatic fill_corners(input pattern_t pattern);
+    foreach (corner_wanted[py, px]) begin
+      corner_wanted[py][px] = 1'b0;
+    end
+    for (int py = 1; py < POSITIONS - 1; py += 2) begin
+      for (int px = 1; px < POSITIONS - 1; px++) begin
+        case (pattern)
+          LATTICE:   corner_wanted[py][px] = (px % 2 == 1);
+          STAGGERED: corner_wanted[py][px] = (px % 2 == ((py % 4 == 1) ? 1 : 0));
+          default:   corner_wanted[py][px] = (px % 2 == 1) && (py >= 39);
+        endcase
+      end
+    end
+
+    for (int py = 0; py < POSITIONS; py++) begin
+      for (int px = 0; px < POSITIONS; px++) begin
+        if (corner_wanted[py][px]) begin
+          map[py][px] = {11'(PATTERN_THRESHOLD + ($urandom % 1024)), 5'($urandom)};
+        end
+      end
+    end
+    for (int py = 0; py < POSITIONS; py++) begin
+      for (int px = 0; px < POSITIONS; px++) begin
+        int lowest;
+        if (corner_wanted[py][px]) continue;
+        lowest = 2048;
+        for (int y = py - 1; y <= py + 1; y++) begin
+          for (int x = px - 1; x <= px + 1; x++) begin
+            if (y < 0 || y >= POSITIONS || x < 0 || x >= POSITIONS) continue;
+            if (corner_wanted[y][x] && score(y, x) < lowest) begin
+              lowest = score(y, x);
+            end
+          end
+        end
+        if (lowest == 2048) begin
+          map[py][px] = {11'($urandom % PATTERN_THRESHOLD), 5'($urandom)};
+        end else begin
+          map[py][px] = {11'(lowest - 1 - ($urandom % 768)), 5'($urandom)};
+        end
+      end
+    end
+  endtask
+
+  task automatic run_pattern(input string label, input pattern_t pattern, input int corners);
+    fill_corners(pattern);
+    run_frame(label, PATTERN_THRESHOLD);
+    if (expected_words.size() != corners) begin
+      fail($sformatf("%s: bench reference has %0d corners, the pattern %0d", label, expected_words.size(), corners));
+    end
+  endtask
+
   // MODEL CASES
   logic [15:0] case_maps [CASE_COUNT * ENTRIES];
   logic [31:0] case_corners [8192];
@@ -467,6 +560,8 @@ module peak_finder_tb;
     row_gap_min      = 60;
     row_gap_max      = 64;
     longest_tail     = 0;
+    first_row_delay  = 1;
+    timing_checked   = 1'b0;
     read_checks      = 0;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -484,9 +579,11 @@ module peak_finder_tb;
 
     // Model cases at the sweep's row rate and a fitter that always takes.
     for (int f = 0; f < CASE_COUNT; f++) begin
-      ready_percent = (f % 3 == 0) ? 100 : 40 + 20 * (f % 3);
+      ready_percent  = (f % 3 == 0) ? 100 : 40 + 20 * (f % 3);
+      timing_checked = (ready_percent == 100);
       run_case(f);
     end
+    timing_checked = 1'b0;
     $display("FIGURE peak_tail_cycles %0d", longest_tail);
 
     // Random scores, rows as fast as the bench can write them.
@@ -522,6 +619,18 @@ module peak_finder_tb;
     ready_percent = 100;
     fill_dense();
     run_frame("dense", 1);
+
+    // Densest corner patterns at the sweep's row rate, with a fitter that
+    // always takes, against the frame period and the tail.
+    row_gap_min     = ROW_CYCLES;
+    row_gap_max     = ROW_CYCLES;
+    first_row_delay = ROW_LATENCY;
+    timing_checked  = 1'b1;
+    run_pattern("lattice", LATTICE, 28 * 28);
+    run_pattern("staggered", STAGGERED, 14 * 28 + 14 * 27);
+    run_pattern("last rows", LAST_ROWS, 9 * 28);
+    first_row_delay = 1;
+    timing_checked  = 1'b0;
 
     // A reset in mid-frame, then a frame as usual.
     fill_random(2047);
