@@ -31,6 +31,10 @@ two-state values in the registers of the units under test, drawn from the
 bench's seed. A run passes when the simulator ends without error and the
 last verdict line of the bench is ``BENCH PASS``. The 54 runs passed on the
 RTL of commit 1b0cbb4 in 3 minutes at six runs side by side.
+The peak finder's bench also takes maps at the densest corner spacing (784,
+770 and 252 corners) a row every 64 cycles with the fitter always ready, and
+fails an end token later than 4,998 cycles after the frame start or 120
+cycles after the last map row, which the RTL's serial interpolation misses.
 ``make unit-case`` runs the position output's bench on a copy whose
 ``word_failed`` follows a good fit instead of a failed one, which fails with
 2,450 errors. ``make lint`` lints the whole RTL with the
