@@ -36,6 +36,10 @@ checks load a unit as the frame schedule can:
   constructed 784-corner frame, offered at the sweep's pace back to back,
   must get the model's indices and fits, each end token within 4,998 cycles
   of its frame start.
+* Peak finder: maps at the densest corner spacing (784, 770 and 252
+  corners), a map row every 64 cycles with the fitter always ready; each end
+  token must come within 4,998 cycles of the frame start and within 120
+  cycles of the last map row.
 
 ``make unit`` runs each bench in the four-state simulator from three start
 states: every register unknown, as a netlist starts; every register at zero;
