@@ -338,8 +338,16 @@ $(MODEL_BUILD)/cases/cases.svh: FORCE
 	rm -rf $(MODEL_BUILD)/cases
 	python3 model/make_cases.py --output $(MODEL_BUILD)/cases --report $(MODEL_BUILD)/cases_check_report.txt
 
-cases-check: $(MODEL_BUILD)/cases/cases.svh
+PERIOD_CASES := tests/cases/fitter_period
+PERIOD_FILES := corners.hex indices.hex fits.hex frames.svh
+
+$(MODEL_BUILD)/fitter_period/frames.svh: FORCE
+	rm -rf $(MODEL_BUILD)/fitter_period
+	python3 $(PERIOD_CASES)/make_fitter_period.py --output $(MODEL_BUILD)/fitter_period > /dev/null
+
+cases-check: $(MODEL_BUILD)/cases/cases.svh $(MODEL_BUILD)/fitter_period/frames.svh
 	$(call compare_cases,tests/cases)
+	for file in $(PERIOD_FILES); do cmp $(PERIOD_CASES)/$$file $(MODEL_BUILD)/fitter_period/$$file || exit 1; done
 
 # A copy with one expected word changed must fail the comparison.
 cases-check-case: $(MODEL_BUILD)/cases/cases.svh
@@ -378,7 +386,7 @@ ci:
 # revisions among them. It ends on each verdict and the scripts' count.
 SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
 SIGNOFF_BUILDS ?= final gds eco-sources eco1-synth eco2-synth eco3-synth eco1-gds eco2-gds eco3-gds
-SIGNOFF_SCRIPTS ?= scan-shift reset-x check-floorplan clock-report route-overflow utilization eco1-count eco2-count eco3-count \
+SIGNOFF_SCRIPTS ?= scan-shift reset-x check-floorplan clock-report route-overflow utilization eco1-count eco2-count eco3-count eco-count-case \
     eco-overflow mask-changes mask-changes-case eco1-equiv eco2-equiv eco3-equiv views-check views-eco2 views-eco3
 SIGNOFF_JOBS ?= 4
 SIGNOFF_PARALLEL ?= 2

@@ -14,8 +14,10 @@ Reference model
 The model follows the specification to the bit and gives every intermediate
 result. Its renderer draws frames of one fixed stage map, and the case
 generator writes the test inputs and expected results to ``tests/cases``
-(its README lists each case). ``make model`` runs the model's tests and
-checks that the committed cases are what the generator writes today.
+(its README lists each case). A second script, beside its output in
+``tests/cases/fitter_period``, writes the corner streams of the fitter's
+period bench. ``make model`` runs the model's tests and checks that the
+committed cases are what both scripts write today.
 
 Unit testbenches
 ----------------
@@ -24,13 +26,33 @@ Each group of units has its own bench under ``tests/unit``: the front end
 (registers and resets, ingest and frame control, position output, three seeds each), the
 back end (log table builder, peak finder, bit sampler, window decoder), the
 correlator with its tiles and banks (four orientations, the model's count,
-and the model's cases) and the lattice fitter with its solver. ``make unit``
-runs each bench in the four-state simulator from three start states: every
-register unknown, as a netlist starts; every register at zero; and random
-two-state values in the registers of the units under test, drawn from the
-bench's seed. A run passes when the simulator ends without error and the
-last verdict line of the bench is ``BENCH PASS``. The 54 runs passed on the
-RTL of commit 1b0cbb4 in 3 minutes at six runs side by side.
+and the model's cases) and the lattice fitter with its solver. Two of the
+checks load a unit as the frame schedule can:
+
+* Sampler: ingest writes a bank in every cycle (bank 0, each bank in turn,
+  the bank being read) during sampling, with port 1 free or under the
+  column reads, and the matrix must be right within the specification's 369
+  cycles.
+* Fitter period: the corners of four uniform random frames and of a
+  constructed 784-corner frame, offered at the sweep's pace back to back,
+  must get the model's indices and fits, each end token within 4,998 cycles
+  of its frame start.
+* Peak finder: maps at the densest corner spacing (784, 770 and 252
+  corners), a map row every 64 cycles with the fitter always ready; each end
+  token must come within 4,998 cycles of the frame start and within 120
+  cycles of the last map row.
+
+``make unit`` runs each bench in the four-state simulator from three start
+states: every register unknown, as a netlist starts; every register at zero;
+and random two-state values in the registers of the units under test, drawn
+from the bench's seed. A run passes when the simulator ends without error and
+the last verdict line of the bench is ``BENCH PASS``. Of the 57 runs, 51 pass
+on the RTL of commit 26d1e93 in 106 s at three runs side by side. The six runs
+of those two checks fail on the faults they were written for. Ingest on bank 0,
+or on the bank being read, holds the sampler until it stops (each bank in
+turn costs it nothing). The fitter takes its end tokens 8,162 to 9,218 cycles
+after the frame start on three of the random frames, and 38,413 cycles after
+it on the constructed one.
 ``make unit-case`` runs the position output's bench on a copy whose
 ``word_failed`` follows a good fit instead of a failed one, which fails with
 2,450 errors. ``make lint`` lints the whole RTL with the
@@ -300,6 +322,16 @@ Own checks
        edges and a line that does not read; and the ECO layouts of run 18
        (ECO 1: 108, 130 and 0; ECO 2: 0 and 60, run 19). It passed on a
        log whose every count is zero
+   * - ``make eco1-count``, ``make eco2-count``, ``make eco3-count``
+     - each revision's cells added and moved against the ECO limits, counted
+       against its start; every macro kept with its master, place and
+       orientation, and every shape and via of the VPWR and VGND special
+       wires kept
+     - ``make eco-count-case``, four changes of ECO 1's record (a macro
+       moved, turned, given the other SRAM master, and a VPWR shape
+       stretched), each of which must end in its failure line; the record
+       is changed, not the layout, because the two SRAMs' pins differ and no
+       master swap between them exists
    * - ``make utilization``
      - the placed design's utilization against the specification's 53%
      - every layout so far (run 13: 60.0%)
@@ -308,7 +340,7 @@ Own checks
        routing layers, scan chains
      - ``make check-floorplan-case``, committed bad settings
    * - ``make unit``
-     - each unit bench passes from three start states (54 runs)
+     - each unit bench passes from three start states (57 runs)
      - ``make unit-case``, the position output with ``word_failed``
        inverted
    * - ``make lint``, ``make eco-lint``
@@ -316,7 +348,8 @@ Own checks
        lint rules (all three passed on commit 0fd3fdd)
      - ``make lint-case``, a copy with a width cut
    * - ``make cases-check``
-     - the committed cases equal what the model writes
+     - the committed cases, and the fitter period cases, equal what the
+       model's scripts write
      - ``make cases-check-case``, a copy with one expected word changed
    * - ``make views-check``
      - the hand-off views read back: LEF outline and pins, the models' pins
@@ -353,7 +386,9 @@ and ``margin_flag`` the vote test.
        the next sweep; CONTROL bit 8 written by byte 1 alone; an AXI reset
        alone in mid-frame keeps the bit and the history, a core reset clears
        both and the first frame after it ties to orientation 0; INFO's
-       revision code
+       revision code; two flat frames, every position tied at score 0, after
+       a frame of orientation ORIENTATIONS - 2 keep that orientation in every
+       map entry and in STATUS.frame_orientation
    * - ``margin_flag``
      - the flag set by an x margin and by a y margin below 2, not by a margin
        of 2 or a failed fit; write 1 to clear with ``s_axi_wstrb[3]``, and
@@ -361,11 +396,12 @@ and ``margin_flag`` the vote test.
        first cycle after each reset ends; each domain's reset alone in
        mid-traffic
 
-Expected maps, signatures and words come from the patched model. Its 43 unit
+Expected maps, signatures and words come from the patched model. Its 44 unit
 tests pass on revision B, among them one that shows a compare taking the
 highest tied index failing the tie rule. The runs were seen to pass on
-both revisions in Verilator; the tie-hold run on the base RTL was not run
-here.
+both revisions in Verilator, except the flat frames of ``tie_hold``: the
+RTL reports frame orientation 0 for the first and ties the second to 0. The
+tie-hold run on the base RTL was not run here.
 
 In the four-state simulator the assertion ``queue_within_store`` of the
 lattice indexer failed five times in the first 48 ns of every run. The core

@@ -6,7 +6,8 @@ module bit_sampler_tb;
   `include "cases.svh"
 
   localparam real HALF = 4.8075;
-  localparam int  BUDGET = 369;  // a good fit taken to its buffer released
+  localparam int  SAMPLER_BUDGET = 369;             // a good fit taken to its buffer released
+  localparam int  WAIT_LIMIT     = 4 * SAMPLER_BUDGET;
 
   // CLOCK AND RESET
   logic clk;
@@ -181,39 +182,74 @@ module bit_sampler_tb;
   endtask
 
   // TRAFFIC
-  // Mode 0 is quiet. Modes 1 and 2 are ingest on port 0: rows of 16 beats
-  // back to back at the full stream rate, or a random bank in most cycles.
-  // Modes 3 and 4 are column reads of every bank on port 1: at every other
-  // cycle as in a sweep, or at random but never in two cycles running.
-  int   traffic;
+  // Ingest writes port 0 and the column reads take port 1 of every bank, each
+  // in a mode of its own. Ingest mode 0 writes nothing, 1 rows of 16 beats
+  // back to back at the full stream rate, 2 a random bank in most cycles.
+  // Modes 3 to 5 write in every cycle: 3 a stream that restarts its frame
+  // within every 16 beats, so that each beat lands in bank 0; 4 each bank in
+  // turn; 5 the bank of the read that the sampler presents in that cycle.
+  // Column mode 0 reads nothing, 1 reads at every other cycle as a sweep
+  // does, 2 at random but never in two cycles running.
+  int   ingest_mode;
+  int   column_mode;
   logic traffic_pause;
   logic other_buffer;
   int   ingest_beat;
+  int   restart_length;
 
   always @(negedge clk) begin
     logic last_read;
     last_read    = column_read === 1'b1;
     ingest_write = 1'b0;
     column_read  = 1'b0;
-    if (reset || traffic_pause) begin
-      ingest_write = 1'b0;
-    end else if (traffic == 1) begin
-      ingest_write         = 1'b1;
-      ingest_write_bank    = 3'((ingest_beat / 16) % 8);
-      ingest_write_address = 8'(128 * int'(other_buffer) + 16 * ((ingest_beat / 128) % 8) + ingest_beat % 16);
-      ingest_beat          = ingest_beat + 1;
-    end else if (traffic == 2 && ($urandom % 4 != 0)) begin
-      ingest_write         = 1'b1;
-      ingest_write_bank    = 3'($urandom);
-      ingest_write_address = 8'(128 * int'(other_buffer) + ($urandom % 128));
-    end else if (traffic == 3) begin
-      column_read = !last_read;
-    end else if (traffic == 4) begin
-      column_read = !last_read && ($urandom % 3 != 0);
+    if (!reset && !traffic_pause) begin
+      // ingest
+      if (ingest_mode == 1) begin
+        ingest_write         = 1'b1;
+        ingest_write_bank    = 3'((ingest_beat / 16) % 8);
+        ingest_write_address = 8'(128 * int'(other_buffer) + 16 * ((ingest_beat / 128) % 8) + ingest_beat % 16);
+        ingest_beat          = ingest_beat + 1;
+      end else if (ingest_mode == 2 && ($urandom % 4 != 0)) begin
+        ingest_write         = 1'b1;
+        ingest_write_bank    = 3'($urandom);
+        ingest_write_address = 8'(128 * int'(other_buffer) + ($urandom % 128));
+      end else if (ingest_mode == 3) begin
+        if (ingest_beat >= restart_length) begin
+          ingest_beat    = 0;
+          restart_length = 1 + int'($urandom % 16);
+        end
+        ingest_write         = 1'b1;
+        ingest_write_bank    = 3'd0;
+        ingest_write_address = 8'(128 * int'(other_buffer) + ingest_beat);
+        ingest_beat          = ingest_beat + 1;
+      end else if (ingest_mode == 4) begin
+        ingest_write         = 1'b1;
+        ingest_write_bank    = 3'(ingest_beat % 8);
+        ingest_write_address = 8'(128 * int'(other_buffer) + ($urandom % 128));
+        ingest_beat          = ingest_beat + 1;
+      end else if (ingest_mode == 5) begin
+        ingest_write         = 1'b1;
+        ingest_write_bank    = read ? read_bank : 3'($urandom);
+        ingest_write_address = 8'(128 * int'(other_buffer) + (read ? int'(read_address[6:0]) : ($urandom % 128)));
+      end
+
+      // column reads
+      if (column_mode == 1) begin
+        column_read = !last_read;
+      end else if (column_mode == 2) begin
+        column_read = !last_read && ($urandom % 3 != 0);
+      end
     end
     ingest_write_data = $urandom;
     for (int b = 0; b < 8; b++) begin
       column_address[b] = 8'(128 * int'(other_buffer) + ($urandom % 128));
+    end
+
+    // Here ingest and the column reads share the other buffer, which they
+    // never do in the top, so a column read is moved off the word being
+    // written to keep clear of the macro's read-during-write hazard.
+    if (ingest_write && column_address[ingest_write_bank] == ingest_write_address) begin
+      column_address[ingest_write_bank][0] = !column_address[ingest_write_bank][0];
     end
   end
 
@@ -320,7 +356,28 @@ module bit_sampler_tb;
     start_cycle = cycle;
     do begin
       @(posedge clk);
-    end while (!fit_ready);
+    end while (!fit_ready && (cycle - start_cycle < WAIT_LIMIT));
+
+    // A sampler that the traffic starves gets the banks back once it stops,
+    // so that the matrix is still checked and the bench goes on.
+    if (!fit_ready) begin
+      fail($sformatf("%s: no matrix %0d cycles after the fit, ingest mode %0d, column mode %0d", label, WAIT_LIMIT,
+                     ingest_mode, column_mode));
+      ingest_mode = 0;
+      column_mode = 0;
+      do begin
+        @(posedge clk);
+      end while (!fit_ready && (cycle - start_cycle < 2 * WAIT_LIMIT));
+      if (!fit_ready) begin
+        fail($sformatf("%s: no matrix with the traffic stopped either", label));
+        reset = 1'b1;
+        @(negedge clk);
+        reset     = 1'b0;
+        fit_valid = 1'b0;
+        @(negedge clk);
+        return;
+      end
+    end
     @(negedge clk);
 
     // The bundle is gone once it has been taken.
@@ -469,7 +526,7 @@ module bit_sampler_tb;
   logic [31:0] case_fits [CASE_COUNT * 16];
   logic [31:0] case_cells [CASE_COUNT * 12];
 
-  task automatic run_case(input int f);
+  task automatic run_case(input int f, input string note = "");
     logic [168:0] model_bits;
     logic [168:0] model_valid;
     for (int n = 0; n < 1024; n++) begin
@@ -500,7 +557,7 @@ module bit_sampler_tb;
         fail($sformatf("case %0d: the model's matrix differs from the bench reference", f));
       end
     end
-    run_fit($sformatf("case %0d", f), 3, BUDGET);
+    run_fit($sformatf("case %0d%s", f, note), 3, SAMPLER_BUDGET);
   endtask
 
   // SEQUENCE
@@ -512,7 +569,8 @@ module bit_sampler_tb;
     longest       = 0;
     fit_valid     = 1'b0;
     cells_ready   = 1'b0;
-    traffic       = 0;
+    ingest_mode   = 0;
+    column_mode   = 0;
     ingest_beat   = 0;
     other_buffer  = 1'b1;
     traffic_pause = 1'b0;
@@ -529,41 +587,46 @@ module bit_sampler_tb;
     @(negedge clk);
     reset = 1'b0;
 
-    // Model cases, under a sweep's column reads or ingest at the full
-    // stream rate.
+    // Model cases, with ingest at the full stream rate and a sweep's column
+    // reads in every other case.
     for (int f = 0; f < CASE_COUNT; f++) begin
-      traffic = (f % 2 == 0) ? 3 : 1;
+      ingest_mode = 1;
+      column_mode = (f % 2 == 0) ? 1 : 0;
       run_case(f);
     end
 
     // Lattices at several yaws and pitches.
     for (int trial = 0; trial < 12; trial++) begin
-      traffic = trial % 5;
+      ingest_mode = trial % 3;
+      column_mode = (trial / 3) % 3;
       random_frame();
       fit_fields(1'b1);
       realistic_fit(4.5 + 0.1 * (trial % 11), -45.0 + 7.5 * trial);
       switch_buffers(fit_buffer);
-      run_fit($sformatf("lattice %0d, traffic %0d", trial, traffic), trial % 4, BUDGET);
+      run_fit($sformatf("lattice %0d, ingest %0d, columns %0d", trial, ingest_mode, column_mode), trial % 4,
+              SAMPLER_BUDGET);
     end
 
     // Full-width centres.
-    traffic = 3;
+    ingest_mode = 1;
+    column_mode = 1;
     for (int sign = -1; sign <= 1; sign += 2) begin
       random_frame();
       fit_fields(1'b1);
       cancelling_fit(sign);
       switch_buffers(fit_buffer);
-      run_fit($sformatf("cancelling %0d", sign), 1, BUDGET);
+      run_fit($sformatf("cancelling %0d", sign), 1, SAMPLER_BUDGET);
     end
 
     // Random fits, mostly outside the frame.
     for (int trial = 0; trial < 6; trial++) begin
-      traffic = (trial % 2 == 0) ? 4 : 2;
+      ingest_mode = 2;
+      column_mode = (trial % 2 == 0) ? 2 : 0;
       random_frame();
       fit_fields(1'b1);
       random_fit();
       switch_buffers(fit_buffer);
-      run_fit($sformatf("random %0d", trial), 0, BUDGET);
+      run_fit($sformatf("random %0d", trial), 0, SAMPLER_BUDGET);
     end
 
     // Failed fits release the buffer at once.
@@ -589,7 +652,30 @@ module bit_sampler_tb;
     if (!idle || cells_valid || fit_ready || read || release_frame) begin
       fail("not idle after reset");
     end
-    run_fit("after reset", 1, BUDGET);
+    run_fit("after reset", 1, SAMPLER_BUDGET);
+
+    // Ingest writing in every cycle, as a stream of frame starts does, must
+    // not hold the sampler beyond its budget, with port 1 free or under
+    // column reads.
+    for (int mode = 3; mode <= 5; mode++) begin
+      for (int columns = 0; columns <= 2; columns++) begin
+        ingest_mode = mode;
+        column_mode = columns;
+        ingest_beat = 0;
+        run_case(0, $sformatf(", ingest %0d, columns %0d", mode, columns));
+        for (int trial = 1; trial < 3; trial++) begin
+          ingest_mode = mode;
+          column_mode = columns;
+          random_frame();
+          fit_fields(1'b1);
+          realistic_fit(4.6 + 0.4 * trial, -30.0 + 25.0 * trial);
+          switch_buffers(fit_buffer);
+          run_fit($sformatf("lattice %0d, ingest %0d, columns %0d", trial, mode, columns), 1, SAMPLER_BUDGET);
+        end
+      end
+    end
+    ingest_mode = 0;
+    column_mode = 0;
 
     $display("FIGURE sampler_cycles %0d", longest);
     if (errors == 0) begin
