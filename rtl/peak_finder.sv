@@ -42,12 +42,15 @@ module peak_finder (
   logic corner_a;
   logic corner_b;
   logic candidate_valid;
+  logic candidate_ready;
   logic divider_valid;
+  logic divider_ready;
   logic divider_done;
   logic output_free;
   logic corner_load;
   logic token_load;
-  logic crc_busy;
+  logic signature_upper;
+  logic signature_lower;
 
   // ROW SEQUENCE
   // Row py is evaluated once map row py + 1 has been written. Rows py - 1, py
@@ -234,7 +237,7 @@ module peak_finder (
                                left_down[1], right_down[0], right_down[1]);
 
   assign found   = evaluate && (corner_a || corner_b);
-  assign stall   = found && candidate_valid;
+  assign stall   = found && !candidate_ready;
   assign advance = right_valid && !stall;
 
   // CANDIDATE
@@ -249,8 +252,9 @@ module peak_finder (
   logic [5:0]  candidate_py;
   logic [4:0]  candidate_tag;  // polarity and orientation
 
-  assign candidate_load = found && !candidate_valid;
-  assign divider_load   = candidate_valid && !divider_valid;
+  assign candidate_ready = !candidate_valid || divider_ready;
+  assign candidate_load  = found && candidate_ready;
+  assign divider_load    = candidate_valid && divider_ready;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -286,67 +290,97 @@ module peak_finder (
   end
 
   // SUB-PIXEL DIVIDE
-  // Restoring division of |16 (sp - sm)| by D, five quotient bits, both axes
-  // at once. The remainder is kept doubled: each step compares it with D,
-  // subtracts where it is not less and doubles the result, so the first step
-  // compares |sp - sm| itself for the quotient's weight-16 bit. With the
-  // quotient at most 16 the remainder stays below 2D, so the difference fits
-  // 13 bits with its sign.
-  logic [2:0]  divider_step;
+  // Restoring division of 16 N by D, N = |sp - sm|, two quotient bits a
+  // cycle. Suppression gives N <= D, with N = D exactly where the plus-side
+  // neighbour equals the centre, so that equality is the weight-16 bit and
+  // leaves the other bits 0. The remainder therefore starts at 2N, or at 0
+  // on equality. The first cycle takes the weights 8 and 4, and the second
+  // takes 2 and 1 as it loads the stream register. The remainder stays below
+  // 2D, so a difference fits 13 bits with its sign.
+  function automatic logic [13:0] divide_two(input logic [12:0] remainder, input logic [11:0] divisor);
+    logic [12:0] difference;
+    logic [11:0] rest;
+    logic [1:0]  bits;
+    difference = remainder - {1'b0, divisor};
+    bits[1]    = !difference[12];
+    rest       = difference[12] ? remainder[11:0] : difference[11:0];
+    difference = {rest, 1'b0} - {1'b0, divisor};
+    bits[0]    = !difference[12];
+    rest       = difference[12] ? {rest[10:0], 1'b0} : difference[11:0];
+    return {bits, rest};
+  endfunction
+
+  logic        divider_second;  // second cycle of a division
   logic [12:0] remainder_x;
   logic [12:0] remainder_y;
   logic [11:0] divisor_x;
   logic [11:0] divisor_y;
-  logic [4:0]  quotient_x;
-  logic [4:0]  quotient_y;
+  logic [2:0]  quotient_high_x;  // weights 16, 8 and 4
+  logic [2:0]  quotient_high_y;
   logic        negative_x;
   logic        negative_y;
   logic [5:0]  divider_px;
   logic [5:0]  divider_py;
   logic [4:0]  divider_tag;
-  logic [12:0] difference_x;
-  logic [12:0] difference_y;
-  logic [11:0] rest_x;
-  logic [11:0] rest_y;
+  logic        equal_x;
+  logic        equal_y;
+  logic [10:0] magnitude_x;
+  logic [10:0] magnitude_y;
+  logic [11:0] curvature_x;
+  logic [11:0] curvature_y;
+  logic [13:0] divided_x;
+  logic [13:0] divided_y;
+  logic [4:0]  quotient_x;
+  logic [4:0]  quotient_y;
 
-  assign divider_done  = divider_valid && (divider_step == 3'd5);
-  assign difference_x  = remainder_x - {1'b0, divisor_x};
-  assign difference_y  = remainder_y - {1'b0, divisor_y};
-  assign rest_x        = difference_x[12] ? remainder_x[11:0] : difference_x[11:0];
-  assign rest_y        = difference_y[12] ? remainder_y[11:0] : difference_y[11:0];
+  assign equal_x     = candidate_score == candidate_right;
+  assign equal_y     = candidate_score == candidate_down;
+  assign magnitude_x = (candidate_right >= candidate_left) ? candidate_right - candidate_left
+                                                           : candidate_left - candidate_right;
+  assign magnitude_y = (candidate_down >= candidate_up) ? candidate_down - candidate_up
+                                                        : candidate_up - candidate_down;
+  assign curvature_x = {candidate_score, 1'b0} - 12'(candidate_left) - 12'(candidate_right);
+  assign curvature_y = {candidate_score, 1'b0} - 12'(candidate_up) - 12'(candidate_down);
+  assign divided_x   = divide_two(remainder_x, divisor_x);
+  assign divided_y   = divide_two(remainder_y, divisor_y);
+  assign quotient_x  = {quotient_high_x, divided_x[13:12]};
+  assign quotient_y  = {quotient_high_y, divided_y[13:12]};
+
+  assign divider_done  = divider_valid && divider_second;
+  assign divider_ready = !divider_valid || corner_load;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      divider_valid <= 1'b0;
-      divider_step  <= '0;
+      divider_valid  <= 1'b0;
+      divider_second <= 1'b0;
     end else if (divider_load) begin
-      divider_valid <= 1'b1;
-      divider_step  <= '0;
+      divider_valid  <= 1'b1;
+      divider_second <= 1'b0;
     end else if (corner_load) begin
       divider_valid <= 1'b0;
-    end else if (divider_valid && !divider_done) begin
-      divider_step <= divider_step + 3'd1;
+    end else if (divider_valid) begin
+      divider_second <= 1'b1;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (divider_load) begin
-      remainder_x <= (candidate_right >= candidate_left) ? 13'(candidate_right - candidate_left)
-                                                          : 13'(candidate_left - candidate_right);
-      remainder_y <= (candidate_down >= candidate_up) ? 13'(candidate_down - candidate_up)
-                                                       : 13'(candidate_up - candidate_down);
-      negative_x  <= candidate_right < candidate_left;
-      negative_y  <= candidate_down < candidate_up;
-      divisor_x   <= {candidate_score, 1'b0} - 12'(candidate_left) - 12'(candidate_right);
-      divisor_y   <= {candidate_score, 1'b0} - 12'(candidate_up) - 12'(candidate_down);
-      divider_px  <= candidate_px;
-      divider_py  <= candidate_py;
-      divider_tag <= candidate_tag;
-    end else if (divider_valid && !divider_done) begin
-      remainder_x <= {rest_x, 1'b0};
-      remainder_y <= {rest_y, 1'b0};
-      quotient_x  <= {quotient_x[3:0], !difference_x[12]};
-      quotient_y  <= {quotient_y[3:0], !difference_y[12]};
+      remainder_x     <= equal_x ? 13'd0 : {1'b0, magnitude_x, 1'b0};
+      remainder_y     <= equal_y ? 13'd0 : {1'b0, magnitude_y, 1'b0};
+      quotient_high_x <= {equal_x, 2'b00};
+      quotient_high_y <= {equal_y, 2'b00};
+      negative_x      <= candidate_right < candidate_left;
+      negative_y      <= candidate_down < candidate_up;
+      divisor_x       <= curvature_x;
+      divisor_y       <= curvature_y;
+      divider_px      <= candidate_px;
+      divider_py      <= candidate_py;
+      divider_tag     <= candidate_tag;
+    end else if (divider_valid && !divider_second) begin
+      remainder_x          <= {divided_x[11:0], 1'b0};
+      remainder_y          <= {divided_y[11:0], 1'b0};
+      quotient_high_x[1:0] <= divided_x[13:12];
+      quotient_high_y[1:0] <= divided_y[13:12];
     end
   end
 
@@ -366,8 +400,8 @@ module peak_finder (
   // CORNER STREAM
   assign output_free = !corner_valid || corner_ready;
   assign corner_load = divider_done && output_free;
-  assign token_load  = scan_done && !candidate_valid && !divider_valid && !crc_busy && output_free
-                       && !idle && !(corner_valid && corner_end);
+  assign token_load  = scan_done && !candidate_valid && !divider_valid && !signature_upper && !signature_lower
+                       && output_free && !idle && !(corner_valid && corner_end);
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -400,38 +434,33 @@ module peak_finder (
   end
 
   // CORNER SIGNATURE
-  // The word of each sent corner is folded in a byte a cycle, most
-  // significant byte first, from the stream register, which holds it for
-  // longer than the four cycles.
-  logic [1:0]  crc_byte_index;
-  logic [1:0]  crc_byte_select;
+  // The word of each sent corner is folded in two halves, the upper first,
+  // from the stream register in the two cycles after its load. The divider
+  // gives a corner every second cycle at most, so the register still holds
+  // the word for its lower half.
   logic [31:0] corner_word;
   logic [31:0] crc;
   logic [9:0]  count;  // corners are isolated, so at most 28 x 28
 
-  assign corner_word     = {5'd0, corner_x, corner_y, corner_polarity, corner_orientation};
-  assign crc_byte_select = ~crc_byte_index;
+  assign corner_word = {5'd0, corner_x, corner_y, corner_polarity, corner_orientation};
 
   signature_crc #(
-      .WIDTH(8)
+      .WIDTH(16)
   ) u_signature (
       .clk   (gated_clk),
       .clear (frame_start),
-      .update(crc_busy),
-      .data  (corner_word[{crc_byte_select, 3'b000} +: 8]),
+      .update(signature_upper || signature_lower),
+      .data  (signature_upper ? corner_word[31:16] : corner_word[15:0]),
       .crc   (crc)
   );
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      crc_busy       <= 1'b0;
-      crc_byte_index <= '0;
-    end else if (corner_load) begin
-      crc_busy       <= 1'b1;
-      crc_byte_index <= '0;
-    end else if (crc_busy) begin
-      crc_busy       <= (crc_byte_index != 2'd3);
-      crc_byte_index <= crc_byte_index + 2'd1;
+      signature_upper <= 1'b0;
+      signature_lower <= 1'b0;
+    end else begin
+      signature_upper <= corner_load;
+      signature_lower <= signature_upper;
     end
   end
 
@@ -478,12 +507,15 @@ module peak_finder (
                        && ({candidate_score, 1'b0} > 12'(candidate_up) + 12'(candidate_down))
   );
 
+  // The weight-16 bit is taken from the equality alone.
   step_within_sixteen : assert property (
-      @(posedge clk) disable iff (reset) divider_done |-> (quotient_x <= 5'd16) && (quotient_y <= 5'd16)
+      @(posedge gated_clk) disable iff (reset)
+      divider_load |-> (12'(magnitude_x) <= curvature_x) && ((12'(magnitude_x) == curvature_x) == equal_x)
+                       && (12'(magnitude_y) <= curvature_y) && ((12'(magnitude_y) == curvature_y) == equal_y)
   );
 
-  signature_done_before_next_corner : assert property (
-      @(posedge clk) disable iff (reset) corner_load |-> !crc_busy
+  stream_holds_for_signature : assert property (
+      @(posedge clk) disable iff (reset) corner_load |-> !signature_upper
   );
 
 endmodule
