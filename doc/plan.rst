@@ -168,7 +168,10 @@ any unit holds a frame.
      - 3,648
      - back to back across frames
    * - peak finder
-     - trails the sweep by two map rows, ends about 120 cycles after it
+     - trails the sweep by two map rows and ends at most 76 cycles after the
+       last map row is written, while the fitter takes every corner. A last
+       row of 28 corners takes 69 cycles (33 without corners), and its last
+       corner, its signature and the end token take 7 more.
      - none, the next sweep waits for it
    * - lattice fitter, solve
      - 600 budget
@@ -349,6 +352,11 @@ most 16. The corner lies at
 
 and carries the polarity and orientation of its map entry. Corners leave in
 raster order, followed by an end-of-frame token.
+
+The divider forms two quotient bits a cycle and takes a corner every second
+cycle, so with the fitter taking every corner a row with a corner in each of
+its 28 map words passes 3 corners every 7 cycles, because the window stalls
+and refetches behind the divider.
 
 The corner signature is the same CRC as the map signature, over one 32-bit
 word ``{5'b0, cx[10:0], cy[10:0], polarity, orientation[3:0]}`` a corner, bits
