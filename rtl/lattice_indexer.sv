@@ -54,8 +54,8 @@ module lattice_indexer #(
     STEPS,
     ANCHOR,
     SEARCH_INDEXED,
-    QUEUE,
-    HEAD,
+    PUSH_ARRIVAL,
+    PUSH_PENDING,
     SEARCH_PENDING
   } state_t;
 
@@ -73,6 +73,7 @@ module lattice_indexer #(
   logic [DEPTH-1:0][10:0] pending_y;
   logic [DEPTH-1:0]       pending_polarity;
   logic [DEPTH-1:0]       pending_valid;
+  logic        [5:0]      queue_count;
 
   // PROBE
   logic        [10:0] probe_x;
@@ -172,130 +173,164 @@ module lattice_indexer #(
     end
   end
 
-  // FETCH AND COMPARE
-  // One store entry a cycle is read and compared with the probe. The offset
-  // is the probe minus the entry, and boxes 0 to 3 hold it within T of +a,
-  // -a, +b and -b, with the windows of ax and ay shared by all four.
-  logic        [5:0]  pointer;
-  logic               pending_live;
-  logic        [5:0]  queue_count;
-  logic               fetching;
-  logic        [4:0]  read_position;
-  logic        [10:0] fetch_x;
-  logic        [10:0] fetch_y;
-  logic signed [6:0]  fetch_i;
-  logic signed [6:0]  fetch_j;
-  logic               fetch_polarity;
-  logic               fetch_last;
-  logic signed [11:0] offset_x;
-  logic signed [11:0] offset_y;
-  logic signed [11:0] reverse_x;
-  logic signed [11:0] reverse_y;
-  logic        [3:0]  boxes;
+  // SEARCH BOUNDS
+  // Box s holds the entries e whose offset from the probe p, p - e, lies
+  // within T of step s (+a, -a, +b, -b for s = 0 to 3). Its bounds are p
+  // less or plus the windows of ax and ay, computed when the probe loads and
+  // clamped to 0 to 2,047, which keeps them exact for corners from 112 to
+  // 1,936.
+  logic               load_probe;
+  logic        [10:0] source_x;
+  logic        [10:0] source_y;
+  logic [3:0]  [10:0] low_x;
+  logic [3:0]  [10:0] high_x;
+  logic [3:0]  [10:0] low_y;
+  logic [3:0]  [10:0] high_y;
 
-  function automatic logic in_window(input logic signed [11:0] value, input logic signed [11:0] low,
-                                     input logic signed [11:0] high);
-    in_window = (value >= low) && (value <= high);
+  function automatic logic [10:0] bound(input logic [10:0] base, input logic signed [11:0] window,
+                                        input logic subtract);
+    logic signed [12:0] value;
+    value = subtract ? signed'({2'b00, base}) - 13'(window) : signed'({2'b00, base}) + 13'(window);
+    if (value < 13'sd0) begin
+      bound = '0;
+    end else if (value > 13'sd2047) begin
+      bound = 11'd2047;
+    end else begin
+      bound = value[10:0];
+    end
   endfunction
 
-  assign read_position  = (state == QUEUE) ? 5'(queue_count - 6'd1) : pointer[4:0];
-  assign fetch_i        = indexed_i[read_position];
-  assign fetch_j        = indexed_j[read_position];
-  assign fetch_x        = (state == SEARCH_PENDING) ? pending_x[pointer[4:0]] : indexed_x[read_position];
-  assign fetch_y        = (state == SEARCH_PENDING) ? pending_y[pointer[4:0]] : indexed_y[read_position];
-  assign fetch_polarity = (state == SEARCH_PENDING) ? pending_polarity[pointer[4:0]]
-                        : (anchor_polarity ^ fetch_i[0] ^ fetch_j[0]);
+  always_ff @(posedge clk) begin
+    if (load_probe) begin
+      low_x[0]  <= bound(source_x, window_ax_high, 1'b1);
+      high_x[0] <= bound(source_x, window_ax_low, 1'b1);
+      low_y[0]  <= bound(source_y, window_ay_high, 1'b1);
+      high_y[0] <= bound(source_y, window_ay_low, 1'b1);
+      low_x[1]  <= bound(source_x, window_ax_low, 1'b0);
+      high_x[1] <= bound(source_x, window_ax_high, 1'b0);
+      low_y[1]  <= bound(source_y, window_ay_low, 1'b0);
+      high_y[1] <= bound(source_y, window_ay_high, 1'b0);
+      low_x[2]  <= bound(source_x, window_ay_low, 1'b0);
+      high_x[2] <= bound(source_x, window_ay_high, 1'b0);
+      low_y[2]  <= bound(source_y, window_ax_high, 1'b1);
+      high_y[2] <= bound(source_y, window_ax_low, 1'b1);
+      low_x[3]  <= bound(source_x, window_ay_high, 1'b1);
+      high_x[3] <= bound(source_x, window_ay_low, 1'b1);
+      low_y[3]  <= bound(source_y, window_ax_low, 1'b0);
+      high_y[3] <= bound(source_y, window_ax_high, 1'b0);
+    end
+  end
 
-  assign offset_x  = signed'({1'b0, probe_x}) - signed'({1'b0, fetch_x});
-  assign offset_y  = signed'({1'b0, probe_y}) - signed'({1'b0, fetch_y});
-  assign reverse_x = signed'({1'b0, fetch_x}) - signed'({1'b0, probe_x});
-  assign reverse_y = signed'({1'b0, fetch_y}) - signed'({1'b0, probe_y});
+  // COMPARE
+  // Every entry of one store is compared with the probe in the same cycle,
+  // and the boxes that hold it are registered for the pushes that follow.
+  // Only an entry of opposite folded polarity can match, and the polarity of
+  // an indexed corner is the anchor's with the parity of i + j.
+  logic [3:0]            select_indexed;  // the bank compares the indexed store, else the pending store
+  logic [DEPTH-1:0]      taken;
+  logic [DEPTH-1:0][3:0] hits;
+  logic [DEPTH-1:0][3:0] held;
+  logic                  any_hit;
 
-  assign boxes[0] = in_window(offset_x, window_ax_low, window_ax_high) && in_window(offset_y, window_ay_low, window_ay_high);
-  assign boxes[1] = in_window(reverse_x, window_ax_low, window_ax_high) && in_window(reverse_y, window_ay_low, window_ay_high);
-  assign boxes[2] = in_window(reverse_x, window_ay_low, window_ay_high) && in_window(offset_y, window_ax_low, window_ax_high);
-  assign boxes[3] = in_window(offset_x, window_ay_low, window_ay_high) && in_window(reverse_y, window_ax_low, window_ax_high);
+  for (genvar k = 0; k < DEPTH; k++) begin : bank
+    logic [10:0] entry_x;
+    logic [10:0] entry_y;
+    logic        eligible;
 
-  // Pending slots are read oldest first, from the highest valid slot down.
-  logic [DEPTH-1:0] lower_valid;
-  logic             lower_found;
-  logic [4:0]       lower_slot;
+    assign entry_x  = select_indexed[k/8] ? indexed_x[k] : pending_x[k];
+    assign entry_y  = select_indexed[k/8] ? indexed_y[k] : pending_y[k];
+    assign eligible = select_indexed[k/8]
+                    ? (6'(k) < indexed_count) && (probe_polarity != (anchor_polarity ^ indexed_i[k][0] ^ indexed_j[k][0]))
+                    : pending_valid[k] && (probe_polarity != pending_polarity[k]);
+
+    for (genvar s = 0; s < 4; s++) begin : boxes
+      assign hits[k][s] = eligible && (entry_x >= low_x[s]) && (entry_x <= high_x[s])
+                          && (entry_y >= low_y[s]) && (entry_y <= high_y[s]);
+    end
+  end
+
+  assign any_hit = |hits;
+
+  // While matches are pushed the held boxes only lose the slot pushed, so
+  // the bank is free and the next probe can already be loaded.
+  always_ff @(posedge clk) begin
+    if (state == PUSH_PENDING) begin
+      for (int k = 0; k < DEPTH; k++) begin
+        held[k] <= taken[k] ? 4'd0 : held[k];
+      end
+    end else begin
+      held <= hits;
+    end
+  end
+
+  // SELECTION
+  // The indexed store gives its newest match, entry 0 being the newest. The
+  // pending store gives its matches oldest first, from the highest slot down.
+  logic [4:0] newest;
+  logic [4:0] oldest;
+  logic       more;    // a held slot below the oldest
+  logic       found;
 
   always_comb begin
-    lower_valid = (state == HEAD) ? pending_valid : (pending_valid & ((DEPTH'(1) << pointer[4:0]) - DEPTH'(1)));
-    lower_found = 1'b0;
-    lower_slot  = '0;
+    newest = '0;
+    oldest = '0;
+    more   = 1'b0;
+    found  = 1'b0;
+    for (int k = DEPTH - 1; k >= 0; k--) begin
+      if (held[k] != 4'd0) begin
+        newest = 5'(k);
+      end
+    end
     for (int k = 0; k < DEPTH; k++) begin
-      if (lower_valid[k]) begin
-        lower_found = 1'b1;
-        lower_slot  = 5'(k);
+      if (held[k] != 4'd0) begin
+        more   = found;
+        found  = 1'b1;
+        oldest = 5'(k);
       end
     end
   end
 
-  assign fetching   = (state == SEARCH_PENDING) ? pending_live
-                    : (state == SEARCH_INDEXED) && (pointer < indexed_count);
-  assign fetch_last = (state == SEARCH_PENDING) ? !lower_found : (pointer == indexed_count - 6'd1);
-
-  // ENTRY STAGE
-  logic        [10:0] entry_x;
-  logic        [10:0] entry_y;
-  logic signed [6:0]  entry_i;
-  logic signed [6:0]  entry_j;
-  logic        [4:0]  entry_position;
-  logic        [3:0]  entry_boxes;
-  logic               entry_last;
-  logic               entry_live;
-
-  always_ff @(posedge clk) begin
-    entry_x        <= fetch_x;
-    entry_y        <= fetch_y;
-    entry_i        <= fetch_i;
-    entry_j        <= fetch_j;
-    entry_position <= pointer[4:0];
-    entry_boxes    <= boxes & {4{probe_polarity != fetch_polarity}};
-    entry_last     <= fetch_last;
-  end
-
-  // DECISION
-  // The boxes are tried as the steps +a, -a, +b, -b. Against the pending
-  // store the probe is the indexed corner, so the offset is reversed and
-  // each step meets the box of its opposite.
-  logic        searching_pending;
-  logic [3:0]  tried;
-  logic        match;
-  logic        accept;
-  logic        retry;
-  logic        flush;
-  logic        insert;
-  logic        anchor_push;
-  logic        push;
+  // PUSHES
+  // Against the pending store the probe is the indexed corner, so the offset
+  // is reversed and each step meets the box of its opposite.
+  logic              push_anchor;
+  logic              push_arrival;
+  logic              push_pending;
+  logic              push;
+  logic              insert;
+  logic [4:0]        read_position;
+  logic [3:0]        picked;
+  logic [3:0]        tried;
   logic signed [6:0] base_i;
   logic signed [6:0] base_j;
   logic signed [6:0] step_i;
   logic signed [6:0] step_j;
+  logic signed [6:0] source_i;  // index of the corner whose pending matches are pushed
+  logic signed [6:0] source_j;
 
-  assign searching_pending = (state == SEARCH_PENDING);
-  assign tried  = searching_pending ? {entry_boxes[2], entry_boxes[3], entry_boxes[0], entry_boxes[1]} : entry_boxes;
-  assign match  = entry_live && (tried != 4'd0) && (searching_pending || (state == SEARCH_INDEXED));
-  assign accept = match && index_ready;
-  assign retry  = match && !index_ready;
-  assign insert = (state == SEARCH_INDEXED) && entry_live && entry_last && !match;
-  assign flush  = retry || (accept && !searching_pending);
+  assign push_anchor  = (state == ANCHOR) && index_ready;
+  assign push_arrival = (state == PUSH_ARRIVAL) && index_ready;
+  assign push_pending = (state == PUSH_PENDING) && index_ready;
+  assign push         = push_anchor || push_arrival || push_pending;
 
-  assign anchor_push = (state == ANCHOR) && index_ready;
-  assign push        = accept || anchor_push;
+  assign read_position = (state == PUSH_ARRIVAL) ? newest : 5'(queue_count - 6'd1);
+  assign picked        = (state == PUSH_PENDING) ? held[oldest] : held[newest];
+  assign tried         = (state == PUSH_PENDING) ? {picked[2], picked[3], picked[0], picked[1]} : picked;
 
-  assign base_i = searching_pending ? probe_i : entry_i;
-  assign base_j = searching_pending ? probe_j : entry_j;
+  assign base_i = (state == PUSH_PENDING) ? source_i : indexed_i[read_position];
+  assign base_j = (state == PUSH_PENDING) ? source_j : indexed_j[read_position];
   assign step_i = tried[0] ? 7'sd1 : (tried[1] ? -7'sd1 : 7'sd0);
   assign step_j = (tried[0] || tried[1]) ? 7'sd0 : (tried[2] ? 7'sd1 : -7'sd1);
 
   assign index_valid = push;
-  assign index_x     = searching_pending ? entry_x : probe_x;
-  assign index_y     = searching_pending ? entry_y : probe_y;
-  assign index_i     = anchor_push ? 7'sd0 : base_i + step_i;
-  assign index_j     = anchor_push ? 7'sd0 : base_j + step_j;
+  assign index_x     = (state == PUSH_PENDING) ? pending_x[oldest] : probe_x;
+  assign index_y     = (state == PUSH_PENDING) ? pending_y[oldest] : probe_y;
+  assign index_i     = (state == ANCHOR) ? 7'sd0 : base_i + step_i;
+  assign index_j     = (state == ANCHOR) ? 7'sd0 : base_j + step_j;
+
+  for (genvar k = 0; k < DEPTH; k++) begin : slot_taken
+    assign taken[k] = push_pending && (oldest == 5'(k));
+  end
 
   // STORE WRITES
   // The indexed store only shifts, on its own gated clock, so it needs no
@@ -381,12 +416,34 @@ module lattice_indexer #(
           pending_valid[k] <= 1'b1;
         end
       end
-    end else if (accept && searching_pending) begin
-      pending_valid[entry_position] <= 1'b0;
+    end else if (push_pending) begin
+      pending_valid[oldest] <= 1'b0;
     end
   end
 
   // CONTROL
+  // The store select is registered in four copies, one for each eight
+  // entries, because a single flop would drive all 704 multiplexers of the
+  // bank. An arrival without a match goes to the pending store in the cycle
+  // after its search, so that the insertion does not wait on the compare.
+  // The oldest queued corner is loaded as the next probe while the current
+  // one is compared, whatever the compare finds, because the matches of the
+  // current probe queue behind it. It is compared once those matches have
+  // left the pending store.
+  logic pending_left;  // pending slots other than the one pushed
+  logic probe_next;    // the probe is a queued corner not yet compared
+  logic load_queued;
+  logic load_pushed;
+  logic search_next;
+  logic insert_due;
+
+  assign pending_left = (pending_valid & ~taken) != '0;
+  assign load_queued  = (state == SEARCH_PENDING) && (queue_count != 6'd0);
+  assign load_pushed  = push_pending && !probe_next;
+  assign search_next  = ((state == WAITING) && take_corner && !corner_end && !anchor_wanted)
+                      || ((state == PUSH_ARRIVAL) && !index_ready);
+  assign insert       = insert_due;
+
   always_comb begin
     state_next = state;
     case (state)
@@ -401,26 +458,30 @@ module lattice_indexer #(
         end
       end
       ANCHOR: begin
-        if (anchor_push) begin
-          state_next = QUEUE;
-        end
-      end
-      SEARCH_INDEXED: begin
-        if (accept) begin
-          state_next = QUEUE;
-        end else if (insert) begin
+        if (push_anchor) begin
           state_next = WAITING;
         end
       end
-      QUEUE: begin
-        state_next = ((queue_count == 6'd0) || (pending_valid == '0)) ? WAITING : HEAD;
+      SEARCH_INDEXED: begin
+        state_next = any_hit ? PUSH_ARRIVAL : WAITING;
       end
-      HEAD: begin
-        state_next = SEARCH_PENDING;
+      PUSH_ARRIVAL: begin
+        if (push_arrival) begin
+          state_next = any_hit ? PUSH_PENDING : WAITING;
+        end else begin
+          state_next = SEARCH_INDEXED;
+        end
+      end
+      PUSH_PENDING: begin
+        if (push_pending && !more) begin
+          state_next = pending_left ? SEARCH_PENDING : WAITING;
+        end
       end
       default: begin
-        if (entry_live && entry_last && !retry) begin
-          state_next = QUEUE;
+        if (any_hit) begin
+          state_next = PUSH_PENDING;
+        end else if (queue_count == 6'd0) begin
+          state_next = WAITING;
         end
       end
     endcase
@@ -428,19 +489,21 @@ module lattice_indexer #(
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      state         <= WAITING;
-      frame_open    <= 1'b0;
-      anchor_wanted <= 1'b0;
-      corner_ready  <= 1'b0;
-      frame_indexed <= 1'b0;
-      indexed_count <= '0;
-      queue_count   <= '0;
-      pointer       <= '0;
-      pending_live  <= 1'b0;
-      entry_live    <= 1'b0;
+      state          <= WAITING;
+      select_indexed <= '0;
+      frame_open     <= 1'b0;
+      anchor_wanted  <= 1'b0;
+      corner_ready   <= 1'b0;
+      frame_indexed  <= 1'b0;
+      indexed_count  <= '0;
+      queue_count    <= '0;
+      probe_next     <= 1'b0;
+      insert_due     <= 1'b0;
     end else begin
-      state         <= state_next;
-      frame_indexed <= take_corner && corner_end;
+      state          <= state_next;
+      select_indexed <= {4{search_next}};
+      frame_indexed  <= take_corner && corner_end;
+      insert_due     <= (state == SEARCH_INDEXED) && !any_hit;
 
       if (frame_start) begin
         frame_open    <= 1'b1;
@@ -461,41 +524,21 @@ module lattice_indexer #(
       end
 
       // The queue is the newest queue_count entries of the indexed store,
-      // because every corner pushed there is queued in the same order.
-      if (state == ANCHOR || state == SEARCH_INDEXED) begin
-        if (push) begin
-          queue_count <= 6'd1;
-        end
-      end else if (state == QUEUE) begin
-        if (pending_valid == '0) begin
-          queue_count <= '0;
-        end
-      end else if (state == HEAD) begin
-        queue_count <= queue_count - 6'd1;
-      end else if (accept) begin
+      // because every corner pushed there is queued in the same order. The
+      // probe is not counted. With the pending store empty, the queue can
+      // match nothing and is dropped.
+      if (push_pending && !more && !pending_left) begin
+        queue_count <= '0;
+      end else if (push_pending && probe_next) begin
         queue_count <= queue_count + 6'd1;
+      end else if (load_queued) begin
+        queue_count <= queue_count - 6'd1;
       end
 
-      // A retry, or a match in the indexed store, empties the entry stage.
-      // A pending match does not, because the later slots are compared with
-      // the same probe.
-      entry_live <= fetching && !flush;
-
-      if (state == WAITING) begin
-        pointer <= '0;
-      end else if (state == HEAD) begin
-        pointer      <= {1'b0, lower_slot};
-        pending_live <= lower_found;
-      end else if (retry) begin
-        pointer      <= {1'b0, entry_position};
-        pending_live <= searching_pending;
-      end else if (fetching && !flush) begin
-        if (searching_pending) begin
-          pointer      <= {1'b0, lower_slot};
-          pending_live <= lower_found;
-        end else begin
-          pointer <= pointer + 6'd1;
-        end
+      if (load_queued || load_pushed) begin
+        probe_next <= 1'b1;
+      end else if ((state == SEARCH_PENDING) || push_arrival) begin
+        probe_next <= 1'b0;
       end
     end
   end
@@ -504,24 +547,39 @@ module lattice_indexer #(
   // A corner more than half the orientations from the anchor's is seen with
   // its polarity inverted, because its template sees the lattice turned by
   // about 90 degrees. The anchor is seen as it is.
-  logic [3:0] orientation_distance;
-  logic       folded;
+  logic [3:0]        orientation_distance;
+  logic              folded;
+  logic signed [6:0] queued_i;
+  logic signed [6:0] queued_j;
 
   assign orientation_distance = (corner_orientation > {1'b0, orientation}) ? corner_orientation - {1'b0, orientation}
                               : {1'b0, orientation} - corner_orientation;
   assign folded = !anchor_wanted && ({orientation_distance, 1'b0} > 5'(ORIENTATIONS));
+
+  assign source_x   = (state == WAITING) ? corner_x : (load_pushed ? index_x : indexed_x[read_position]);
+  assign source_y   = (state == WAITING) ? corner_y : (load_pushed ? index_y : indexed_y[read_position]);
+  assign queued_i   = load_pushed ? index_i : indexed_i[read_position];
+  assign queued_j   = load_pushed ? index_j : indexed_j[read_position];
+  assign load_probe = (take_corner && (state == WAITING)) || load_queued || load_pushed;
 
   always_ff @(posedge clk) begin
     if (take_corner && (state == WAITING)) begin
       probe_x        <= corner_x;
       probe_y        <= corner_y;
       probe_polarity <= corner_polarity ^ folded;
-    end else if (state == HEAD) begin
-      probe_x        <= entry_x;
-      probe_y        <= entry_y;
-      probe_i        <= entry_i;
-      probe_j        <= entry_j;
-      probe_polarity <= anchor_polarity ^ entry_i[0] ^ entry_j[0];
+    end else if (load_queued || load_pushed) begin
+      probe_x        <= source_x;
+      probe_y        <= source_y;
+      probe_i        <= queued_i;
+      probe_j        <= queued_j;
+      probe_polarity <= anchor_polarity ^ queued_i[0] ^ queued_j[0];
+    end
+    if (push_arrival) begin
+      source_i <= index_i;
+      source_j <= index_j;
+    end else if (state == SEARCH_PENDING) begin
+      source_i <= probe_i;
+      source_j <= probe_j;
     end
     if (take_corner && anchor_wanted) begin
       anchor_polarity <= corner_polarity;
@@ -551,7 +609,23 @@ module lattice_indexer #(
   );
 
   queue_within_store : assert property (
-      @(posedge clk) disable iff (reset) queue_count <= 6'(DEPTH)
+      @(posedge clk) disable iff (reset) (queue_count <= 6'(DEPTH)) && (queue_count <= indexed_count)
+  );
+
+  arrival_matches_stored_entry : assert property (
+      @(posedge clk) disable iff (reset) (state == PUSH_ARRIVAL) |-> (held != '0) && (6'(newest) < indexed_count)
+  );
+
+  select_follows_state : assert property (
+      @(posedge clk) disable iff (reset) select_indexed == {4{state == SEARCH_INDEXED}}
+  );
+
+  queue_empty_when_waiting : assert property (
+      @(posedge clk) disable iff (reset) (state == WAITING) |-> (queue_count == 6'd0)
+  );
+
+  pending_push_of_valid_slot : assert property (
+      @(posedge clk) disable iff (reset) (state == PUSH_PENDING) |-> (held != '0) && pending_valid[oldest]
   );
 
 endmodule
