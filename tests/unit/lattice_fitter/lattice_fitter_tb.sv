@@ -354,6 +354,7 @@ module lattice_fitter_tb;
   int     stall_cycles;
   int     corners_sent;
   int     worst_solve;
+  longint last_accept;
   int     worst_frame_index;
   longint end_time[$];
   int     ready_delay_max;
@@ -452,9 +453,11 @@ module lattice_fitter_tb;
         @(negedge clk);
       end else if (fit_valid) begin
         want = expected.pop_front();
+        // A frame whose end token comes while the previous fit is still
+        // held starts its solve when that fit is taken.
         finished = end_time.pop_front();
         if (finished >= 0) begin
-          latency = cycle - finished;
+          latency = cycle - ((finished > last_accept) ? finished : last_accept);
           if (latency > worst_solve) begin
             worst_solve       = int'(latency);
             worst_frame_index = fits_checked;
@@ -484,7 +487,8 @@ module lattice_fitter_tb;
         end
         fit_ready = 1'b1;
         @(negedge clk);
-        fit_ready = 1'b0;
+        fit_ready   = 1'b0;
+        last_accept = cycle;
         fits_checked++;
       end
     end
@@ -692,7 +696,8 @@ module lattice_fitter_tb;
     special_frames();
     wait_idle();
     if (worst_solve > SOLVE_BUDGET) begin
-      $display("BENCH FAIL frame %0d took %0d cycles from its end token to its fit", worst_frame_index, worst_solve);
+      $display("BENCH FAIL frame %0d took %0d cycles from its end token, or the previous fit, to its fit",
+               worst_frame_index, worst_solve);
       errors++;
     end
 
