@@ -187,6 +187,32 @@ receive the next frame at full stream rate. The workload testbench prints
 ``FIGURE frame_cycles N``, the cycles between consecutive position words at a
 saturated stream.
 
+The peak finder waits for the fitter to take each corner, so a frame with
+many corners can lengthen the period. A frame has at most 784 corners. Of two
+8-adjacent positions the later must beat the earlier and the earlier must at
+least match the later, so no two corners touch, and positions 1 to 55 hold 28
+in a row and 28 rows. The fitter spends at most
+
+* 38 cycles on the anchor, which are its take, the 36-cycle step set-up and
+  its push,
+* 4 cycles on every other corner. Taking it and comparing it with the indexed
+  store take 2. A match then takes 1 to push it while the pending store is
+  compared with it. A corner that waits in the pending store instead takes 1
+  to push when it matches, and 1 to compare the pending store with it when
+  it becomes the probe,
+* 2 more cycles for each of the at most 255 corners that the normal sums
+  accumulate, because they take a corner every 3 cycles,
+* 1 cycle on the end token.
+
+A frame of 784 corners thus costs the fitter at most
+38 + 4 x 783 + 2 x 255 + 1 = 3,681 cycles. Its first corner comes about 215
+cycles into the sweep, after map row 2, so the fitter lets the peak finder
+end by about cycle 3,900, 22% inside the limit. The peak finder itself sends
+a corner every 7 cycles at most (the sub-pixel divide), 8 on average over a
+full frame, so the densest frames are set by it instead. A frame of 784
+corners ends 6,477 cycles into the sweep, and frames of more than about 560
+corners exceed the limit.
+
 Correlator
 ----------
 
@@ -427,8 +453,10 @@ pending store is searched in arrival order against that corner alone, and
 every pending corner that matches it is indexed, removed, pushed into the
 indexed store and appended to the queue. The next arriving corner is taken
 only when the queue is empty. Corners still pending at the end of the frame
-are dropped. This order is the rule; the RTL may search several entries a
-cycle as long as it finds the same matches.
+are dropped. This order is the rule. The RTL compares all 32 entries of a
+store with the corner in one cycle, takes the newest match of the indexed
+store, and pushes the matching pending corners one a cycle, oldest first, so
+it finds exactly the matches of this order.
 
 Normal equations
 ~~~~~~~~~~~~~~~~
