@@ -200,25 +200,33 @@ module lattice_indexer #(
     end
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (load_probe) begin
-      low_x[0]  <= bound(source_x, window_ax_high, 1'b1);
-      high_x[0] <= bound(source_x, window_ax_low, 1'b1);
-      low_y[0]  <= bound(source_y, window_ay_high, 1'b1);
-      high_y[0] <= bound(source_y, window_ay_low, 1'b1);
-      low_x[1]  <= bound(source_x, window_ax_low, 1'b0);
-      high_x[1] <= bound(source_x, window_ax_high, 1'b0);
-      low_y[1]  <= bound(source_y, window_ay_low, 1'b0);
-      high_y[1] <= bound(source_y, window_ay_high, 1'b0);
-      low_x[2]  <= bound(source_x, window_ay_low, 1'b0);
-      high_x[2] <= bound(source_x, window_ay_high, 1'b0);
-      low_y[2]  <= bound(source_y, window_ax_high, 1'b1);
-      high_y[2] <= bound(source_y, window_ax_low, 1'b1);
-      low_x[3]  <= bound(source_x, window_ay_high, 1'b1);
-      high_x[3] <= bound(source_x, window_ay_low, 1'b1);
-      low_y[3]  <= bound(source_y, window_ax_low, 1'b0);
-      high_y[3] <= bound(source_y, window_ax_high, 1'b0);
-    end
+  // The bounds load only with a probe, on their own gated clock.
+  logic bounds_clock;
+
+  clock_gate u_bounds_gate (
+      .clk        (clk),
+      .enable     (load_probe || reset),
+      .test_enable(scan_en),
+      .gated_clk  (bounds_clock)
+  );
+
+  always_ff @(posedge bounds_clock) begin
+    low_x[0]  <= bound(source_x, window_ax_high, 1'b1);
+    high_x[0] <= bound(source_x, window_ax_low, 1'b1);
+    low_y[0]  <= bound(source_y, window_ay_high, 1'b1);
+    high_y[0] <= bound(source_y, window_ay_low, 1'b1);
+    low_x[1]  <= bound(source_x, window_ax_low, 1'b0);
+    high_x[1] <= bound(source_x, window_ax_high, 1'b0);
+    low_y[1]  <= bound(source_y, window_ay_low, 1'b0);
+    high_y[1] <= bound(source_y, window_ay_high, 1'b0);
+    low_x[2]  <= bound(source_x, window_ay_low, 1'b0);
+    high_x[2] <= bound(source_x, window_ay_high, 1'b0);
+    low_y[2]  <= bound(source_y, window_ax_high, 1'b1);
+    high_y[2] <= bound(source_y, window_ax_low, 1'b1);
+    low_x[3]  <= bound(source_x, window_ay_high, 1'b1);
+    high_x[3] <= bound(source_x, window_ay_low, 1'b1);
+    low_y[3]  <= bound(source_y, window_ax_low, 1'b0);
+    high_y[3] <= bound(source_y, window_ax_high, 1'b0);
   end
 
   // COMPARE
@@ -228,6 +236,7 @@ module lattice_indexer #(
   // an indexed corner is the anchor's with the parity of i + j.
   logic [3:0]            select_indexed;  // the bank compares the indexed store, else the pending store
   logic [DEPTH-1:0]      taken;
+  logic [DEPTH-1:0]      indexed_live;
   logic [DEPTH-1:0][3:0] hits;
   logic [DEPTH-1:0][3:0] held;
   logic                  any_hit;
@@ -239,9 +248,10 @@ module lattice_indexer #(
 
     assign entry_x  = select_indexed[k/8] ? indexed_x[k] : pending_x[k];
     assign entry_y  = select_indexed[k/8] ? indexed_y[k] : pending_y[k];
-    assign eligible = select_indexed[k/8]
-                    ? (6'(k) < indexed_count) && (probe_polarity != (anchor_polarity ^ indexed_i[k][0] ^ indexed_j[k][0]))
-                    : pending_valid[k] && (probe_polarity != pending_polarity[k]);
+    assign indexed_live[k] = 6'(k) < indexed_count;
+    assign eligible        = select_indexed[k/8]
+                           ? indexed_live[k] && (probe_polarity != (anchor_polarity ^ indexed_i[k][0] ^ indexed_j[k][0]))
+                           : pending_valid[k] && (probe_polarity != pending_polarity[k]);
 
     for (genvar s = 0; s < 4; s++) begin : boxes
       assign hits[k][s] = eligible && (entry_x >= low_x[s]) && (entry_x <= high_x[s])
@@ -251,9 +261,20 @@ module lattice_indexer #(
 
   assign any_hit = |hits;
 
-  // While matches are pushed the held boxes only lose the slot pushed, so
+  // The held boxes load in the compare cycles and the pushes, on their own
+  // gated clock. While matches are pushed they only lose the slot pushed, so
   // the bank is free and the next probe can already be loaded.
-  always_ff @(posedge clk) begin
+  logic held_clock;
+
+  clock_gate u_held_gate (
+      .clk        (clk),
+      .enable     ((state == SEARCH_INDEXED) || (state == PUSH_ARRIVAL) || (state == SEARCH_PENDING)
+                   || ((state == PUSH_PENDING) && index_ready) || reset),
+      .test_enable(scan_en),
+      .gated_clk  (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
     if (state == PUSH_PENDING) begin
       for (int k = 0; k < DEPTH; k++) begin
         held[k] <= taken[k] ? 4'd0 : held[k];
@@ -266,26 +287,48 @@ module lattice_indexer #(
   // SELECTION
   // The indexed store gives its newest match, entry 0 being the newest. The
   // pending store gives its matches oldest first, from the highest slot down.
-  logic [4:0] newest;
-  logic [4:0] oldest;
-  logic       more;    // a held slot below the oldest
-  logic       found;
+  // Both are picked as one-hot vectors, so that their data are selected by
+  // AND-OR without a decoder.
+  logic [DEPTH-1:0]  held_any;
+  logic [DEPTH-1:0]  newest;   // the lowest held entry
+  logic [DEPTH-1:0]  oldest;   // the highest held slot
+  logic              more;     // a held slot below the oldest
+  logic [3:0]        picked_indexed;
+  logic [3:0]        picked_pending;
+  logic [10:0]       chosen_x;
+  logic [10:0]       chosen_y;
+  logic signed [6:0] arrival_i;
+  logic signed [6:0] arrival_j;
 
   always_comb begin
-    newest = '0;
-    oldest = '0;
-    more   = 1'b0;
-    found  = 1'b0;
-    for (int k = DEPTH - 1; k >= 0; k--) begin
-      if (held[k] != 4'd0) begin
-        newest = 5'(k);
-      end
+    for (int k = 0; k < DEPTH; k++) begin
+      held_any[k] = held[k] != 4'd0;
     end
     for (int k = 0; k < DEPTH; k++) begin
-      if (held[k] != 4'd0) begin
-        more   = found;
-        found  = 1'b1;
-        oldest = 5'(k);
+      newest[k] = held_any[k] && ((held_any & ((DEPTH'(1) << k) - DEPTH'(1))) == '0);
+      oldest[k] = held_any[k] && ((held_any >> k) == DEPTH'(1));
+    end
+  end
+
+  assign more = (held_any & ~oldest) != '0;
+
+  always_comb begin
+    picked_indexed = '0;
+    picked_pending = '0;
+    chosen_x       = '0;
+    chosen_y       = '0;
+    arrival_i      = '0;
+    arrival_j      = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (newest[k]) begin
+        picked_indexed = picked_indexed | held[k];
+        arrival_i      = arrival_i | indexed_i[k];
+        arrival_j      = arrival_j | indexed_j[k];
+      end
+      if (oldest[k]) begin
+        picked_pending = picked_pending | held[k];
+        chosen_x       = chosen_x | pending_x[k];
+        chosen_y       = chosen_y | pending_y[k];
       end
     end
   end
@@ -298,7 +341,7 @@ module lattice_indexer #(
   logic              push_pending;
   logic              push;
   logic              insert;
-  logic [4:0]        read_position;
+  logic [4:0]        read_position;  // the oldest queued corner
   logic [3:0]        picked;
   logic [3:0]        tried;
   logic signed [6:0] base_i;
@@ -313,24 +356,21 @@ module lattice_indexer #(
   assign push_pending = (state == PUSH_PENDING) && index_ready;
   assign push         = push_anchor || push_arrival || push_pending;
 
-  assign read_position = (state == PUSH_ARRIVAL) ? newest : 5'(queue_count - 6'd1);
-  assign picked        = (state == PUSH_PENDING) ? held[oldest] : held[newest];
+  assign read_position = 5'(queue_count - 6'd1);
+  assign picked        = (state == PUSH_PENDING) ? picked_pending : picked_indexed;
   assign tried         = (state == PUSH_PENDING) ? {picked[2], picked[3], picked[0], picked[1]} : picked;
 
-  assign base_i = (state == PUSH_PENDING) ? source_i : indexed_i[read_position];
-  assign base_j = (state == PUSH_PENDING) ? source_j : indexed_j[read_position];
+  assign base_i = (state == PUSH_PENDING) ? source_i : arrival_i;
+  assign base_j = (state == PUSH_PENDING) ? source_j : arrival_j;
   assign step_i = tried[0] ? 7'sd1 : (tried[1] ? -7'sd1 : 7'sd0);
   assign step_j = (tried[0] || tried[1]) ? 7'sd0 : (tried[2] ? 7'sd1 : -7'sd1);
 
   assign index_valid = push;
-  assign index_x     = (state == PUSH_PENDING) ? pending_x[oldest] : probe_x;
-  assign index_y     = (state == PUSH_PENDING) ? pending_y[oldest] : probe_y;
+  assign index_x     = (state == PUSH_PENDING) ? chosen_x : probe_x;
+  assign index_y     = (state == PUSH_PENDING) ? chosen_y : probe_y;
   assign index_i     = (state == ANCHOR) ? 7'sd0 : base_i + step_i;
   assign index_j     = (state == ANCHOR) ? 7'sd0 : base_j + step_j;
-
-  for (genvar k = 0; k < DEPTH; k++) begin : slot_taken
-    assign taken[k] = push_pending && (oldest == 5'(k));
-  end
+  assign taken       = push_pending ? oldest : '0;
 
   // STORE WRITES
   // The indexed store only shifts, on its own gated clock, so it needs no
@@ -417,7 +457,7 @@ module lattice_indexer #(
         end
       end
     end else if (push_pending) begin
-      pending_valid[oldest] <= 1'b0;
+      pending_valid <= pending_valid & ~oldest;
     end
   end
 
@@ -556,8 +596,8 @@ module lattice_indexer #(
                               : {1'b0, orientation} - corner_orientation;
   assign folded = !anchor_wanted && ({orientation_distance, 1'b0} > 5'(ORIENTATIONS));
 
-  assign source_x   = (state == WAITING) ? corner_x : (load_pushed ? index_x : indexed_x[read_position]);
-  assign source_y   = (state == WAITING) ? corner_y : (load_pushed ? index_y : indexed_y[read_position]);
+  assign source_x   = (state == WAITING) ? corner_x : (load_pushed ? chosen_x : indexed_x[read_position]);
+  assign source_y   = (state == WAITING) ? corner_y : (load_pushed ? chosen_y : indexed_y[read_position]);
   assign queued_i   = load_pushed ? index_i : indexed_i[read_position];
   assign queued_j   = load_pushed ? index_j : indexed_j[read_position];
   assign load_probe = (take_corner && (state == WAITING)) || load_queued || load_pushed;
@@ -613,7 +653,7 @@ module lattice_indexer #(
   );
 
   arrival_matches_stored_entry : assert property (
-      @(posedge clk) disable iff (reset) (state == PUSH_ARRIVAL) |-> (held != '0) && (6'(newest) < indexed_count)
+      @(posedge clk) disable iff (reset) (state == PUSH_ARRIVAL) |-> (held != '0) && ((newest & ~indexed_live) == '0)
   );
 
   select_follows_state : assert property (
@@ -625,7 +665,7 @@ module lattice_indexer #(
   );
 
   pending_push_of_valid_slot : assert property (
-      @(posedge clk) disable iff (reset) (state == PUSH_PENDING) |-> (held != '0) && pending_valid[oldest]
+      @(posedge clk) disable iff (reset) (state == PUSH_PENDING) |-> (held != '0) && ((oldest & ~pending_valid) == '0)
   );
 
 endmodule
