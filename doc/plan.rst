@@ -195,7 +195,7 @@ in a row and 28 rows. The fitter spends at most
 
 * 38 cycles on the anchor, which are its take, the 36-cycle step set-up and
   its push,
-* 4 cycles on every other corner. Taking it and comparing it with the indexed
+* 4 cycles on each later corner. Taking it and comparing it with the indexed
   store take 2. A match then takes 1 to push it while the pending store is
   compared with it. A corner that waits in the pending store instead takes 1
   to push when it matches, and 1 to compare the pending store with it when
