@@ -246,8 +246,8 @@ module lattice_indexer #(
     logic [10:0] entry_y;
     logic        eligible;
 
-    assign entry_x  = select_indexed[k/8] ? indexed_x[k] : pending_x[k];
-    assign entry_y  = select_indexed[k/8] ? indexed_y[k] : pending_y[k];
+    assign entry_x         = select_indexed[k/8] ? indexed_x[k] : pending_x[k];
+    assign entry_y         = select_indexed[k/8] ? indexed_y[k] : pending_y[k];
     assign indexed_live[k] = 6'(k) < indexed_count;
     assign eligible        = select_indexed[k/8]
                            ? indexed_live[k] && (probe_polarity != (anchor_polarity ^ indexed_i[k][0] ^ indexed_j[k][0]))
