@@ -36,8 +36,9 @@ the north-east.
        settings, keeps busy and the frame and error counts
      - none
    * - ``frame_bank`` (x8)
-     - wrapper of ``sky130_sram_1kbyte_1rw1r_32x256_8`` with read capture and
-       a clock gate on each port
+     - wrapper of ``sky130_sram_1kbyte_1rw1r_32x256_8``, written on port 0
+       and read on port 1, with a capture register for the column reader and
+       one for the sampler, and a clock gate on each port
      - F0 to F7
    * - ``correlator``
      - column reader, column bus, ORIENTATIONS template tiles, compare and map
@@ -59,7 +60,7 @@ the north-east.
      - none
    * - ``bit_sampler``
      - reads the centre pixel of 13 x 13 cells and forms the bit matrix
-     - frame banks port 0 (when ingest is not writing that bank)
+     - frame banks port 1 (in the cycles the column reader leaves free)
    * - ``log_table_builder``
      - after core reset, steps the sequence generator 1,023 times and writes
        the log table
@@ -185,8 +186,9 @@ any unit holds a frame.
 
 The steady-state period is the sweep plus the peak finder's tail, about 3,800
 cycles against the 5,000 limit. A buffer is back in use after its sampling,
-about 1,300 cycles into the next sweep, which leaves more than 2,000 cycles to
-receive the next frame at full stream rate. The workload testbench prints
+within 600 + 369 = 969 cycles of the next sweep's start (the solve's and the
+sampler's bounds), which leaves more than 2,600 cycles to receive the next
+frame at full stream rate. The workload testbench prints
 ``FIGURE frame_cycles N``, the cycles between consecutive position words at a
 saturated stream.
 
@@ -210,11 +212,10 @@ in a row and 28 rows. The fitter spends at most
 A frame of 784 corners thus costs the fitter at most
 38 + 4 x 783 + 2 x 255 + 1 = 3,681 cycles. Its first corner comes about 215
 cycles into the sweep, after map row 2, so the fitter lets the peak finder
-end by about cycle 3,900, 22% inside the limit. The peak finder itself sends
-a corner every 7 cycles at most (the sub-pixel divide), 8 on average over a
-full frame, so the densest frames are set by it instead. A frame of 784
-corners ends 6,477 cycles into the sweep, and frames of more than about 560
-corners exceed the limit.
+end by about cycle 3,900, 22% inside the limit. The peak finder sends a
+corner every 2 cycles at most (see *Peak finder*), so in the densest rows the
+fitter sets the pace, and the peak finder's end follows the fitter's by its
+7-cycle tail.
 
 Correlator
 ----------
@@ -285,8 +286,9 @@ The sweep runs in raster order, one window row per pass: for ``py`` from 0 to
 56 and column ``c`` from 0 to 63, one column a cycle. The column reader
 reads all eight frame banks in the cycles with an even ``c``, at the word that
 holds column ``c`` of each bank's row in the window (bank ``b`` holds row
-``y_b = py + ((b - py) mod 8)``). Port 1's capture register loads once after
-each read and holds the word for the odd column that follows. A word holds
+``y_b = py + ((b - py) mod 8)``). The column reader's capture register loads
+once after each column read and holds the word for the odd column that
+follows. A word holds
 four columns, but one read a word, at its first column, would take the last
 column's data three cycles old and put its map write 12 cycles after the read
 address, beyond the ten cycles allowed; two reads a word keep that to ten and
@@ -740,9 +742,10 @@ port of each macro has its own clock gate in its bank wrapper, 28 in all:
    * - port clock
      - gate enable (the port's chip select)
    * - frame bank port 0
-     - an ingest write or a sampler read of that bank
+     - an ingest write to that bank
    * - frame bank port 1
-     - a sweep, at even columns
+     - a column read (a sweep, at even columns) or a sampler read of that
+       bank
    * - map bank port 0
      - a map write to that bank
    * - map bank port 1
