@@ -1,0 +1,355 @@
+import os
+
+for name in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ[name] = "1"
+
+import argparse
+import csv
+import math
+import multiprocessing
+import sys
+import time
+from dataclasses import dataclass, replace
+
+import numpy as np
+
+import stage_render
+from make_cases import GOOD
+from position_model import FRAME_SIZE, PERIOD, decode_frame, default_templates
+from stage_render import View, render, uniform
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+ORIENTATION_SETS = (8, 4)
+NOISE = 4.0                   # grey levels, as the model's decode sweep
+DRAWS = 16                    # hash draws a frame
+
+# A word is right when both axes lie within half a cell of the stage point
+# and the yaw within two degrees. A word with X and Y exchanged is off by
+# about 90 degrees, so it is also counted as swapped.
+POSITION_LIMIT = 0.5
+YAW_LIMIT = 2.0
+
+
+# PLANS
+
+@dataclass
+class Plan:
+    name: str
+    dot: tuple                # diameter range, cells
+    pitch: tuple              # imaged pitch range, pixels a cell
+    register: tuple           # PITCH against the imaged pitch, percent; a pair is a range
+    blur: tuple               # sigma, pixels; a pair is a range
+    yaw: tuple                # |yaw| range, degrees
+    edge_share: float         # share of frames with |yaw| drawn in 44 to 45
+    dot_edges: tuple
+    pitch_edges: tuple
+    register_edges: tuple
+    blur_edges: tuple
+    yaw_edges: tuple
+
+
+def survey_plan():
+    return Plan("survey", dot=(0.26, 0.50), pitch=(4.4, 5.6), register=(-8, -5, -2, 0, 2, 5, 8),
+                blur=(0.0, 0.5, 0.75, 1.0), yaw=(0.0, 44.0), edge_share=0.1,
+                dot_edges=(0.26, 0.30, 0.34, 0.38, 0.42, 0.46, 0.50),
+                pitch_edges=(4.4, 4.6, 4.8, 5.0, 5.2, 5.4, 5.6),
+                register_edges=None, blur_edges=None,
+                yaw_edges=(0.0, 15.0, 30.0, 40.0, 44.0, 44.5, 45.0))
+
+
+def check_plan(arguments):
+    d0, d1 = arguments.dot
+    p0, p1 = arguments.pitch
+    t = arguments.register
+    s = arguments.blur
+    y = arguments.yaw
+    dot_edges = tuple(round(d0 + (d1 - d0) * k / 2, 4) for k in range(3))
+    pitch_edges = tuple(round(p0 + (p1 - p0) * k / 4, 4) for k in range(5))
+    return Plan("check", dot=(d0, d1), pitch=(p0, p1), register=(-t, t), blur=(0.0, s),
+                yaw=(0.0, y), edge_share=0.0, dot_edges=dot_edges, pitch_edges=pitch_edges,
+                register_edges=(-t, -t / 2, 0.0, t / 2, t), blur_edges=(0.0, s / 2, s),
+                yaw_edges=(0.0, *(v for v in (15.0, 30.0, 40.0) if v < y), y))
+
+
+def edge_plan(arguments):
+    d0, d1 = arguments.dot
+    p0, p1 = arguments.pitch
+    t = arguments.register
+    s = arguments.blur
+    return Plan("edge", dot=(d0, d1), pitch=(p0, p1), register=(-t, t), blur=(0.0, s),
+                yaw=(43.0, 45.0), edge_share=0.0, dot_edges=(d0, d1), pitch_edges=(p0, p1),
+                register_edges=(-t, t), blur_edges=(0.0, s),
+                yaw_edges=(43.0, 44.0, 44.5, 44.75, 44.9, 44.95, 45.0))
+
+
+# FRAME DRAWS
+
+def pick(draw, values):
+    return values[min(int(draw * len(values)), len(values) - 1)]
+
+
+def span(draw, bounds):
+    low, high = bounds
+    return low + (high - low) * draw
+
+
+def span_with_ends(draw, bounds):
+    if draw < 0.125:
+        return bounds[0]
+    if draw < 0.25:
+        return bounds[1]
+    return span((draw - 0.25) / 0.75, bounds)
+
+
+def frame_parameters(plan, seed, number):
+    draws = uniform(seed, np.arange(DRAWS, dtype=np.uint64) + np.uint64(DRAWS * number))
+    if plan.register_edges is None:
+        dot = span(draws[0], plan.dot)
+        pitch = span(draws[1], plan.pitch)
+        register = pick(draws[2], plan.register)
+        blur = pick(draws[3], plan.blur)
+    else:
+        # A quarter of the draws of each factor sit at the ends of its range,
+        # where the wrong words of the survey begin. Blur 0 is the model's own frame.
+        dot = span_with_ends(draws[0], plan.dot)
+        pitch = span_with_ends(draws[1], plan.pitch)
+        register = span_with_ends(draws[2], plan.register)
+        blur = span_with_ends(draws[3], plan.blur)
+    if draws[4] < plan.edge_share:
+        size = 44.0 + draws[5]
+    else:
+        size = span(draws[5], plan.yaw)
+    yaw = size if draws[6] < 0.5 else -size
+    stage_x = PERIOD * draws[7]
+    stage_y = PERIOD * draws[8]
+    setting = max(1, min(0xFFFF, int(math.floor(256 * pitch * (1 + register / 100) + 0.5))))
+    view = View(stage_x, stage_y, yaw, pitch=pitch, noise=NOISE, seed=int(seed * 1000003 + number) & 0xFFFFFFFF,
+                dot_radius=dot / 2)
+    return view, dot, register, blur, setting
+
+
+# RENDERING
+
+def blurred_frame(view, sigma):
+    if sigma <= 0:
+        return render(view)
+    reach = int(math.ceil(4 * sigma))
+    taps = np.exp(-0.5 * (np.arange(-reach, reach + 1) / sigma) ** 2)
+    taps /= taps.sum()
+
+    # The renderer draws FRAME_SIZE pixels about the frame centre. Widen it for
+    # one call, so that the blur near the frame edge sees the stage beyond it
+    # rather than a reflection.
+    stage_render.FRAME_SIZE = FRAME_SIZE + 2 * reach
+    try:
+        wide = render(replace(view, noise=0.0)).astype(np.float64)
+    finally:
+        stage_render.FRAME_SIZE = FRAME_SIZE
+    rows = np.apply_along_axis(lambda line: np.convolve(line, taps, mode="valid"), 1, wide)
+    pixels = np.apply_along_axis(lambda line: np.convolve(line, taps, mode="valid"), 0, rows)
+
+    # noise as the renderer draws it, after the blur
+    if view.noise > 0:
+        index = np.arange(FRAME_SIZE * FRAME_SIZE * 4, dtype=np.uint64)
+        draws = uniform(view.seed, index).reshape(FRAME_SIZE, FRAME_SIZE, 4).sum(axis=2) - 2.0
+        pixels = pixels + draws * view.noise / math.sqrt(4.0 / 12.0)
+    return np.clip(np.floor(pixels + 0.5), 0, 255).astype(np.int64)
+
+
+# DECODE AND JUDGE
+
+TEMPLATE_SETS = {orientations: default_templates(orientations) for orientations in ORIENTATION_SETS}
+
+
+def wrapped(value, period):
+    return (value + period / 2) % period - period / 2
+
+
+def judge(view, result):
+    word = result.word
+    error_x = wrapped(word.x / 65536 - view.stage_x, PERIOD)
+    error_y = wrapped(word.y / 65536 - view.stage_y, PERIOD)
+    error_yaw = wrapped(word.yaw_signed * 180 / 32768 - view.yaw, 360.0)
+    right = abs(error_x) < POSITION_LIMIT and abs(error_y) < POSITION_LIMIT and abs(error_yaw) < YAW_LIMIT
+    swapped = abs(abs(error_yaw) - 90.0) < YAW_LIMIT
+    return right, swapped, max(abs(error_x), abs(error_y)), abs(error_yaw)
+
+
+def run_frame(task):
+    plan, seed, number = task
+    view, dot, register, blur, setting = frame_parameters(plan, seed, number)
+    frame = blurred_frame(view, blur)
+    records = []
+    for orientations in ORIENTATION_SETS:
+        result = decode_frame(frame, TEMPLATE_SETS[orientations], replace(GOOD, pitch=setting))
+        right, swapped, position_error, yaw_error = judge(view, result)
+        margins = (result.x_vote.margin, result.y_vote.margin)
+        records.append((orientations, result.fit.ok, margins, right, swapped, position_error, yaw_error))
+    return number, (view.stage_x, view.stage_y, view.yaw, view.pitch, dot, register, blur, setting), records
+
+
+# TALLY
+
+COLUMNS = ("plan", "orientations", "dot_low", "dot_high", "pitch_low", "pitch_high", "register_low",
+           "register_high", "blur_low", "blur_high", "yaw_low", "yaw_high", "frames", "fit_ok",
+           "margins_2", "margins_2_wrong", "margins_2_swapped", "margins_low", "margins_low_wrong",
+           "worst_position_error", "worst_yaw_error")
+
+
+def locate(value, edges):
+    for k in range(len(edges) - 1):
+        if value < edges[k + 1]:
+            return k
+    return len(edges) - 2
+
+
+def cell_key(plan, orientations, parameters):
+    _, _, yaw, pitch, dot, register, blur, _ = parameters
+    dot_bin = locate(dot, plan.dot_edges)
+    pitch_bin = locate(pitch, plan.pitch_edges)
+    yaw_bin = locate(abs(yaw), plan.yaw_edges)
+    if plan.register_edges is None:
+        register_bounds = (register, register)
+        blur_bounds = (blur, blur)
+    else:
+        k = locate(register, plan.register_edges)
+        register_bounds = plan.register_edges[k:k + 2]
+        k = locate(blur, plan.blur_edges)
+        blur_bounds = plan.blur_edges[k:k + 2]
+    return (plan.name, orientations, *plan.dot_edges[dot_bin:dot_bin + 2], *plan.pitch_edges[pitch_bin:pitch_bin + 2],
+            *register_bounds, *blur_bounds, *plan.yaw_edges[yaw_bin:yaw_bin + 2])
+
+
+def tally(plan, outcomes):
+    cells = {}
+    wrong = []
+    for number, parameters, records in outcomes:
+        for orientations, ok, margins, right, swapped, position_error, yaw_error in records:
+            key = cell_key(plan, orientations, parameters)
+            counts = cells.setdefault(key, [0, 0, 0, 0, 0, 0, 0, 0.0, 0.0])
+            counts[0] += 1
+            if not ok:
+                continue
+            counts[1] += 1
+            if min(margins) >= 2:
+                counts[2] += 1
+                if right:
+                    counts[7] = max(counts[7], position_error)
+                    counts[8] = max(counts[8], yaw_error)
+                else:
+                    counts[3] += 1
+                    counts[4] += int(swapped)
+                    wrong.append((number, orientations, parameters, margins, swapped))
+            else:
+                counts[5] += 1
+                counts[6] += int(not right)
+    return cells, wrong
+
+
+# SUMMARY TABLES
+
+def summary(cells, factor, rows):
+    names = ("dot_low", "pitch_low", "register_low", "blur_low", "yaw_low")
+    place = 2 + 2 * names.index(factor)
+    totals = {}
+    for key, counts in cells.items():
+        if not rows(key):
+            continue
+        label = (key[1], key[place], key[place + 1])
+        entry = totals.setdefault(label, [0, 0, 0, 0, 0])
+        for k in range(5):
+            entry[k] += counts[k]
+    lines = [f"{'O':>2} {factor[:-4]:>14} {'frames':>7} {'fit ok':>7} {'margin 2':>9} {'wrong':>6} {'swapped':>8}"]
+    for (orientations, low, high), entry in sorted(totals.items()):
+        band = f"{low:g}" if low == high else f"{low:g} to {high:g}"
+        lines.append(f"{orientations:>2} {band:>14} {entry[0]:>7} {entry[1]:>7} {entry[2]:>9} {entry[3]:>6} {entry[4]:>8}")
+    return "\n".join(lines)
+
+
+def sharp_square(key):
+    return key[8] == 0 and key[9] == 0 and key[10] == 0 and key[11] <= 44.0
+
+
+# MAIN
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("plan", choices=("survey", "check", "edge", "frames"))
+    parser.add_argument("--frames", type=int, default=1000)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--workers", type=int, default=4)
+    parser.add_argument("--dot", type=float, nargs=2, default=(0.40, 0.44))
+    parser.add_argument("--pitch", type=float, nargs=2, default=(4.8, 5.2))
+    parser.add_argument("--register", type=float, default=5.0)
+    parser.add_argument("--blur", type=float, default=0.5)
+    parser.add_argument("--yaw", type=float, default=44.0)
+    parser.add_argument("--output", default=None)
+    arguments = parser.parse_args()
+
+    if arguments.plan == "frames":
+        return known_frames()
+    plan = {"survey": survey_plan, "check": lambda: check_plan(arguments),
+            "edge": lambda: edge_plan(arguments)}[arguments.plan]()
+    command = "python3 model/operating_range.py " + " ".join(sys.argv[1:])
+
+    start = time.time()
+    tasks = [(plan, arguments.seed, number) for number in range(arguments.frames)]
+    with multiprocessing.Pool(arguments.workers) as pool:
+        outcomes = list(pool.imap_unordered(run_frame, tasks, chunksize=8))
+    outcomes.sort()
+    elapsed = time.time() - start
+    cells, wrong = tally(plan, outcomes)
+
+    output = arguments.output or os.path.join(REPOSITORY, "build", "model", f"operating_range_{plan.name}.csv")
+    os.makedirs(os.path.dirname(output), exist_ok=True)
+    with open(output, "w", newline="") as handle:
+        handle.write(f"# Generated by {command}. Do not edit.\n")
+        writer = csv.writer(handle)
+        writer.writerow(COLUMNS)
+        for key in sorted(cells):
+            counts = cells[key]
+            writer.writerow([*(f"{value:g}" if isinstance(value, float) else value for value in key), *counts[:7],
+                             f"{counts[7]:.4f}", f"{counts[8]:.3f}"])
+
+    print(f"{plan.name}: {arguments.frames} frames, each decoded at ORIENTATIONS {ORIENTATION_SETS}, "
+          f"{elapsed:.0f} s on {arguments.workers} workers")
+    print(f"wrong words with both margins 2 or more: {len(wrong)}")
+    for number, orientations, parameters, margins, swapped in wrong:
+        stage_x, stage_y, yaw, pitch, dot, register, blur, setting = parameters
+        print(f"  frame {number} O {orientations} stage {stage_x:.3f} {stage_y:.3f} yaw {yaw:.3f} pitch {pitch:.4f} "
+              f"dot {dot:.3f} PITCH 0x{setting:04X} ({register:+g}%) blur {blur:.3f} margins {margins[0]} {margins[1]}"
+              f"{' swapped' if swapped else ''}")
+    for factor in ("dot_low", "pitch_low", "register_low", "blur_low"):
+        print()
+        print(summary(cells, factor, lambda key: key[11] <= 44.0 or plan.name == "edge"))
+    print()
+    print(summary(cells, "yaw_low", lambda key: True))
+    if plan.name == "survey":
+        for factor in ("dot_low", "pitch_low"):
+            print()
+            print("sharp, PITCH equal to the imaged pitch, |yaw| up to 44")
+            print(summary(cells, factor, sharp_square))
+    return 0
+
+
+# KNOWN FRAMES
+
+def known_frames():
+    frames = (("375.071, 63.950", View(375.071, 63.950, 0.0, pitch=5.36, dot_radius=0.22), 0x0500),
+              ("722.137, 950.638", View(722.137, 950.638, 0.0, pitch=5.273, dot_radius=0.22), 0x0546))
+    for label, view, setting in frames:
+        for supersample in (16, 8, 4):
+            frame = render(replace(view, supersample=supersample))
+            for orientations in ORIENTATION_SETS:
+                result = decode_frame(frame, TEMPLATE_SETS[orientations], replace(GOOD, pitch=setting))
+                right, _, _, _ = judge(view, result)
+                word = result.word
+                print(f"stage {label} pitch {view.pitch:g} PITCH 0x{setting:04X} samples {supersample:2d} "
+                      f"O {orientations}: x {word.x / 65536:8.3f} y {word.y / 65536:8.3f} quality "
+                      f"0x{word.quality:04X} corners {result.peaks.count:3d} indexed {result.fit.indexed:3d} "
+                      f"a {result.fit.ax / 8192:.3f} b {result.fit.by / 8192:.3f} {'right' if right else 'wrong'}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
