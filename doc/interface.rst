@@ -141,7 +141,9 @@ that was received whole while enable was 1.
      - 15:0
      - ``{x vote margin (4, saturated), y vote margin (4, saturated),
        indexed corners (8, saturated)}``; 0 when the fit failed, and then the
-       whole word is 0
+       whole word is 0. Both margins at 2 or more mark a right word only
+       within the specification's operating conditions (Stage pattern code);
+       outside them a word can be wrong with any margin
 
 AXI4-Lite port
 --------------
@@ -202,7 +204,9 @@ Registers
    * - 0x00C
      - PITCH
      - read/write
-     - [15:0] nominal cell pitch in pixels, 8.8 fixed point
+     - [15:0] nominal cell pitch in pixels, 8.8 fixed point; the imaged
+       pitch must lie in 4.8 to 5.2 pixels a cell and PITCH within 5% of it
+       (the specification's operating conditions)
      - 0x0000_0500
    * - 0x010
      - POSITION_X

@@ -539,7 +539,24 @@ that a frame within a few cells of an end still sees the code.
 
 A bit of 1 is a dot at the cell centre in the contrasting colour: dark in a
 light cell, bright in a dark cell. A bit of 0 leaves the centre in the cell's
-colour.
+colour. The dot is a disc 0.40 to 0.44 of the cell's width in diameter.
+
+Operating conditions. The position word is specified for frames in which the
+stage is imaged at 4.8 to 5.2 pixels a cell, with PITCH within 5% of the
+imaged pitch, a blur of at most 0.5 pixel (the sigma of a Gaussian spot),
+light and dark cells near 200 and 50 grey levels, the reset values of
+THRESHOLD and CONTROL.score_shift, and a yaw within +-44.5 degrees. Within
+them the reference model gave no wrong word in 50,000 frames at each of
+ORIENTATIONS 4 and 8, and every word lay within 0.02 cell and 0.5 degree of
+the stage (run 32). Outside them a word can be wrong with both vote margins at
+2 or more. Every X window of every row pair reads the same stage columns, so a
+systematic misread gives the same wrong window in all twelve pairs. The
+sampler reads the one pixel that holds the cell centre, and a dot 1.1 to 1.5
+pixels across without blur (1.15 to 1.75 at a blur of 0.5) covers it only in
+part, so it reads near the threshold in every row of its column. Nearer +-45
+degrees than 44.5 the word is not defined and can have X and Y exchanged with
+both margins at 2 or more (0.24% of frames at ORIENTATIONS 8 and 0.44% at
+ORIENTATIONS 4 at 44.5 to 45 degrees, all beyond 44.9 degrees, run 32).
 
 Each pair of vertically neighbouring cells holds one light and one dark cell,
 so two neighbouring cell rows give ten consecutive bits of ``m[X]`` over ten
