@@ -275,9 +275,10 @@ Register rules:
   them. Read POSITION_X first.
 * MAP_SIGNATURE is loaded at the end of each sweep, and CORNER_SIGNATURE and
   CORNER_COUNT[15:0] at the end of each frame's peak finding, so they belong to
-  the frame whose position word comes next. CORNER_COUNT[23:16] is loaded when
-  the frame's solve ends, before its word. Read them before the following
-  sweep ends, which is at least 3,648 cycles after that word.
+  the frame whose position word comes next. Read them before the following
+  sweep ends, which is at least 2,379 cycles after that word (the
+  specification's frame schedule). CORNER_COUNT[23:16] is loaded when the
+  frame's solve ends, before its word.
 
 * CONTROL.tie_hold 1 makes a frame's tied scores take the previous swept
   frame's orientation where it is among them (the specification's section
@@ -305,6 +306,11 @@ Requests that meet
        banks' port 1 in one cycle
      - the column read goes first and the sampler's read follows in the next
        cycle, which is always free; the order of the sampler's reads is free
+   * - an ingest write on a frame bank's port 0 and a column or sampler read
+       on its port 1 in one cycle
+     - both are performed; they are always to different words, because
+       ingest writes only a free or filling buffer and the readers read only
+       a full, swept or held one
    * - the map write and a peak finder read of one map word
      - cannot happen: the peak finder reads only rows that have been written,
        and the next sweep waits for the peak finder to end; an assertion

@@ -188,7 +188,11 @@ The steady-state period is the sweep plus the peak finder's tail, about 3,800
 cycles against the 5,000 limit. A buffer is back in use after its sampling,
 within 600 + 369 = 969 cycles of the next sweep's start (the solve's and the
 sampler's bounds), which leaves more than 2,600 cycles to receive the next
-frame at full stream rate. The workload testbench prints
+frame at full stream rate. A frame's position word comes at most
+600 + 369 + 300 = 1,269 cycles after the next sweep starts, and that sweep
+reloads MAP_SIGNATURE 3,648 cycles after its start, so the signatures of the
+frame whose word came last can be read for at least 3,648 - 1,269 = 2,379
+cycles after the word. The workload testbench prints
 ``FIGURE frame_cycles N``, the cycles between consecutive position words at a
 saturated stream.
 
@@ -381,8 +385,10 @@ most 16. The corner lies at
 and carries the polarity and orientation of its map entry. Corners leave in
 raster order, followed by an end-of-frame token.
 
-The divider forms two quotient bits a cycle and takes a corner every second
-cycle, so with the fitter taking every corner a row with a corner in each of
+Because ``|sp - sm| <= D``, a quotient of 16 comes exactly when the
+right (or lower) neighbour equals ``s``, and the other bits are then 0. The
+divider takes that bit from the equality, forms the four lower bits two a
+cycle and takes a corner every second cycle, so with the fitter taking every corner a row with a corner in each of
 its 28 map words passes 3 corners every 7 cycles, because the window stalls
 and refetches behind the divider.
 
@@ -691,8 +697,12 @@ Clocks, resets and modes
   strobe and read through the read mux.
 * ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each pin
   passes a two-flop synchronizer in its own domain for both edges, so a domain
-  enters and leaves reset on its own clock edge. Under ``test_mode`` the
-  synchronizers are bypassed and the pins reset their domains directly.
+  enters and leaves reset on its own clock edge. Under ``test_mode`` the pins
+  replace the output of the whole reset sequence (synchronizer, stretch and
+  entry delay) and drive the asynchronous clears and the register clock
+  gates' enables directly. Their hold checks are waived in both modes: in
+  functional mode the synchronizers leave no hold relation, and in scan test
+  the tester changes the pins only while the tester clock is stopped.
 
 Core reset sequence. The synchronized core reset request is stretched to at
 least four clk cycles (two axi_clk cycles), so that a request of one clk cycle
@@ -782,11 +792,12 @@ port of each macro has its own clock gate in its bank wrapper, 28 in all:
   and the OCV of the non-common clock path, and the flow and sign-off time it
   as the gate's clock-gating check.
 * Read data return after the falling edge that follows the gated edge and
-  are captured by the bank's capture register at the next edge, as before.
-  Every bank keeps its capture registers on the free clock. After a lone
-  access the port's gate is closed at that edge. After back-to-back accesses
-  (map writes along a row, ingest writes along a line, the log table's
-  writes, peak-finder reads) it is open, and the capture is the same.
+  are captured by the requester's capture register at the next edge, as
+  before. Every bank keeps its capture registers on the free clock. After a
+  lone access the port's gate is closed at that edge. After back-to-back
+  accesses (map writes along a row, ingest writes along a line, the log
+  table's writes, peak-finder reads, a column read followed by a sampler
+  read) it is open, and the capture is the same.
   The macro's outputs are read only in the cycle after an access, so their
   value between accesses is never used.
 * The test enable of these gates is ``test_mode`` or ``scan_en``, so every
