@@ -13,7 +13,11 @@ release's plan gave C1 to C5, whose fixes went into the specification
 first, and a reader
 with only the requirements, the specification and the interface document
 then worked concrete cases through the written plan and gave D1 to D22.
-E1 to E3 came from reading release 1.2 itself. The
+E1 to E3 came from reading release 1.2 itself. F1 to F7 came from tests of
+the release 1.3 candidate at its ports against the interface and the
+specification, and the mends of F1 to F3 and F6 went through the same
+review, by a reader with only the requirements, the specification and the
+interface, which gave G1 to G6. The
 table keeps each finding, the fix now in the specification, and the test or
 run that covers it. Bench runs are named by their plusargs (``test=...``),
 and unit benches by their folder under ``tests/unit``. A cover marked open is
@@ -512,3 +516,118 @@ not yet run; the README lists what is open.
      - Read in run 31: one cycle from the search pointer through the
        32-entry store's read multiplexers and the box comparison.
      - Run 31's record.
+   * - F1
+     - Revisions B and C: with the tie hold on, a stage frame of orientation
+       6 and then a frame of pixels 90 (every score 0, every position tied)
+       gave STATUS.frame_orientation 0 and handed 0 to the next frame's ties,
+       where the rule gives 6, position (0, 0)'s ``k*``.
+     - high
+     - The sweep's first entry sets the frame orientation whatever its
+       score, later ones only a greater score (ECO 1). The specification's
+       sentence names the first position that holds the greatest score. No
+       other running maximum or first-of selection starts from a value that
+       a legal input can equal (read through every unit and ECO patch).
+     - ``test=tie_hold`` of revisions B and C (two flat frames after a seed
+       of orientation ORIENTATIONS - 2); it failed on the old correlator
+       with ``frame_orientation of word 18 is 0, expected 6``.
+   * - F2
+     - A whole frame, then 15,000 beats each with ``pix_frame_start`` 1 (all
+       legal): ingest wrote frame bank 0 in every cycle, the sampler's reads
+       of rows 0, 8 to 56 waited on it, and the frame's word came 15,002
+       cycles after its last beat.
+     - high
+     - The sampler reads port 1 in the cycles the column reader leaves free,
+       so no stream delays it: at most 369 cycles a frame (Bit sampler).
+     - ``tests/unit/backend`` (ingest on bank 0, each bank in turn and the
+       bank being read, with and without column reads, against the
+       369-cycle bound; the old sampler missed it under every pattern but
+       each bank in turn).
+   * - F3
+     - Frames of uniform random pixels at the reset settings gave 220 to 240
+       corners, few of which indexed, and words came 8,292 to 10,251 cycles
+       apart: the fitter searched one store entry a cycle while the peak
+       finder waited.
+     - high
+     - The indexer compares a whole store with the probe in one cycle and
+       finds the same matches (Index assignment); the schedule derives the
+       fitter's worst case.
+     - ``tests/unit/lattice_fitter`` (fitter period bench: four random frames
+       and a constructed 784-corner frame at the sweep's pace, end tokens
+       within 4,998 cycles; the old indexer took up to 38,413).
+   * - F4
+     - A frame with a corner at every odd position (784, the most the rule
+       allows) needed 7 cycles of sub-pixel divide a corner, 5,488 cycles in
+       all, however fast the fitter.
+     - high
+     - The divider forms two quotient bits a cycle and takes the weight-16
+       bit from the equality ``s = sp``: a corner every second cycle, the
+       densest frame's peak finding ending 76 cycles after its last map row.
+     - ``tests/unit/backend`` (peak finder: maps of 784, 770 and 252
+       corners a row every 64 cycles, end token within 4,998 cycles of the
+       start and 120 of the last row; the old divider missed both).
+   * - F5
+     - ECO 1 and ECO 2 sign-off froze no layer, and the ECO count took a
+       moved SRAM as one of its 1% moves and compared no supply wire.
+     - medium
+     - Both configurations freeze met5 and via4, and the count fails a
+       moved, turned or changed macro and any changed VPWR or VGND shape.
+     - ``make eco-count-case`` (four bad records, each failing as it must).
+   * - F6
+     - The reset pins' hold false path also removed the removal and
+       clock-gating hold checks of scan mode, on a reason that held only in
+       functional mode.
+     - medium
+     - The reason now covers scan mode, and the tester's rule (the reset
+       pins change only while the tester clock is stopped) stands in the
+       interface's Scan and the integration notes.
+     - Constraints and documents as changed; no test can see a tester.
+   * - F7
+     - Documents: the signature window (3,648 cycles), the frame
+       orientation sentence, the registered inputs, a write split by a core
+       reset, the search order, CORNER_COUNT[23:16], reset pulses between one
+       and two cycles, and no operating conditions for the decoded word.
+     - medium
+     - Each sentence restated; the operating conditions come from the
+       reference model (run 32).
+     - Run 32 (no wrong word with both margins at 2 or more in 50,000
+       frames at each of ORIENTATIONS 4 and 8 inside the conditions).
+   * - G1
+     - The signature window claimed 3,648 cycles; the word comes up to 1,269
+       cycles into the next sweep, which reloads MAP_SIGNATURE at 3,648.
+     - medium
+     - At least 2,379 cycles, derived in the frame schedule.
+     - The specification as changed.
+   * - G2
+     - The fitter's worst case was taken for the 784-corner frame, but a
+       frame of 252 corners in rows 39 to 55 starts late and ends later
+       (4,194 cycles at 4 cycles a corner).
+     - medium
+     - The bound is the greatest, over the frame's corners, of a corner's
+       arrival plus the fitter's cost of it and every later one.
+     - ``tests/unit/backend`` (the peak finder's last-rows map); the fitter
+       period bench (open).
+   * - G3
+     - A divider of four bits cannot give ``dx = +16``, which the rule
+       allows where ``sp = s``.
+     - low
+     - The weight-16 bit comes from the equality, stated in Peak finder.
+     - ``tests/unit/backend`` (peak finder maps with 31 of 32 ``dx`` values
+       seen).
+   * - G4
+     - The interface lost its only frame-bank port-0 row.
+     - low
+     - A row for an ingest write meeting a port-1 read of the same macro.
+     - The interface as changed.
+   * - G5
+     - The memory clock text assumed one capture register a bank.
+     - low
+     - The requester's capture register, and a column read followed by a
+       sampler read among the back-to-back accesses.
+     - The specification as changed.
+   * - G6
+     - Under ``test_mode`` the text did not say whether the stretch and the
+       entry delay stay in the reset path, nor where the hold waiver stood.
+     - low
+     - The pins replace the whole reset sequence; the waiver and its reason
+       stand in Clocks, resets and modes.
+     - The specification as changed.
