@@ -341,7 +341,11 @@ module lattice_indexer #(
   logic              push_pending;
   logic              push;
   logic              insert;
-  logic [4:0]        read_position;  // the oldest queued corner
+  logic [DEPTH-1:0]  queue_oldest;  // slot of the oldest queued corner, one-hot
+  logic [10:0]       oldest_x;
+  logic [10:0]       oldest_y;
+  logic signed [6:0] oldest_i;
+  logic signed [6:0] oldest_j;
   logic [3:0]        picked;
   logic [3:0]        tried;
   logic signed [6:0] base_i;
@@ -356,7 +360,21 @@ module lattice_indexer #(
   assign push_pending = (state == PUSH_PENDING) && index_ready;
   assign push         = push_anchor || push_arrival || push_pending;
 
-  assign read_position = 5'(queue_count - 6'd1);
+  // The oldest queued corner is read through its one-hot slot, kept beside
+  // the count, because the count's decode before the 32-way read made the
+  // probe's bounds miss the cycle.
+  always_comb begin
+    oldest_x = '0;
+    oldest_y = '0;
+    oldest_i = '0;
+    oldest_j = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      oldest_x = oldest_x | (indexed_x[k] & {11{queue_oldest[k]}});
+      oldest_y = oldest_y | (indexed_y[k] & {11{queue_oldest[k]}});
+      oldest_i = oldest_i | (indexed_i[k] & {7{queue_oldest[k]}});
+      oldest_j = oldest_j | (indexed_j[k] & {7{queue_oldest[k]}});
+    end
+  end
   assign picked        = (state == PUSH_PENDING) ? picked_pending : picked_indexed;
   assign tried         = (state == PUSH_PENDING) ? {picked[2], picked[3], picked[0], picked[1]} : picked;
 
@@ -537,6 +555,7 @@ module lattice_indexer #(
       frame_indexed  <= 1'b0;
       indexed_count  <= '0;
       queue_count    <= '0;
+      queue_oldest   <= '0;
       probe_next     <= 1'b0;
       insert_due     <= 1'b0;
     end else begin
@@ -568,11 +587,14 @@ module lattice_indexer #(
       // probe is not counted. With the pending store empty, the queue can
       // match nothing and is dropped.
       if (push_pending && !more && !pending_left) begin
-        queue_count <= '0;
+        queue_count  <= '0;
+        queue_oldest <= '0;
       end else if (push_pending && probe_next) begin
-        queue_count <= queue_count + 6'd1;
+        queue_count  <= queue_count + 6'd1;
+        queue_oldest <= {queue_oldest[DEPTH-2:0], queue_oldest == '0};
       end else if (load_queued) begin
-        queue_count <= queue_count - 6'd1;
+        queue_count  <= queue_count - 6'd1;
+        queue_oldest <= queue_oldest >> 1;
       end
 
       if (load_queued || load_pushed) begin
@@ -596,10 +618,10 @@ module lattice_indexer #(
                               : {1'b0, orientation} - corner_orientation;
   assign folded = !anchor_wanted && ({orientation_distance, 1'b0} > 5'(ORIENTATIONS));
 
-  assign source_x   = (state == WAITING) ? corner_x : (load_pushed ? chosen_x : indexed_x[read_position]);
-  assign source_y   = (state == WAITING) ? corner_y : (load_pushed ? chosen_y : indexed_y[read_position]);
-  assign queued_i   = load_pushed ? index_i : indexed_i[read_position];
-  assign queued_j   = load_pushed ? index_j : indexed_j[read_position];
+  assign source_x   = (state == WAITING) ? corner_x : (load_pushed ? chosen_x : oldest_x);
+  assign source_y   = (state == WAITING) ? corner_y : (load_pushed ? chosen_y : oldest_y);
+  assign queued_i   = load_pushed ? index_i : oldest_i;
+  assign queued_j   = load_pushed ? index_j : oldest_j;
   assign load_probe = (take_corner && (state == WAITING)) || load_queued || load_pushed;
 
   always_ff @(posedge clk) begin
@@ -650,6 +672,11 @@ module lattice_indexer #(
 
   queue_within_store : assert property (
       @(posedge clk) disable iff (reset) (queue_count <= 6'(DEPTH)) && (queue_count <= indexed_count)
+  );
+
+  queue_oldest_follows_count : assert property (
+      @(posedge clk) disable iff (reset)
+      queue_oldest == ((queue_count == 6'd0) ? '0 : (DEPTH'(1) << (queue_count - 6'd1)))
   );
 
   arrival_matches_stored_entry : assert property (
