@@ -21,6 +21,7 @@ PIXEL_THRESHOLD = 0x80
 PITCH = 0x0500
 RANDOM_SEEDS = (1, 2, 3, 4)
 GRID = 28  # odd positions 1 to 55 on each axis
+LATE_ROWS = (39, 29, 45)  # first map rows of the late frames
 
 
 def random_frame(seed):
@@ -60,7 +61,27 @@ def worst_corners(orientation):
     return corners
 
 
-# Entries that the index rule compares, store by store, over the frame.
+# LATE START
+# The same 28 corners a row on the odd map rows from first_row to 55 only, so
+# that the first corner comes late in the sweep and the fitter never waits for
+# the next row. Polarity changes every three corners along a row and from row
+# to row, and every other row sits half a pixel low. Every corner is then
+# indexed and accumulated, and about a third of them wait in the pending store
+# first, which costs the indexer the most cycles a corner.
+def late_corners(first_row, orientation):
+    corners = []
+    for py in range(first_row, 2 * GRID, 2):
+        row = (py - first_row) // 2
+        for column in range(GRID):
+            px = 2 * column + 1
+            polarity = (column // 3 + row) % 2
+            dy = 16 if row % 2 else 0
+            corners.append(Corner(px, py, 0, dy, 32 * (px + 4), 32 * (py + 4) + dy, polarity, orientation, 0))
+    return corners
+
+
+# Entries that the index rule compares, store by store, over the frame, and
+# the corners indexed from the pending store.
 def search_lengths(corners, fit, orientations):
     ax, ay, bx, by = fit.predicted
     steps = ((ax, ay), (-ax, -ay), (bx, by), (-bx, -by))
@@ -81,6 +102,7 @@ def search_lengths(corners, fit, orientations):
     pending = []
     indexed_compares = 0
     pending_compares = 0
+    from_pending = 0
     for number, corner in enumerate(corners):
         queue = []
         if number == 0:
@@ -104,7 +126,8 @@ def search_lengths(corners, fit, orientations):
             pending = [waiting for waiting in pending if waiting not in joined]
             indexed.extend(joined)
             queue.extend(joined)
-    return indexed_compares, pending_compares
+            from_pending += len(joined)
+    return indexed_compares, pending_compares, from_pending
 
 
 def word32(value):
@@ -129,6 +152,8 @@ def main():
     templates = templates_from_words(template_words(default_templates(orientations)), orientations)
     frames = [(f"uniform random pixels, seed {seed}", random_corners(seed, templates)) for seed in RANDOM_SEEDS]
     frames.append(("every odd position, longest searches", worst_corners(orientations // 2 - 1)))
+    for first_row in LATE_ROWS:
+        frames.append((f"odd positions of rows {first_row} to 55", late_corners(first_row, orientations // 2 - 1)))
 
     corner_words = []
     index_words = []
@@ -156,10 +181,10 @@ def main():
         solved = [fit.ox, fit.oy, fit.ax, fit.ay, fit.bx, fit.by, fit.u, fit.v, fit.polarity] if ok else [0] * 9
         fit_words.extend([int(ok)] + solved + [fit.n, PIXEL_THRESHOLD, PITCH, fit.anchor_orientation,
                                                 fit.indexed, 0])
-        indexed_compares, pending_compares = search_lengths(corners, fit, orientations)
+        indexed_compares, pending_compares, from_pending = search_lengths(corners, fit, orientations)
         lines.append(f"// frame {len(lines)}: {name}, {len(corners)} corners, {fit.indexed} indexed, n {fit.n}, "
                      f"{'fit passes' if ok else 'fit fails'}, {indexed_compares} indexed and "
-                     f"{pending_compares} pending entries compared")
+                     f"{pending_compares} pending entries compared, {from_pending} indexed from the pending store")
 
     output = arguments.output
     os.makedirs(output, exist_ok=True)
