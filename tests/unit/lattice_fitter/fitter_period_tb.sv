@@ -223,14 +223,15 @@ module fitter_period_tb;
   // CORNER STREAM
   // A corner of map row py is offered once the sweep has written row py + 1
   // and is held until the fitter takes it; the end token comes after the
-  // peak finder's tail. The peak finder's divider takes seven cycles a
-  // corner, so 784 corners could not leave it within the period. The bench
-  // offers them as fast as the handshake takes them, to judge the fitter
-  // alone.
+  // peak finder's tail. The bench offers a row's corners as fast as the
+  // handshake takes them, faster than the peak finder sends them, to judge
+  // the fitter alone.
   longint frame_started;
+  longint corner_taken;
   longint end_taken;
   int     worst_end;
   int     worst_period;
+  int     worst_corner;
 
   task automatic offer(input logic [31:0] word, input bit last, input int release_cycle);
     while (cycle - frame_started < longint'(release_cycle)) @(negedge clk);
@@ -249,6 +250,8 @@ module fitter_period_tb;
     end
     if (last) begin
       end_taken = cycle;
+    end else begin
+      corner_taken = cycle;
     end
     @(negedge clk);
     corner_valid = 1'b0;
@@ -269,14 +272,16 @@ module fitter_period_tb;
 
   // The start that frame control would give once the end token is taken.
   task automatic next_start(input int f);
+    int corner_cycles;
     int end_cycles;
     int period;
     while (!bank_free) @(negedge clk);
     @(negedge clk);
-    end_cycles = int'(end_taken - frame_started);
-    period     = int'(cycle - frame_started);
-    $display("frame %0d: %0d corners, end token taken after %0d cycles, next start after %0d", f, PERIOD_COUNT[f],
-             end_cycles, period);
+    corner_cycles = int'(corner_taken - frame_started);
+    end_cycles    = int'(end_taken - frame_started);
+    period        = int'(cycle - frame_started);
+    $display("frame %0d: %0d corners, last corner taken after %0d cycles, end token after %0d, next start after %0d",
+             f, PERIOD_COUNT[f], corner_cycles, end_cycles, period);
     if (end_cycles > END_TOKEN_LIMIT) begin
       $display("BENCH FAIL frame %0d: end token taken %0d cycles after the frame start, more than %0d", f,
                end_cycles, END_TOKEN_LIMIT);
@@ -288,6 +293,7 @@ module fitter_period_tb;
     end
     worst_end    = (end_cycles > worst_end) ? end_cycles : worst_end;
     worst_period = (period > worst_period) ? period : worst_period;
+    worst_corner = (corner_cycles > worst_corner) ? corner_cycles : worst_corner;
   endtask
 
   // SEQUENCE
@@ -297,6 +303,7 @@ module fitter_period_tb;
     collecting            = 0;
     worst_end             = 0;
     worst_period          = 0;
+    worst_corner          = 0;
     reset                 = 1'b1;
     frame_start           = 1'b0;
     frame_buffer          = 1'b0;
@@ -339,6 +346,7 @@ module fitter_period_tb;
     end
     while ((fits_checked < PERIOD_FRAMES) && (cycle - end_taken < 4 * PERIOD_LIMIT)) @(negedge clk);
 
+    $display("FIGURE fitter_last_corner_cycles %0d", worst_corner);
     $display("FIGURE fitter_end_token_cycles %0d", worst_end);
     $display("FIGURE fitter_frame_period_cycles %0d", worst_period);
     if ((fits_checked != PERIOD_FRAMES) || (errors != 0)) begin
