@@ -142,6 +142,8 @@ module peak_finder_tb;
   // REFERENCE
   logic [31:0] expected_words [$];
   logic [31:0] expected_signature;
+  int          expected_dx [$];
+  int          expected_dy [$];
 
   function automatic logic [31:0] crc_word(input logic [31:0] crc, input logic [31:0] data);
     for (int i = 31; i >= 0; i--) begin
@@ -165,12 +167,14 @@ module peak_finder_tb;
 
   task automatic build_reference(input int threshold);
     expected_words.delete();
+    expected_dx.delete();
+    expected_dy.delete();
     expected_signature = 32'hFFFF_FFFF;
     for (int py = 1; py < POSITIONS - 1; py++) begin
       for (int px = 1; px < POSITIONS - 1; px++) begin
         int          s;
-        int          cx;
-        int          cy;
+        int          dx;
+        int          dy;
         logic [31:0] word;
         s = score(py, px);
         if (s < threshold) continue;
@@ -178,10 +182,12 @@ module peak_finder_tb;
               && s > score(py, px - 1))) continue;
         if (!(s >= score(py, px + 1) && s >= score(py + 1, px - 1) && s >= score(py + 1, px)
               && s >= score(py + 1, px + 1))) continue;
-        cx   = 32 * (px + 4) + step(s, score(py, px - 1), score(py, px + 1));
-        cy   = 32 * (py + 4) + step(s, score(py - 1, px), score(py + 1, px));
-        word = {5'd0, 11'(cx), 11'(cy), map[py][px][4:0]};
+        dx   = step(s, score(py, px - 1), score(py, px + 1));
+        dy   = step(s, score(py - 1, px), score(py + 1, px));
+        word = {5'd0, 11'(32 * (px + 4) + dx), 11'(32 * (py + 4) + dy), map[py][px][4:0]};
         expected_words.push_back(word);
+        expected_dx.push_back(dx);
+        expected_dy.push_back(dy);
         expected_signature = crc_word(expected_signature, word);
       end
     end
@@ -515,6 +521,159 @@ module peak_finder_tb;
     end
   endtask
 
+  // SUB-PIXEL LIMITS
+  // A step of +16 comes only where the right or lower neighbour equals the
+  // centre. The maps below give -15 and +15 with one neighbour a point below
+  // the centre and the other at least 31 below it.
+  localparam int STEP_VALUES [4] = '{16, -15, 0, 15};
+
+  int step_checks;
+
+  // Corners on every odd position. Along each row the corners take dx of
+  // +16, -15, 0 and +15 in turn, and down each column dy alike, so that every
+  // pair of the two comes 49 times. Their scores are base, base + 1, base and
+  // base on each axis, and one low value serves the neighbours between the
+  // -15, 0 and +15 corners of a group.
+  task automatic fill_steps_dense(output int corners);
+    int base;
+    base = PATTERN_THRESHOLD + ($urandom % (2045 - PATTERN_THRESHOLD + 1));
+    for (int py = 0; py < POSITIONS; py++) begin
+      for (int px = 0; px < POSITIONS; px++) begin
+        map[py][px] = {11'($urandom % base), 5'($urandom)};
+      end
+    end
+    for (int row = 0; row < 28; row++) begin
+      for (int column = 0; column < 28; column++) begin
+        map[2 * row + 1][2 * column + 1][15:5] = 11'(base + int'(column % 4 == 1) + int'(row % 4 == 1));
+      end
+    end
+
+    for (int line = 0; line < 28; line++) begin
+      int low_row;
+      int low_column;
+      for (int n = 0; n < 28; n++) begin
+        int centre_row;
+        int centre_column;
+        if (n % 4 == 0) begin
+          low_row    = $urandom % (base - 30);
+          low_column = $urandom % (base - 30);
+        end
+        centre_row    = score(2 * line + 1, 2 * n + 1);
+        centre_column = score(2 * n + 1, 2 * line + 1);
+        case (n % 4)
+          0: begin
+            map[2 * line + 1][2 * n + 2][15:5] = 11'(centre_row);
+            map[2 * n + 2][2 * line + 1][15:5] = 11'(centre_column);
+          end
+          3: begin
+            map[2 * line + 1][2 * n + 2][15:5] = 11'(centre_row - 1);
+            map[2 * n + 2][2 * line + 1][15:5] = 11'(centre_column - 1);
+          end
+          default: begin
+            map[2 * line + 1][2 * n + 2][15:5] = 11'(low_row);
+            map[2 * n + 2][2 * line + 1][15:5] = 11'(low_column);
+          end
+        endcase
+      end
+    end
+    corners = 28 * 28;
+  endtask
+
+  // Corners six positions apart with their own neighbourhoods, each with one
+  // of the sixteen pairs of dx and dy, on scores from the threshold to 2047.
+  task automatic fill_steps_sparse(output int corners);
+    corners = 0;
+    for (int py = 0; py < POSITIONS; py++) begin
+      for (int px = 0; px < POSITIONS; px++) begin
+        map[py][px] = {11'($urandom % PATTERN_THRESHOLD), 5'($urandom)};
+      end
+    end
+    for (int py = 3; py < POSITIONS - 2; py += 6) begin
+      for (int px = 3; px < POSITIONS - 2; px += 6) begin
+        int s;
+        int minus_side [2];
+        int plus_side [2];
+        case (corners)
+          0:       s = 2047;
+          1:       s = PATTERN_THRESHOLD;
+          default: s = PATTERN_THRESHOLD + ($urandom % (2048 - PATTERN_THRESHOLD));
+        endcase
+        for (int axis = 0; axis < 2; axis++) begin
+          case (STEP_VALUES[(axis == 0) ? corners % 4 : (corners / 4) % 4])
+            16: begin
+              minus_side[axis] = $urandom % s;
+              plus_side[axis]  = s;
+            end
+            -15: begin
+              minus_side[axis] = s - 1;
+              plus_side[axis]  = $urandom % (s - 30);
+            end
+            0: begin
+              minus_side[axis] = $urandom % s;
+              plus_side[axis]  = minus_side[axis];
+            end
+            default: begin
+              minus_side[axis] = $urandom % (s - 30);
+              plus_side[axis]  = s - 1;
+            end
+          endcase
+        end
+        for (int y = py - 1; y <= py + 1; y++) begin
+          for (int x = px - 1; x <= px + 1; x++) begin
+            map[y][x][15:5] = 11'($urandom % s);
+          end
+        end
+        map[py][px][15:5]     = 11'(s);
+        map[py][px - 1][15:5] = 11'(minus_side[0]);
+        map[py][px + 1][15:5] = 11'(plus_side[0]);
+        map[py - 1][px][15:5] = 11'(minus_side[1]);
+        map[py + 1][px][15:5] = 11'(plus_side[1]);
+        corners++;
+      end
+    end
+  endtask
+
+  // Counts the limit steps of the corners that came as the reference has
+  // them, and fails where one of them never came.
+  task automatic check_steps(input string label);
+    int seen_x [4];
+    int seen_y [4];
+    seen_x = '{default: 0};
+    seen_y = '{default: 0};
+    for (int n = 0; n < received_words.size() && n < expected_words.size(); n++) begin
+      if (received_words[n] != expected_words[n]) continue;
+      for (int v = 0; v < 4; v++) begin
+        seen_x[v] += int'(expected_dx[n] == STEP_VALUES[v]);
+        seen_y[v] += int'(expected_dy[n] == STEP_VALUES[v]);
+      end
+    end
+    for (int v = 0; v < 4; v++) begin
+      if (seen_x[v] == 0) begin
+        fail($sformatf("%s: no corner with dx %0d came as the reference has it", label, STEP_VALUES[v]));
+      end
+      if (seen_y[v] == 0) begin
+        fail($sformatf("%s: no corner with dy %0d came as the reference has it", label, STEP_VALUES[v]));
+      end
+    end
+    $display("frame %s: dx +16 %0d, -15 %0d, 0 %0d, +15 %0d; dy +16 %0d, -15 %0d, 0 %0d, +15 %0d", label,
+             seen_x[0], seen_x[1], seen_x[2], seen_x[3], seen_y[0], seen_y[1], seen_y[2], seen_y[3]);
+    step_checks = step_checks + 1;
+  endtask
+
+  task automatic run_steps(input string label, input bit dense);
+    int corners;
+    if (dense) begin
+      fill_steps_dense(corners);
+    end else begin
+      fill_steps_sparse(corners);
+    end
+    run_frame(label, PATTERN_THRESHOLD);
+    if (expected_words.size() != corners) begin
+      fail($sformatf("%s: bench reference has %0d corners, the map %0d", label, expected_words.size(), corners));
+    end
+    check_steps(label);
+  endtask
+
   // MODEL CASES
   logic [15:0] case_maps [CASE_COUNT * ENTRIES];
   logic [31:0] case_corners [8192];
@@ -563,6 +722,7 @@ module peak_finder_tb;
     first_row_delay  = 1;
     timing_checked   = 1'b0;
     read_checks      = 0;
+    step_checks      = 0;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -620,6 +780,15 @@ module peak_finder_tb;
     fill_dense();
     run_frame("dense", 1);
 
+    // Sub-pixel limits with a fitter that always takes and one that takes
+    // half the time.
+    run_steps("steps, dense", 1'b1);
+    run_steps("steps, sparse", 1'b0);
+    ready_percent = 50;
+    run_steps("steps, dense, slow", 1'b1);
+    run_steps("steps, sparse, slow", 1'b0);
+    ready_percent = 100;
+
     // Densest corner patterns at the sweep's row rate, with a fitter that
     // always takes, against the frame period and the tail.
     row_gap_min     = ROW_CYCLES;
@@ -662,7 +831,8 @@ module peak_finder_tb;
     fill_random(2047);
     run_frame("after reset", 500);
 
-    $display("peak_finder_tb: %0d map read checks, %0d errors", read_checks, errors);
+    $display("peak_finder_tb: %0d map read checks, %0d frames of step checks, %0d errors", read_checks, step_checks,
+             errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end
