@@ -26,21 +26,25 @@ Each group of units has its own bench under ``tests/unit``: the front end
 (registers and resets, ingest and frame control, position output, three seeds each), the
 back end (log table builder, peak finder, bit sampler, window decoder), the
 correlator with its tiles and banks (four orientations, the model's count,
-and the model's cases) and the lattice fitter with its solver. Two of the
+and the model's cases) and the lattice fitter with its solver. Three of the
 checks load a unit as the frame schedule can:
 
 * Sampler: ingest writes a bank in every cycle (bank 0, each bank in turn,
   the bank being read) during sampling, with port 1 free or under the
   column reads, and the matrix must be right within the specification's 369
   cycles.
-* Fitter period: the corners of four uniform random frames and of a
-  constructed 784-corner frame, offered at the sweep's pace back to back,
-  must get the model's indices and fits, each end token within 4,998 cycles
-  of its frame start.
+* Fitter period: the corners of four uniform random frames, of a
+  constructed 784-corner frame and of three frames with 28 corners on each
+  odd map row from row 39, 29 or 45 down, which start the fitter late,
+  offered at the sweep's pace back to back, must get the model's indices and
+  fits, each end token within 4,998 cycles of its frame start.
 * Peak finder: maps at the densest corner spacing (784, 770 and 252
   corners), a map row every 64 cycles with the fitter always ready; each end
   token must come within 4,998 cycles of the frame start and within 120
-  cycles of the last map row.
+  cycles of the last map row. A dense and a sparse map whose corners take
+  sub-pixel steps of +16 (the right or lower neighbour equal to the centre),
+  -15, 0 and +15 on both axes must give the reference's corners, each of the
+  four values at least once.
 
 ``make unit`` runs each bench in the four-state simulator from three start
 states: every register unknown, as a netlist starts; every register at zero;
