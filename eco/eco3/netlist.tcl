@@ -8,23 +8,73 @@ set gate [[ord::get_db_block] findInst u_control_registers.u_error_count_gate.u_
 if {$gate eq "NULL"} { error "no error count gate" }
 
 # The gate's enable is an OR3 of the discarded frame, the reset and the
-# failed word, and the rise's upper bit reaches the adder as its inverse, a NAND2 of
-# the first two. These cells are small and stand beside the count, 60 um and
-# more from any spare, so their outputs are replaced rather than extended.
+# failed word, in whatever pin order synthesis chose, and the rise's upper bit
+# reaches the adder as its inverse, a NAND2 of the discarded frame and the
+# failed word. Repair may have put buffers or inverter pairs between these
+# cells, so each signal is known by the cell that drives it through them.
+# These cells are small and stand beside the count, 60 um and more from any
+# spare, so their outputs are replaced rather than extended.
+proc signal_origin {net} {
+    set inverted 0
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return [list [$net getName] $inverted] }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(buf|clkbuf)_} $master]} {
+            set net [pin_net $inst A]
+        } elseif {[regexp {__(inv|clkinv)_} $master]} {
+            set inverted [expr {!$inverted}]
+            set net [pin_net $inst A]
+        } else {
+            return [list [$net getName] $inverted]
+        }
+    }
+}
+
 set enable_or [[[$gate findITerm GATE] getNet] getFirstOutput]
 set enable_or [$enable_or getInst]
 if {[[$enable_or getMaster] getName] ne "sky130_fd_sc_hd__or3_1"} { error "the count's enable is no OR3" }
-set discarded [pin_net $enable_or A]
-set reset_term [pin_net $enable_or B]
-set failed [pin_net $enable_or C]
+set failed_origin [signal_origin [pin_net [register u_position_output.word_failed] Q]]
+set others {}
+foreach pin {A B C} {
+    set net [pin_net $enable_or $pin]
+    if {[signal_origin $net] eq $failed_origin} {
+        set failed $net
+    } else {
+        lappend others $net
+    }
+}
+if {![info exists failed] || [llength $others] != 2} { error "no OR3 input of the count's enable is the failed word" }
 set upper_low ""
-foreach iterm [$discarded getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__nand2_1" && [pin_net $inst B] eq $failed} {
-        set upper_low [pin_net $inst Y]
+foreach candidate $others {
+    set origin [signal_origin $candidate]
+    foreach iterm [$candidate getITerms] {
+        set inst [$iterm getInst]
+        if {![string match sky130_fd_sc_hd__nand2_* [[$inst getMaster] getName]]} continue
+        set pair [list [signal_origin [pin_net $inst A]] [signal_origin [pin_net $inst B]]]
+        if {$pair in [list [list $origin $failed_origin] [list $failed_origin $origin]]} {
+            set discarded $candidate
+            set upper_low [pin_net $inst Y]
+        }
+    }
+}
+if {$upper_low eq ""} {
+    # The NAND2 may hang on a buffered copy of the discarded frame.
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sky130_fd_sc_hd__nand2_* [[$inst getMaster] getName]]} continue
+        set pair [list [signal_origin [pin_net $inst A]] [signal_origin [pin_net $inst B]]]
+        foreach candidate $others {
+            set origin [signal_origin $candidate]
+            if {$pair in [list [list $origin $failed_origin] [list $failed_origin $origin]]} {
+                set discarded $candidate
+                set upper_low [pin_net $inst Y]
+            }
+        }
     }
 }
 if {$upper_low eq ""} { error "no NAND2 of the discarded frame and the failed word" }
+set reset_term [lindex [lsearch -all -inline -not -exact $others $discarded] 0]
 
 # SATURATION
 # The nearer AND4 takes count[3:1], whose bit 3 broke the slew limit over the
@@ -50,7 +100,17 @@ lappend report_nets revc_upper_low revc_enable
 
 # READ-BACK
 # INFO's revision code gains bit 3. The read register stands about 170 um from
-# the select register, so a spare buffer beside the select drives the way.
-use sky130_fd_sc_hd__buf_2 $info_select [list A [pin_net $info_select Q] X revc_info_select]
-use sky130_fd_sc_hd__or2_2 $read_revision [list A [pin_net $read_revision D] B revc_info_select X revc_read_data_11]
+# the select register, so a spare buffer beside the select drives the way, and
+# it takes over the revision bits of the two ECOs too, whose long wires would
+# otherwise load the select register beyond the slew limit. The OR2 is taken
+# beside the cell that drives the read register's D pin, which is small.
+set select_buffer [use sky130_fd_sc_hd__buf_2 $info_select [list A [pin_net $info_select Q] X revc_info_select]]
+foreach name {eco1_read_revision eco2_read_revision} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { error "no cell $name" }
+    reconnect $inst B revc_info_select
+}
+set read_data [pin_net $read_revision D]
+set read_driver [[$read_data getFirstOutput] getInst]
+use sky130_fd_sc_hd__or2_2 $read_driver [list A $read_data B revc_info_select X revc_read_data_11]
 reconnect $read_revision D revc_read_data_11

@@ -5,8 +5,11 @@
 # against 1.24 at 0.5, and placed slack came out no better. Below 0.5 the
 # back-end units between the log banks, at the band's east end, spread out
 # too. With the band at 800 um, 0.42 pushed logic south of the frame rows and
-# global routing failed with 1,602 nets across them.
-set place_density 0.42
+# global routing failed with 1,602 nets across them. The whole-store compare
+# of the lattice indexer added about 17,000 placed cells at the band's east
+# end; at 0.42 they spilled south of the F4 to F7 row and global routing
+# failed with 33,668 tracks over, and 0.46 keeps every cell in the band.
+set place_density 0.46
 # Sites kept free on either side of each tile cell. With fewer than three, the
 # tiles filled their part of the band to the density target, and their trees'
 # routes overflowed it. With four, logic was pushed south of the frame rows.
