@@ -50,13 +50,14 @@ checks load a unit as the frame schedule can:
 states: every register unknown, as a netlist starts; every register at zero;
 and random two-state values in the registers of the units under test, drawn
 from the bench's seed. A run passes when the simulator ends without error and
-the last verdict line of the bench is ``BENCH PASS``. Of the 57 runs, 51 pass
-on the RTL of commit 26d1e93 in 106 s at three runs side by side. The six runs
-of those two checks fail on the faults they were written for. Ingest on bank 0,
-or on the bank being read, holds the sampler until it stops (each bank in
-turn costs it nothing). The fitter takes its end tokens 8,162 to 9,218 cycles
-after the frame start on three of the random frames, and 38,413 cycles after
-it on the constructed one.
+the last verdict line of the bench is ``BENCH PASS``. All 57 runs pass on
+the mended RTL (commit 39a2989, 6 runs side by side). On the RTL of commit
+26d1e93 the three load checks failed every run on the faults they were
+written for: ingest on bank 0, or on the bank being read, held the sampler
+until it stopped; the fitter took its end tokens 8,162 to 9,218 cycles after
+the frame start on three of the random frames and 38,413 on the constructed
+one; and the peak finder ended the 784-corner map 6,486 cycles after its
+start, 2,827 after its last row.
 ``make unit-case`` runs the position output's bench on a copy whose
 ``word_failed`` follows a good fit instead of a failed one, which fails with
 2,450 errors. ``make lint`` lints the whole RTL with the
