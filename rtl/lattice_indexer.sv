@@ -200,12 +200,16 @@ module lattice_indexer #(
     end
   endfunction
 
-  // The bounds load only with a probe, on their own gated clock.
+  // The bounds load only with a probe, on their own gated clock. This gate,
+  // the boxes', the store's and the pending slots' leave the core reset out
+  // of their enables, unlike the block's other gates, because no register
+  // behind them has a reset or is read before it loads, and the reset reached
+  // them at the band's east end 0.26 ns late.
   logic bounds_clock;
 
   clock_gate u_bounds_gate (
       .clk        (clk),
-      .enable     (load_probe || reset),
+      .enable     (load_probe),
       .test_enable(scan_en),
       .gated_clk  (bounds_clock)
   );
@@ -269,7 +273,7 @@ module lattice_indexer #(
   clock_gate u_held_gate (
       .clk        (clk),
       .enable     ((state == SEARCH_INDEXED) || (state == PUSH_ARRIVAL) || (state == SEARCH_PENDING)
-                   || ((state == PUSH_PENDING) && index_ready) || reset),
+                   || ((state == PUSH_PENDING) && index_ready)),
       .test_enable(scan_en),
       .gated_clk  (held_clock)
   );
@@ -397,7 +401,7 @@ module lattice_indexer #(
 
   clock_gate u_store_gate (
       .clk        (clk),
-      .enable     (push || reset),
+      .enable     (push),
       .test_enable(scan_en),
       .gated_clk  (store_clock)
   );
@@ -439,7 +443,7 @@ module lattice_indexer #(
 
     clock_gate u_slot_gate (
         .clk        (clk),
-        .enable     (shift_up[k] || reset),
+        .enable     (shift_up[k]),
         .test_enable(scan_en),
         .gated_clk  (slot_clock)
     );
