@@ -28,6 +28,7 @@ module lattice_indexer #(
 );
 
   localparam int DEPTH = 32;
+  localparam int HALF  = 16;
 
   // Indices are held in 7 bits, exact to +-63. The peak finder keeps corners
   // at least one pixel apart, so a straight chain across the frame stays
@@ -53,10 +54,11 @@ module lattice_indexer #(
     WAITING,
     STEPS,
     ANCHOR,
-    SEARCH_INDEXED,
+    SEARCH_NEWER,
+    SEARCH_OLDER,
     PUSH_ARRIVAL,
-    PUSH_PENDING,
-    SEARCH_PENDING
+    RELOAD,
+    QUEUE
   } state_t;
 
   state_t state;
@@ -75,12 +77,21 @@ module lattice_indexer #(
   logic [DEPTH-1:0]       pending_valid;
   logic        [5:0]      queue_count;
 
+  // CORNERS
+  // A taken corner waits in the arrival until its search starts, and is
+  // then kept in the candidate for its push or its insertion.
+  logic        [10:0] arrival_x;
+  logic        [10:0] arrival_y;
+  logic               arrival_polarity;
+  logic               arrival_full;
+  logic        [10:0] candidate_x;
+  logic        [10:0] candidate_y;
+  logic               candidate_polarity;
+
   // PROBE
-  logic        [10:0] probe_x;
-  logic        [10:0] probe_y;
   logic signed [6:0]  probe_i;
   logic signed [6:0]  probe_j;
-  logic               probe_polarity;
+  logic               probe_polarity;  // folded polarity of the corner the bounds belong to
 
   // FRAME
   logic        frame_open;
@@ -229,29 +240,49 @@ module lattice_indexer #(
     high_y[3] <= bound(source_y, window_ax_high, 1'b0);
   end
 
-  // COMPARE
-  // Every entry of one store is compared with the probe in the same cycle,
-  // and the boxes that hold it are registered for the pushes that follow.
-  // Only an entry of opposite folded polarity can match, and the polarity of
-  // an indexed corner is the anchor's with the parity of i + j.
-  logic [3:0]            select_indexed;  // the bank compares the indexed store, else the pending store
-  logic [DEPTH-1:0]      taken;
-  logic [DEPTH-1:0]      indexed_live;
-  logic [DEPTH-1:0][3:0] hits;
-  logic [DEPTH-1:0][3:0] held;
-  logic                  any_hit;
 
-  for (genvar k = 0; k < DEPTH; k++) begin : bank
+  // COMPARE
+  // Half a store, 16 entries, is compared with the probe each cycle: the
+  // newer indexed half (entries 0 to 15), the older indexed half, the older
+  // pending half (slots 16 to 31) or the newer pending half. Only an entry of
+  // opposite folded polarity can match, and the polarity of an indexed
+  // corner is the anchor's with the parity of i + j.
+  localparam int NEWER_INDEXED = 0;
+  localparam int OLDER_INDEXED = 1;
+  localparam int OLDER_PENDING = 2;
+  localparam int NEWER_PENDING = 3;
+
+  logic [3:0]           operation;       // the half compared, one-hot, zero when none
+  logic [3:0]           operation_next;
+  logic [3:0][3:0]      bank_select;     // copies of operation, each for four bank entries
+  logic [DEPTH-1:0]     indexed_live;
+  logic [HALF-1:0][3:0] hits;
+  logic                 any_hit;
+
+  for (genvar k = 0; k < DEPTH; k++) begin : live
+    assign indexed_live[k] = 6'(k) < indexed_count;
+  end
+
+  for (genvar k = 0; k < HALF; k++) begin : bank
+    logic [3:0]  select;
     logic [10:0] entry_x;
     logic [10:0] entry_y;
+    logic        newer_parity;
+    logic        older_parity;
     logic        eligible;
 
-    assign entry_x         = select_indexed[k/8] ? indexed_x[k] : pending_x[k];
-    assign entry_y         = select_indexed[k/8] ? indexed_y[k] : pending_y[k];
-    assign indexed_live[k] = 6'(k) < indexed_count;
-    assign eligible        = select_indexed[k/8]
-                           ? indexed_live[k] && (probe_polarity != (anchor_polarity ^ indexed_i[k][0] ^ indexed_j[k][0]))
-                           : pending_valid[k] && (probe_polarity != pending_polarity[k]);
+    assign select  = bank_select[k/4];
+    assign entry_x = ({11{select[NEWER_INDEXED]}} & indexed_x[k]) | ({11{select[OLDER_INDEXED]}} & indexed_x[k+HALF])
+                   | ({11{select[OLDER_PENDING]}} & pending_x[k+HALF]) | ({11{select[NEWER_PENDING]}} & pending_x[k]);
+    assign entry_y = ({11{select[NEWER_INDEXED]}} & indexed_y[k]) | ({11{select[OLDER_INDEXED]}} & indexed_y[k+HALF])
+                   | ({11{select[OLDER_PENDING]}} & pending_y[k+HALF]) | ({11{select[NEWER_PENDING]}} & pending_y[k]);
+
+    assign newer_parity = anchor_polarity ^ indexed_i[k][0] ^ indexed_j[k][0];
+    assign older_parity = anchor_polarity ^ indexed_i[k+HALF][0] ^ indexed_j[k+HALF][0];
+    assign eligible     = (select[NEWER_INDEXED] && indexed_live[k] && (probe_polarity != newer_parity))
+                        || (select[OLDER_INDEXED] && indexed_live[k+HALF] && (probe_polarity != older_parity))
+                        || (select[OLDER_PENDING] && pending_valid[k+HALF] && (probe_polarity != pending_polarity[k+HALF]))
+                        || (select[NEWER_PENDING] && pending_valid[k] && (probe_polarity != pending_polarity[k]));
 
     for (genvar s = 0; s < 4; s++) begin : boxes
       assign hits[k][s] = eligible && (entry_x >= low_x[s]) && (entry_x <= high_x[s])
@@ -261,27 +292,46 @@ module lattice_indexer #(
 
   assign any_hit = |hits;
 
-  // The held boxes load in the compare cycles and the pushes, on their own
-  // gated clock. While matches are pushed they only lose the slot pushed, so
-  // the bank is free and the next probe can already be loaded.
+  // HELD BOXES
+  // Each half keeps its boxes in its own 16 entries of held. The newer
+  // indexed half clears the older one, so the newest match is always the
+  // lowest held entry. A corner's older pending half is compared first, and
+  // its matches are pushed while the newer half is compared.
+  logic [DEPTH-1:0][3:0] held;
+  logic [DEPTH-1:0][3:0] held_next;
+  logic [DEPTH-1:0]      taken;
+  logic                  clear_held;  // the arrival's own boxes, once it is pushed
+
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      held_next[k] = (clear_held || taken[k]) ? 4'd0 : held[k];
+    end
+    for (int k = 0; k < HALF; k++) begin
+      if (operation[NEWER_INDEXED]) begin
+        held_next[k]      = hits[k];
+        held_next[k+HALF] = 4'd0;
+      end
+      if (operation[OLDER_INDEXED] || operation[OLDER_PENDING]) begin
+        held_next[k+HALF] = hits[k];
+      end
+      if (operation[NEWER_PENDING]) begin
+        held_next[k] = hits[k];
+      end
+    end
+  end
+
+  // Held loads in the compares, pushes and clears, on its own gated clock.
   logic held_clock;
 
   clock_gate u_held_gate (
       .clk        (clk),
-      .enable     ((state == SEARCH_INDEXED) || (state == PUSH_ARRIVAL) || (state == SEARCH_PENDING)
-                   || ((state == PUSH_PENDING) && index_ready) || reset),
+      .enable     ((operation != 4'd0) || (state == QUEUE) || clear_held),
       .test_enable(scan_en),
       .gated_clk  (held_clock)
   );
 
   always_ff @(posedge held_clock) begin
-    if (state == PUSH_PENDING) begin
-      for (int k = 0; k < DEPTH; k++) begin
-        held[k] <= taken[k] ? 4'd0 : held[k];
-      end
-    end else begin
-      held <= hits;
-    end
+    held <= held_next;
   end
 
   // SELECTION
@@ -292,7 +342,7 @@ module lattice_indexer #(
   logic [DEPTH-1:0]  held_any;
   logic [DEPTH-1:0]  newest;   // the lowest held entry
   logic [DEPTH-1:0]  oldest;   // the highest held slot
-  logic              more;     // a held slot below the oldest
+  logic              held_left;  // held slots other than the one pushed
   logic [3:0]        picked_indexed;
   logic [3:0]        picked_pending;
   logic [10:0]       chosen_x;
@@ -310,7 +360,7 @@ module lattice_indexer #(
     end
   end
 
-  assign more = (held_any & ~oldest) != '0;
+  assign held_left = (held_any & ~taken) != '0;
 
   always_comb begin
     picked_indexed = '0;
@@ -352,25 +402,26 @@ module lattice_indexer #(
   logic signed [6:0] source_j;
 
   assign push_anchor  = (state == ANCHOR) && index_ready;
-  assign push_arrival = (state == PUSH_ARRIVAL) && index_ready;
-  assign push_pending = (state == PUSH_PENDING) && index_ready;
+  assign push_arrival = ((state == PUSH_ARRIVAL) || (state == RELOAD)) && index_ready;
+  assign push_pending = (state == QUEUE) && (held_any != '0) && index_ready;
   assign push         = push_anchor || push_arrival || push_pending;
 
   assign read_position = 5'(queue_count - 6'd1);
-  assign picked        = (state == PUSH_PENDING) ? picked_pending : picked_indexed;
-  assign tried         = (state == PUSH_PENDING) ? {picked[2], picked[3], picked[0], picked[1]} : picked;
+  assign picked        = (state == QUEUE) ? picked_pending : picked_indexed;
+  assign tried         = (state == QUEUE) ? {picked[2], picked[3], picked[0], picked[1]} : picked;
 
-  assign base_i = (state == PUSH_PENDING) ? source_i : arrival_i;
-  assign base_j = (state == PUSH_PENDING) ? source_j : arrival_j;
+  assign base_i = (state == QUEUE) ? source_i : arrival_i;
+  assign base_j = (state == QUEUE) ? source_j : arrival_j;
   assign step_i = tried[0] ? 7'sd1 : (tried[1] ? -7'sd1 : 7'sd0);
   assign step_j = (tried[0] || tried[1]) ? 7'sd0 : (tried[2] ? 7'sd1 : -7'sd1);
 
   assign index_valid = push;
-  assign index_x     = (state == PUSH_PENDING) ? chosen_x : probe_x;
-  assign index_y     = (state == PUSH_PENDING) ? chosen_y : probe_y;
+  assign index_x     = (state == ANCHOR) ? arrival_x : ((state == QUEUE) ? chosen_x : candidate_x);
+  assign index_y     = (state == ANCHOR) ? arrival_y : ((state == QUEUE) ? chosen_y : candidate_y);
   assign index_i     = (state == ANCHOR) ? 7'sd0 : base_i + step_i;
   assign index_j     = (state == ANCHOR) ? 7'sd0 : base_j + step_j;
   assign taken       = push_pending ? oldest : '0;
+  assign clear_held  = reset || push_arrival;
 
   // STORE WRITES
   // The indexed store only shifts, on its own gated clock, so it needs no
@@ -428,9 +479,9 @@ module lattice_indexer #(
 
     if (k == 0) begin : newest
       always_ff @(posedge slot_clock) begin
-        slot_x        <= probe_x;
-        slot_y        <= probe_y;
-        slot_polarity <= probe_polarity;
+        slot_x        <= candidate_x;
+        slot_y        <= candidate_y;
+        slot_polarity <= candidate_polarity;
       end
     end else begin : older
       always_ff @(posedge slot_clock) begin
@@ -462,34 +513,83 @@ module lattice_indexer #(
   end
 
   // CONTROL
-  // The store select is registered in four copies, one for each eight
-  // entries, because a single flop would drive all 704 multiplexers of the
+  // The operation is registered in four copies, one for each four bank
+  // entries, because a single flop would drive all 704 AND-OR terms of the
   // bank. An arrival without a match goes to the pending store in the cycle
   // after its search, so that the insertion does not wait on the compare.
-  // The oldest queued corner is loaded as the next probe while the current
-  // one is compared, whatever the compare finds, because the matches of the
-  // current probe queue behind it. It is compared once those matches have
-  // left the pending store.
-  logic pending_left;  // pending slots other than the one pushed
-  logic probe_next;    // the probe is a queued corner not yet compared
-  logic load_queued;
-  logic load_pushed;
-  logic search_next;
-  logic insert_due;
+  //
+  // The next corner is taken into the arrival while the current one is
+  // searched, and its bounds are loaded in the last compare that can end the
+  // current work: the older indexed half, or any pending half after which no
+  // probe waits. Work that goes on loads other bounds, and the arrival's are
+  // loaded again at the next such compare. A match in the older indexed half
+  // therefore reloads the candidate's bounds while it is pushed.
+  //
+  // A probe is the oldest queued corner, loaded while the last probe's newer
+  // half is compared, or else the first pending match pushed. It is compared
+  // once the matches before it have left the pending store.
+  logic       probe_ready;     // the bounds hold an indexed corner still to be compared
+  logic       newer_due;       // the probe's newer pending half is compared next
+  logic       bounds_arrival;  // the bounds belong to the arrival
+  logic       insert_due;
+  logic       pending_left;    // pending slots other than the one pushed
+  logic       dropped;         // the queue is dropped
+  logic       taking;          // a corner other than the anchor goes to the arrival
+  logic       arrival_free;
+  logic       arrival_full_next;
+  logic       frame_open_next;
+  logic       load_arrival;
+  logic       load_reload;
+  logic       load_queued;
+  logic       load_pushed;
+  logic       loads_other;
+  logic       probe_start;     // the probe's older half is compared now
+  logic       probe_ready_next;
+  logic       newer_due_next;
+  logic [5:0] queue_count_next;
+  logic       held_after;      // matches left for the next cycle
+  logic       work_left;
+  logic       end_due;         // the end token is taken and the frame's work goes on
 
   assign pending_left = (pending_valid & ~taken) != '0;
-  assign load_queued  = (state == SEARCH_PENDING) && (queue_count != 6'd0);
-  assign load_pushed  = push_pending && !probe_next;
-  assign search_next  = ((state == WAITING) && take_corner && !corner_end && !anchor_wanted)
-                      || ((state == PUSH_ARRIVAL) && !index_ready);
+  assign taking       = take_corner && !corner_end && !anchor_wanted;
   assign insert       = insert_due;
+
+  assign load_reload = (state == RELOAD);
+  assign load_queued = (state == QUEUE) && operation[NEWER_PENDING] && (queue_count != 6'd0);
+  assign load_pushed = push_pending && !probe_ready && (queue_count == 6'd0) && pending_left;
+  assign loads_other = load_reload || load_queued || load_pushed;
+  assign probe_start = (state == QUEUE) && operation[OLDER_PENDING];
+
+  // The bounds are free when the next cycle compares nothing with them.
+  assign dropped      = push_pending && !pending_left;
+  assign arrival_free = (state == WAITING) || (state == SEARCH_OLDER)
+                      || ((state == QUEUE) && (!probe_ready || dropped) && !probe_start && !loads_other);
+  assign load_arrival = arrival_free && !bounds_arrival && (arrival_full || taking);
+
+  // With the pending store empty after a push, the queue can match nothing
+  // and is dropped.
+  always_comb begin
+    probe_ready_next = loads_other || (probe_ready && !probe_start);
+    newer_due_next   = probe_start || ((state == PUSH_ARRIVAL) && push_arrival);
+    queue_count_next = queue_count + 6'(push_pending && !load_pushed) - 6'(load_queued);
+    if (dropped) begin
+      probe_ready_next = 1'b0;
+      queue_count_next = '0;
+    end
+  end
+
+  assign held_after = (held_left && !clear_held) || any_hit;
+  assign work_left  = held_after || probe_ready_next || newer_due_next || (queue_count_next != 6'd0);
 
   always_comb begin
     state_next = state;
     case (state)
       WAITING: begin
         if (take_corner && !corner_end) begin
-          state_next = anchor_wanted ? STEPS : SEARCH_INDEXED;
+          state_next = anchor_wanted ? STEPS : SEARCH_NEWER;
+        end else if (arrival_full) begin
+          state_next = SEARCH_NEWER;
         end
       end
       STEPS: begin
@@ -502,60 +602,93 @@ module lattice_indexer #(
           state_next = WAITING;
         end
       end
-      SEARCH_INDEXED: begin
-        state_next = any_hit ? PUSH_ARRIVAL : WAITING;
+      SEARCH_NEWER: begin
+        state_next = any_hit ? PUSH_ARRIVAL : SEARCH_OLDER;
       end
-      PUSH_ARRIVAL: begin
-        if (push_arrival) begin
-          state_next = any_hit ? PUSH_PENDING : WAITING;
+      SEARCH_OLDER: begin
+        if (any_hit) begin
+          state_next = RELOAD;
         end else begin
-          state_next = SEARCH_INDEXED;
+          state_next = load_arrival ? SEARCH_NEWER : WAITING;
         end
       end
-      PUSH_PENDING: begin
-        if (push_pending && !more) begin
-          state_next = pending_left ? SEARCH_PENDING : WAITING;
+      PUSH_ARRIVAL, RELOAD: begin
+        if (push_arrival) begin
+          state_next = QUEUE;
         end
       end
       default: begin
-        if (any_hit) begin
-          state_next = PUSH_PENDING;
-        end else if (queue_count == 6'd0) begin
-          state_next = WAITING;
+        if (!work_left) begin
+          state_next = (bounds_arrival || load_arrival) ? SEARCH_NEWER : WAITING;
         end
       end
     endcase
   end
 
+  always_comb begin
+    operation_next = '0;
+    case (state_next)
+      SEARCH_NEWER: operation_next[NEWER_INDEXED] = 1'b1;
+      SEARCH_OLDER: operation_next[OLDER_INDEXED] = 1'b1;
+      PUSH_ARRIVAL: operation_next[OLDER_PENDING] = 1'b1;
+      QUEUE: begin
+        if (newer_due_next) begin
+          operation_next[NEWER_PENDING] = 1'b1;
+        end else if (probe_ready_next && !held_after) begin
+          operation_next[OLDER_PENDING] = 1'b1;
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  assign frame_open_next   = frame_start || (frame_open && !(take_corner && corner_end));
+  assign arrival_full_next = !frame_start && ((take_corner && !corner_end)
+                                              || (arrival_full && (state != SEARCH_NEWER) && !push_anchor));
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       state          <= WAITING;
-      select_indexed <= '0;
+      operation      <= '0;
+      bank_select    <= '0;
       frame_open     <= 1'b0;
       anchor_wanted  <= 1'b0;
       corner_ready   <= 1'b0;
+      end_due        <= 1'b0;
       frame_indexed  <= 1'b0;
       indexed_count  <= '0;
       queue_count    <= '0;
-      probe_next     <= 1'b0;
+      arrival_full   <= 1'b0;
+      probe_ready    <= 1'b0;
+      newer_due      <= 1'b0;
+      bounds_arrival <= 1'b0;
       insert_due     <= 1'b0;
     end else begin
       state          <= state_next;
-      select_indexed <= {4{search_next}};
-      frame_indexed  <= take_corner && corner_end;
-      insert_due     <= (state == SEARCH_INDEXED) && !any_hit;
+      operation      <= operation_next;
+      bank_select    <= {4{operation_next}};
+      frame_open     <= frame_open_next;
+      corner_ready   <= frame_open_next && !arrival_full_next;
+      frame_indexed  <= (state == WAITING) && !arrival_full && (end_due || (take_corner && corner_end));
+      arrival_full   <= arrival_full_next;
+      probe_ready    <= probe_ready_next;
+      newer_due      <= newer_due_next;
+      bounds_arrival <= !frame_start && (load_arrival || (bounds_arrival && !loads_other && (state != SEARCH_NEWER)));
+      insert_due     <= (state == SEARCH_OLDER) && !any_hit;
 
       if (frame_start) begin
-        frame_open    <= 1'b1;
         anchor_wanted <= 1'b1;
       end else if (take_corner) begin
         anchor_wanted <= 1'b0;
-        if (corner_end) begin
-          frame_open <= 1'b0;
-        end
       end
 
-      corner_ready <= (state_next == WAITING) && (frame_start || (frame_open && !(take_corner && corner_end)));
+      // The frame counts as indexed only once its work is done, because the
+      // sums are copied and the next frame started after frame_indexed.
+      if (take_corner && corner_end && ((state != WAITING) || arrival_full)) begin
+        end_due <= 1'b1;
+      end else if (state == WAITING) begin
+        end_due <= 1'b0;
+      end
 
       if (frame_start) begin
         indexed_count <= '0;
@@ -564,22 +697,9 @@ module lattice_indexer #(
       end
 
       // The queue is the newest queue_count entries of the indexed store,
-      // because every corner pushed there is queued in the same order. The
-      // probe is not counted. With the pending store empty, the queue can
-      // match nothing and is dropped.
-      if (push_pending && !more && !pending_left) begin
-        queue_count <= '0;
-      end else if (push_pending && probe_next) begin
-        queue_count <= queue_count + 6'd1;
-      end else if (load_queued) begin
-        queue_count <= queue_count - 6'd1;
-      end
-
-      if (load_queued || load_pushed) begin
-        probe_next <= 1'b1;
-      end else if ((state == SEARCH_PENDING) || push_arrival) begin
-        probe_next <= 1'b0;
-      end
+      // because every corner pushed there while a probe waits is queued in
+      // the same order. The probe is not counted.
+      queue_count <= frame_start ? '0 : queue_count_next;
     end
   end
 
@@ -591,33 +711,65 @@ module lattice_indexer #(
   logic              folded;
   logic signed [6:0] queued_i;
   logic signed [6:0] queued_j;
+  logic              source_polarity;
 
   assign orientation_distance = (corner_orientation > {1'b0, orientation}) ? corner_orientation - {1'b0, orientation}
                               : {1'b0, orientation} - corner_orientation;
   assign folded = !anchor_wanted && ({orientation_distance, 1'b0} > 5'(ORIENTATIONS));
 
-  assign source_x   = (state == WAITING) ? corner_x : (load_pushed ? chosen_x : indexed_x[read_position]);
-  assign source_y   = (state == WAITING) ? corner_y : (load_pushed ? chosen_y : indexed_y[read_position]);
-  assign queued_i   = load_pushed ? index_i : indexed_i[read_position];
-  assign queued_j   = load_pushed ? index_j : indexed_j[read_position];
-  assign load_probe = (take_corner && (state == WAITING)) || load_queued || load_pushed;
+  always_comb begin
+    queued_i = index_i;
+    queued_j = index_j;
+    if (load_reload) begin
+      source_x        = candidate_x;
+      source_y        = candidate_y;
+      source_polarity = candidate_polarity;
+    end else if (load_pushed) begin
+      source_x        = chosen_x;
+      source_y        = chosen_y;
+      source_polarity = anchor_polarity ^ index_i[0] ^ index_j[0];
+    end else if (load_queued) begin
+      source_x        = indexed_x[read_position];
+      source_y        = indexed_y[read_position];
+      queued_i        = indexed_i[read_position];
+      queued_j        = indexed_j[read_position];
+      source_polarity = anchor_polarity ^ queued_i[0] ^ queued_j[0];
+    end else if (arrival_full) begin
+      source_x        = arrival_x;
+      source_y        = arrival_y;
+      source_polarity = arrival_polarity;
+    end else begin
+      source_x        = corner_x;
+      source_y        = corner_y;
+      source_polarity = corner_polarity ^ folded;
+    end
+  end
+
+  assign load_probe = load_arrival || loads_other;
+
+  always_ff @(posedge bounds_clock) begin
+    probe_polarity <= source_polarity;
+  end
 
   always_ff @(posedge clk) begin
-    if (take_corner && (state == WAITING)) begin
-      probe_x        <= corner_x;
-      probe_y        <= corner_y;
-      probe_polarity <= corner_polarity ^ folded;
-    end else if (load_queued || load_pushed) begin
-      probe_x        <= source_x;
-      probe_y        <= source_y;
-      probe_i        <= queued_i;
-      probe_j        <= queued_j;
-      probe_polarity <= anchor_polarity ^ queued_i[0] ^ queued_j[0];
+    if (take_corner && !corner_end) begin
+      arrival_x        <= corner_x;
+      arrival_y        <= corner_y;
+      arrival_polarity <= corner_polarity ^ folded;
+    end
+    if (state == SEARCH_NEWER) begin
+      candidate_x        <= arrival_x;
+      candidate_y        <= arrival_y;
+      candidate_polarity <= arrival_polarity;
+    end
+    if (loads_other) begin
+      probe_i <= queued_i;
+      probe_j <= queued_j;
     end
     if (push_arrival) begin
       source_i <= index_i;
       source_j <= index_j;
-    end else if (state == SEARCH_PENDING) begin
+    end else if (probe_start) begin
       source_i <= probe_i;
       source_j <= probe_j;
     end
@@ -629,7 +781,7 @@ module lattice_indexer #(
 
   // CHECKS
   frame_start_when_waiting : assert property (
-      @(posedge clk) disable iff (reset) frame_start |-> (state == WAITING) && !frame_open
+      @(posedge clk) disable iff (reset) frame_start |-> (state == WAITING) && !frame_open && !arrival_full && !end_due
   );
 
   corner_in_range : assert property (
@@ -653,19 +805,32 @@ module lattice_indexer #(
   );
 
   arrival_matches_stored_entry : assert property (
-      @(posedge clk) disable iff (reset) (state == PUSH_ARRIVAL) |-> (held != '0) && ((newest & ~indexed_live) == '0)
+      @(posedge clk) disable iff (reset)
+      ((state == PUSH_ARRIVAL) || (state == RELOAD)) |-> (held != '0) && ((newest & ~indexed_live) == '0)
   );
 
-  select_follows_state : assert property (
-      @(posedge clk) disable iff (reset) select_indexed == {4{state == SEARCH_INDEXED}}
+  select_follows_operation : assert property (
+      @(posedge clk) disable iff (reset) (bank_select == {4{operation}}) && ($countones(operation) <= 1)
   );
 
-  queue_empty_when_waiting : assert property (
-      @(posedge clk) disable iff (reset) (state == WAITING) |-> (queue_count == 6'd0)
+  idle_when_waiting : assert property (
+      @(posedge clk) disable iff (reset)
+      (state == WAITING) |-> (queue_count == 6'd0) && (held == '0) && !probe_ready && !newer_due && !bounds_arrival
+  );
+
+  // The newer pending half is compared only once the matches of its own
+  // slots have been pushed, so its boxes can be written over.
+  newer_half_free : assert property (
+      @(posedge clk) disable iff (reset) operation[NEWER_PENDING] |-> (held_any[HALF-1:0] == '0)
+  );
+
+  free_probe_with_empty_queue : assert property (
+      @(posedge clk) disable iff (reset)
+      ((state == QUEUE) && !probe_ready && !newer_due && !operation[OLDER_PENDING]) |-> (queue_count == 6'd0)
   );
 
   pending_push_of_valid_slot : assert property (
-      @(posedge clk) disable iff (reset) (state == PUSH_PENDING) |-> (held != '0) && ((oldest & ~pending_valid) == '0)
+      @(posedge clk) disable iff (reset) push_pending |-> ((oldest & ~pending_valid) == '0)
   );
 
 endmodule
