@@ -292,108 +292,131 @@ module lattice_indexer #(
 
   assign any_hit = |hits;
 
-  // HELD BOXES
-  // Each half keeps its boxes in its own 16 entries of held. The newer
-  // indexed half clears the older one, so the newest match is always the
-  // lowest held entry. A corner's older pending half is compared first, and
-  // its matches are pushed while the newer half is compared.
-  logic [DEPTH-1:0][3:0] held;
-  logic [DEPTH-1:0][3:0] held_next;
-  logic [DEPTH-1:0]      taken;
-  logic                  clear_held;  // the arrival's own boxes, once it is pushed
+  // MATCHES
+  // The boxes are tried as the steps +a, -a, +b, -b. Against the pending
+  // store the probe is the indexed corner, so the offset is reversed and
+  // each step meets the box of its opposite. Each bank entry gives the first
+  // step it meets as a 2-bit code.
+  logic [HALF-1:0]      entry_hit;
+  logic [HALF-1:0][1:0] entry_step;
+  logic [HALF-1:0]      first_hit;  // the lowest bank entry with a match
+  logic [3:0]           first_position;
+  logic [1:0]           first_step;
 
   always_comb begin
-    for (int k = 0; k < DEPTH; k++) begin
-      held_next[k] = (clear_held || taken[k]) ? 4'd0 : held[k];
-    end
     for (int k = 0; k < HALF; k++) begin
-      if (operation[NEWER_INDEXED]) begin
-        held_next[k]      = hits[k];
-        held_next[k+HALF] = 4'd0;
-      end
-      if (operation[OLDER_INDEXED] || operation[OLDER_PENDING]) begin
-        held_next[k+HALF] = hits[k];
-      end
-      if (operation[NEWER_PENDING]) begin
-        held_next[k] = hits[k];
+      logic [3:0] tried;
+      tried         = operation[OLDER_PENDING] || operation[NEWER_PENDING]
+                    ? {hits[k][2], hits[k][3], hits[k][0], hits[k][1]} : hits[k];
+      entry_hit[k]  = tried != 4'd0;
+      entry_step[k] = tried[0] ? 2'd0 : (tried[1] ? 2'd1 : (tried[2] ? 2'd2 : 2'd3));
+    end
+    first_position = '0;
+    first_step     = '0;
+    for (int k = 0; k < HALF; k++) begin
+      first_hit[k] = entry_hit[k] && ((entry_hit & ((HALF'(1) << k) - HALF'(1))) == '0);
+      if (first_hit[k]) begin
+        first_position = first_position | 4'(k);
+        first_step     = first_step | entry_step[k];
       end
     end
   end
 
-  // Held loads in the compares, pushes and clears, on its own gated clock.
+  // The arrival's match is the lowest entry of the half that matched, entry
+  // 0 being the newest. Its position and step are registered in the compare,
+  // and its index is read through the queue's read port.
+  logic [4:0] match_position;
+  logic [1:0] match_step;
+
+  always_ff @(posedge clk) begin
+    if ((operation[NEWER_INDEXED] || operation[OLDER_INDEXED]) && any_hit) begin
+      match_position <= {operation[OLDER_INDEXED], first_position};
+      match_step     <= first_step;
+    end
+  end
+
+  // HELD MATCHES
+  // Each pending half keeps its matches in its own 16 slots of held. The
+  // older half is compared first, and its matches are pushed while the
+  // newer half is compared.
+  logic [DEPTH-1:0]      held;
+  logic [DEPTH-1:0][1:0] held_step;
+  logic [DEPTH-1:0]      taken;
+  logic                  pending_compare;
+
+  assign pending_compare = operation[OLDER_PENDING] || operation[NEWER_PENDING];
+
+  // Held loads in the pending compares and the pushes, on its own gated
+  // clock, and is cleared in reset.
   logic held_clock;
 
   clock_gate u_held_gate (
       .clk        (clk),
-      .enable     ((operation != 4'd0) || (state == QUEUE) || clear_held),
+      .enable     (pending_compare || (state == QUEUE) || reset),
       .test_enable(scan_en),
       .gated_clk  (held_clock)
   );
 
   always_ff @(posedge held_clock) begin
-    held <= held_next;
+    for (int k = 0; k < HALF; k++) begin
+      if (operation[NEWER_PENDING] || reset) begin
+        held[k] <= entry_hit[k] && !reset;
+      end else if (taken[k]) begin
+        held[k] <= 1'b0;
+      end
+      if (operation[OLDER_PENDING] || reset) begin
+        held[k+HALF] <= entry_hit[k] && !reset;
+      end else if (taken[k+HALF]) begin
+        held[k+HALF] <= 1'b0;
+      end
+      if (operation[NEWER_PENDING]) begin
+        held_step[k] <= entry_step[k];
+      end
+      if (operation[OLDER_PENDING]) begin
+        held_step[k+HALF] <= entry_step[k];
+      end
+    end
   end
 
   // SELECTION
-  // The indexed store gives its newest match, entry 0 being the newest. The
-  // pending store gives its matches oldest first, from the highest slot down.
-  // Both are picked as one-hot vectors, so that their data are selected by
-  // AND-OR without a decoder.
-  logic [DEPTH-1:0]  held_any;
-  logic [DEPTH-1:0]  newest;   // the lowest held entry
-  logic [DEPTH-1:0]  oldest;   // the highest held slot
-  logic              held_left;  // held slots other than the one pushed
-  logic [3:0]        picked_indexed;
-  logic [3:0]        picked_pending;
-  logic [10:0]       chosen_x;
-  logic [10:0]       chosen_y;
-  logic signed [6:0] arrival_i;
-  logic signed [6:0] arrival_j;
+  // The pending matches leave oldest first, from the highest slot down,
+  // picked as a one-hot vector so that their data are selected by AND-OR
+  // without a decoder.
+  logic [DEPTH-1:0] oldest;     // the highest held slot
+  logic             held_left;  // held slots other than the one pushed
+  logic [1:0]       chosen_step;
+  logic [10:0]      chosen_x;
+  logic [10:0]      chosen_y;
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      held_any[k] = held[k] != 4'd0;
-    end
-    for (int k = 0; k < DEPTH; k++) begin
-      newest[k] = held_any[k] && ((held_any & ((DEPTH'(1) << k) - DEPTH'(1))) == '0);
-      oldest[k] = held_any[k] && ((held_any >> k) == DEPTH'(1));
+      oldest[k] = held[k] && ((held >> k) == DEPTH'(1));
     end
   end
 
-  assign held_left = (held_any & ~taken) != '0;
+  assign held_left = (held & ~taken) != '0;
 
   always_comb begin
-    picked_indexed = '0;
-    picked_pending = '0;
-    chosen_x       = '0;
-    chosen_y       = '0;
-    arrival_i      = '0;
-    arrival_j      = '0;
+    chosen_step = '0;
+    chosen_x    = '0;
+    chosen_y    = '0;
     for (int k = 0; k < DEPTH; k++) begin
-      if (newest[k]) begin
-        picked_indexed = picked_indexed | held[k];
-        arrival_i      = arrival_i | indexed_i[k];
-        arrival_j      = arrival_j | indexed_j[k];
-      end
       if (oldest[k]) begin
-        picked_pending = picked_pending | held[k];
-        chosen_x       = chosen_x | pending_x[k];
-        chosen_y       = chosen_y | pending_y[k];
+        chosen_step = chosen_step | held_step[k];
+        chosen_x    = chosen_x | pending_x[k];
+        chosen_y    = chosen_y | pending_y[k];
       end
     end
   end
 
   // PUSHES
-  // Against the pending store the probe is the indexed corner, so the offset
-  // is reversed and each step meets the box of its opposite.
   logic              push_anchor;
   logic              push_arrival;
   logic              push_pending;
   logic              push;
   logic              insert;
-  logic [4:0]        read_position;  // the oldest queued corner
-  logic [3:0]        picked;
-  logic [3:0]        tried;
+  logic [4:0]        read_position;  // the oldest queued corner, else the arrival's match
+  logic [1:0]        step;
   logic signed [6:0] base_i;
   logic signed [6:0] base_j;
   logic signed [6:0] step_i;
@@ -403,17 +426,16 @@ module lattice_indexer #(
 
   assign push_anchor  = (state == ANCHOR) && index_ready;
   assign push_arrival = ((state == PUSH_ARRIVAL) || (state == RELOAD)) && index_ready;
-  assign push_pending = (state == QUEUE) && (held_any != '0) && index_ready;
+  assign push_pending = (state == QUEUE) && (held != '0) && index_ready;
   assign push         = push_anchor || push_arrival || push_pending;
 
-  assign read_position = 5'(queue_count - 6'd1);
-  assign picked        = (state == QUEUE) ? picked_pending : picked_indexed;
-  assign tried         = (state == QUEUE) ? {picked[2], picked[3], picked[0], picked[1]} : picked;
+  assign read_position = (state == QUEUE) ? 5'(queue_count - 6'd1) : match_position;
+  assign step          = (state == QUEUE) ? chosen_step : match_step;
 
-  assign base_i = (state == QUEUE) ? source_i : arrival_i;
-  assign base_j = (state == QUEUE) ? source_j : arrival_j;
-  assign step_i = tried[0] ? 7'sd1 : (tried[1] ? -7'sd1 : 7'sd0);
-  assign step_j = (tried[0] || tried[1]) ? 7'sd0 : (tried[2] ? 7'sd1 : -7'sd1);
+  assign base_i = (state == QUEUE) ? source_i : indexed_i[read_position];
+  assign base_j = (state == QUEUE) ? source_j : indexed_j[read_position];
+  assign step_i = (step == 2'd0) ? 7'sd1 : ((step == 2'd1) ? -7'sd1 : 7'sd0);
+  assign step_j = (step == 2'd2) ? 7'sd1 : ((step == 2'd3) ? -7'sd1 : 7'sd0);
 
   assign index_valid = push;
   assign index_x     = (state == ANCHOR) ? arrival_x : ((state == QUEUE) ? chosen_x : candidate_x);
@@ -421,7 +443,6 @@ module lattice_indexer #(
   assign index_i     = (state == ANCHOR) ? 7'sd0 : base_i + step_i;
   assign index_j     = (state == ANCHOR) ? 7'sd0 : base_j + step_j;
   assign taken       = push_pending ? oldest : '0;
-  assign clear_held  = reset || push_arrival;
 
   // STORE WRITES
   // The indexed store only shifts, on its own gated clock, so it needs no
@@ -579,7 +600,7 @@ module lattice_indexer #(
     end
   end
 
-  assign held_after = (held_left && !clear_held) || any_hit;
+  assign held_after = held_left || (pending_compare && any_hit);
   assign work_left  = held_after || probe_ready_next || newer_due_next || (queue_count_next != 6'd0);
 
   always_comb begin
@@ -806,7 +827,7 @@ module lattice_indexer #(
 
   arrival_matches_stored_entry : assert property (
       @(posedge clk) disable iff (reset)
-      ((state == PUSH_ARRIVAL) || (state == RELOAD)) |-> (held != '0) && ((newest & ~indexed_live) == '0)
+      ((state == PUSH_ARRIVAL) || (state == RELOAD)) |-> indexed_live[match_position]
   );
 
   select_follows_operation : assert property (
@@ -821,7 +842,7 @@ module lattice_indexer #(
   // The newer pending half is compared only once the matches of its own
   // slots have been pushed, so its boxes can be written over.
   newer_half_free : assert property (
-      @(posedge clk) disable iff (reset) operation[NEWER_PENDING] |-> (held_any[HALF-1:0] == '0)
+      @(posedge clk) disable iff (reset) operation[NEWER_PENDING] |-> (held[HALF-1:0] == '0)
   );
 
   free_probe_with_empty_queue : assert property (
