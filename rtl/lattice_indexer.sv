@@ -325,14 +325,22 @@ module lattice_indexer #(
   // The arrival's match is the lowest entry of the half that matched, entry
   // 0 being the newest. Its position and step are registered in the compare,
   // and its index is read through the queue's read port.
+  // Both load in every indexed compare, on their own gated clock. A newer
+  // half that matches is never followed by the older half's compare.
   logic [4:0] match_position;
   logic [1:0] match_step;
+  logic       match_clock;
 
-  always_ff @(posedge clk) begin
-    if ((operation[NEWER_INDEXED] || operation[OLDER_INDEXED]) && any_hit) begin
-      match_position <= {operation[OLDER_INDEXED], first_position};
-      match_step     <= first_step;
-    end
+  clock_gate u_match_gate (
+      .clk        (clk),
+      .enable     (operation[NEWER_INDEXED] || operation[OLDER_INDEXED] || reset),
+      .test_enable(scan_en),
+      .gated_clk  (match_clock)
+  );
+
+  always_ff @(posedge match_clock) begin
+    match_position <= {operation[OLDER_INDEXED], first_position};
+    match_step     <= first_step;
   end
 
   // HELD MATCHES
@@ -772,17 +780,37 @@ module lattice_indexer #(
     probe_polarity <= source_polarity;
   end
 
+  // The arrival and the candidate load on their own gated clocks.
+  logic arrival_clock;
+  logic candidate_clock;
+
+  clock_gate u_arrival_gate (
+      .clk        (clk),
+      .enable     ((take_corner && !corner_end) || reset),
+      .test_enable(scan_en),
+      .gated_clk  (arrival_clock)
+  );
+
+  clock_gate u_candidate_gate (
+      .clk        (clk),
+      .enable     ((state == SEARCH_NEWER) || reset),
+      .test_enable(scan_en),
+      .gated_clk  (candidate_clock)
+  );
+
+  always_ff @(posedge arrival_clock) begin
+    arrival_x        <= corner_x;
+    arrival_y        <= corner_y;
+    arrival_polarity <= corner_polarity ^ folded;
+  end
+
+  always_ff @(posedge candidate_clock) begin
+    candidate_x        <= arrival_x;
+    candidate_y        <= arrival_y;
+    candidate_polarity <= arrival_polarity;
+  end
+
   always_ff @(posedge clk) begin
-    if (take_corner && !corner_end) begin
-      arrival_x        <= corner_x;
-      arrival_y        <= corner_y;
-      arrival_polarity <= corner_polarity ^ folded;
-    end
-    if (state == SEARCH_NEWER) begin
-      candidate_x        <= arrival_x;
-      candidate_y        <= arrival_y;
-      candidate_polarity <= arrival_polarity;
-    end
     if (loads_other) begin
       probe_i <= queued_i;
       probe_j <= queued_j;
