@@ -196,25 +196,25 @@ many corners can lengthen the period. A frame has at most 784 corners. Of two
 least match the later, so no two corners touch, and positions 1 to 55 hold 28
 in a row and 28 rows. The fitter spends at most
 
-* 38 cycles on the anchor, which are its take, the 36-cycle step set-up and
-  its push,
-* 4 cycles on each later corner. Taking it and comparing it with the indexed
-  store take 2. A match then takes 1 to push it while the pending store is
-  compared with it. A corner that waits in the pending store instead takes 1
-  to push when it matches, and 1 to compare the pending store with it when
-  it becomes the probe,
+* 39 cycles on the anchor, which are its take, the 36-cycle step set-up, its
+  push and the take of the next corner,
+* 5 cycles on each later corner, which is taken while the corner before it
+  is searched. A match in the newer half of the indexed store takes 3, which
+  are its compare, its push with the compare of the older pending half, and
+  the newer pending half. A match in the older half takes 5, because the
+  corner's bounds are loaded again while it is pushed. A corner without a
+  match takes 2 to compare both halves, and when it matches from the pending
+  store 1 to push it and 2 to compare the pending store with it,
 * 2 more cycles for each of the at most 255 corners that the normal sums
   accumulate, because they take a corner every 3 cycles,
-* 1 cycle on the end token.
+* 1 cycle to mark the frame indexed.
 
 A frame of 784 corners thus costs the fitter at most
-38 + 4 x 783 + 2 x 255 + 1 = 3,681 cycles. Its first corner comes about 215
-cycles into the sweep, after map row 2, so the fitter lets the peak finder
-end by about cycle 3,900, 22% inside the limit. The peak finder itself sends
-a corner every 7 cycles at most (the sub-pixel divide), 8 on average over a
-full frame, so the densest frames are set by it instead. A frame of 784
-corners ends 6,477 cycles into the sweep, and frames of more than about 560
-corners exceed the limit.
+39 + 5 x 783 + 2 x 255 + 1 = 4,465 cycles. Its first corner comes about
+215 cycles into the sweep, after map row 2, so the fitter has indexed the
+frame by about cycle 4,680, 6% inside the limit. The peak finder passes a
+full row's corners in about 2.3 cycles each, so the densest frames are set by
+the fitter.
 
 Correlator
 ----------
@@ -463,10 +463,15 @@ pending store is searched in arrival order against that corner alone, and
 every pending corner that matches it is indexed, removed, pushed into the
 indexed store and appended to the queue. The next arriving corner is taken
 only when the queue is empty. Corners still pending at the end of the frame
-are dropped. This order is the rule. The RTL compares all 32 entries of a
-store with the corner in one cycle, takes the newest match of the indexed
-store, and pushes the matching pending corners one a cycle, oldest first, so
-it finds exactly the matches of this order.
+are dropped. This order is the rule. The RTL compares half a store, 16
+entries, with the corner in a cycle and finds exactly the matches of this
+order. The newer half of the indexed store is compared first, and the older
+half only when the newer holds no match. The older half of the pending store
+is compared first, and the matching pending corners are pushed one a cycle,
+oldest first, from the cycle in which the newer half is compared. The next
+arriving corner is taken while the current one is searched, and is searched
+once the queue is empty. An end token taken while work goes on marks the
+frame indexed when that work is done.
 
 Normal equations
 ~~~~~~~~~~~~~~~~
