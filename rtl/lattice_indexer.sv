@@ -240,7 +240,6 @@ module lattice_indexer #(
     high_y[3] <= bound(source_y, window_ax_high, 1'b0);
   end
 
-
   // COMPARE
   // Half a store, 16 entries, is compared with the probe each cycle: the
   // newer indexed half (entries 0 to 15), the older indexed half, the older
@@ -323,11 +322,10 @@ module lattice_indexer #(
   end
 
   // The arrival's match is the lowest entry of the half that matched, entry
-  // 0 being the newest. Its position and step are registered in the compare,
-  // and its index is read through the queue's read port.
-  // Both load in every indexed compare, on their own gated clock. A newer
-  // half that matches is never followed by the older half's compare.
-  logic [4:0] match_position;
+  // 0 being the newest. Its step is registered in the compare, on its own
+  // gated clock, and its position goes to the store's read position. Both
+  // load in every indexed compare, because a newer half that matches is
+  // never followed by the older half's compare.
   logic [1:0] match_step;
   logic       match_clock;
 
@@ -339,8 +337,7 @@ module lattice_indexer #(
   );
 
   always_ff @(posedge match_clock) begin
-    match_position <= {operation[OLDER_INDEXED], first_position};
-    match_step     <= first_step;
+    match_step <= first_step;
   end
 
   // HELD MATCHES
@@ -355,8 +352,20 @@ module lattice_indexer #(
   assign pending_compare = operation[OLDER_PENDING] || operation[NEWER_PENDING];
 
   // Held loads in the pending compares and the pushes, on its own gated
-  // clock, and is cleared in reset.
-  logic held_clock;
+  // clock. It is cleared in reset through the state, which is WAITING then,
+  // because reset itself is kept out of data paths.
+  logic [DEPTH-1:0] held_next;
+  logic             held_clock;
+
+  always_comb begin
+    for (int k = 0; k < HALF; k++) begin
+      held_next[k]      = operation[NEWER_PENDING] ? entry_hit[k] : (held[k] && !taken[k]);
+      held_next[k+HALF] = operation[OLDER_PENDING] ? entry_hit[k] : (held[k+HALF] && !taken[k+HALF]);
+    end
+    if (state == WAITING) begin
+      held_next = '0;
+    end
+  end
 
   clock_gate u_held_gate (
       .clk        (clk),
@@ -366,17 +375,8 @@ module lattice_indexer #(
   );
 
   always_ff @(posedge held_clock) begin
+    held <= held_next;
     for (int k = 0; k < HALF; k++) begin
-      if (operation[NEWER_PENDING] || reset) begin
-        held[k] <= entry_hit[k] && !reset;
-      end else if (taken[k]) begin
-        held[k] <= 1'b0;
-      end
-      if (operation[OLDER_PENDING] || reset) begin
-        held[k+HALF] <= entry_hit[k] && !reset;
-      end else if (taken[k+HALF]) begin
-        held[k+HALF] <= 1'b0;
-      end
       if (operation[NEWER_PENDING]) begin
         held_step[k] <= entry_step[k];
       end
@@ -423,7 +423,7 @@ module lattice_indexer #(
   logic              push_pending;
   logic              push;
   logic              insert;
-  logic [4:0]        read_position;  // the oldest queued corner, else the arrival's match
+  logic [4:0]        read_position;  // the oldest queued corner in the queue, else the arrival's match
   logic [1:0]        step;
   logic signed [6:0] base_i;
   logic signed [6:0] base_j;
@@ -437,7 +437,6 @@ module lattice_indexer #(
   assign push_pending = (state == QUEUE) && (held != '0) && index_ready;
   assign push         = push_anchor || push_arrival || push_pending;
 
-  assign read_position = (state == QUEUE) ? 5'(queue_count - 6'd1) : match_position;
   assign step          = (state == QUEUE) ? chosen_step : match_step;
 
   assign base_i = (state == QUEUE) ? source_i : indexed_i[read_position];
@@ -543,8 +542,8 @@ module lattice_indexer #(
 
   // CONTROL
   // The operation is registered in four copies, one for each four bank
-  // entries, because a single flop would drive all 704 AND-OR terms of the
-  // bank. An arrival without a match goes to the pending store in the cycle
+  // entries, because a single flop for each half would drive 352 AND terms
+  // of the bank. An arrival without a match goes to the pending store in the cycle
   // after its search, so that the insertion does not wait on the compare.
   //
   // The next corner is taken into the arrival while the current one is
@@ -780,6 +779,28 @@ module lattice_indexer #(
     probe_polarity <= source_polarity;
   end
 
+  // The read position is registered for the next cycle, so that the store
+  // read does not wait on the queue count. It changes only in the indexed
+  // compares and in the states that lead to QUEUE, and loads on its own
+  // gated clock then.
+  logic read_clock;
+
+  clock_gate u_read_gate (
+      .clk        (clk),
+      .enable     (operation[NEWER_INDEXED] || operation[OLDER_INDEXED] || (state == PUSH_ARRIVAL) || (state == RELOAD)
+                   || (state == QUEUE) || reset),
+      .test_enable(scan_en),
+      .gated_clk  (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    if (state_next == QUEUE) begin
+      read_position <= 5'(queue_count_next - 6'd1);
+    end else if (operation[NEWER_INDEXED] || operation[OLDER_INDEXED]) begin
+      read_position <= {operation[OLDER_INDEXED], first_position};
+    end
+  end
+
   // The arrival and the candidate load on their own gated clocks.
   logic arrival_clock;
   logic candidate_clock;
@@ -855,7 +876,7 @@ module lattice_indexer #(
 
   arrival_matches_stored_entry : assert property (
       @(posedge clk) disable iff (reset)
-      ((state == PUSH_ARRIVAL) || (state == RELOAD)) |-> indexed_live[match_position]
+      ((state == PUSH_ARRIVAL) || (state == RELOAD)) |-> indexed_live[read_position]
   );
 
   select_follows_operation : assert property (
