@@ -66,8 +66,11 @@ set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_input_delay 0.0 -clock axi_clk [get_ports axi_rst_n]
 # rst_n and axi_rst_n are asynchronous and pass a two-flop synchroniser in
 # their own domain (in scan mode they reach the flops directly). Their paths
-# are bounded rather than timed to a clock, which keeps the network short.
-set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
+# are bounded rather than timed to a clock, which keeps the network short. The
+# bound is 10 ns, since 8 ns was missed by 0.48 ns at the lattice indexer's
+# gates, 2.5 mm from the pins; the tester restarts its clock no sooner than
+# 10 ns after a reset pin changes (Interface, Scan).
+set_max_delay 10.0 -ignore_clock_latency -from $reset_inputs
 # In functional mode the synchronisers leave no hold relation to either clock.
 # In scan mode the pins reach the asynchronous clears and the register clock
 # gates' enables directly, and the tester changes them only while the tester

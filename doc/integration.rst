@@ -55,7 +55,9 @@ Resets
   partial reset.
 * Under ``test_mode`` both act directly, on the asynchronous clears and the
   register clock gates' enables, and have no hold check. In scan test,
-  ``rst_n`` and ``axi_rst_n`` change only while the tester clock is stopped.
+  ``rst_n`` and ``axi_rst_n`` change only while the tester clock is stopped,
+  and the clock restarts no sooner than 10 ns after such a change, the bound
+  of their paths to every register and gate.
 
 Keep-outs
 ---------

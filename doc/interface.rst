@@ -372,6 +372,7 @@ In scan test ``test_mode`` is 1 and both clock pins are driven by the tester
 clock of up to 25 MHz. ``scan_en`` 1 shifts the 16 chains, each from
 ``scan_in[c]`` to ``scan_out[c]``. No chain mixes the two clock domains.
 ``scan_out`` has no meaning outside scan test. In scan test, ``rst_n`` and
-``axi_rst_n`` change only while the tester clock is stopped, because under
+``axi_rst_n`` change only while the tester clock is stopped, and the clock
+restarts no sooner than 10 ns after such a change, because under
 ``test_mode`` they drive the asynchronous clears and the register clock gates'
 enables directly and have no hold check.

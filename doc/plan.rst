@@ -713,7 +713,9 @@ Clocks, resets and modes
   entry delay) and drive the asynchronous clears and the register clock
   gates' enables directly. Their hold checks are waived in both modes: in
   functional mode the synchronizers leave no hold relation, and in scan test
-  the tester changes the pins only while the tester clock is stopped.
+  the tester changes the pins only while the tester clock is stopped and
+  restarts it no sooner than 10 ns later. Their paths to every register and
+  clock gate are bounded by 10 ns.
 
 Core reset sequence. The synchronized core reset request is stretched to at
 least four clk cycles (two axi_clk cycles), so that a request of one clk cycle

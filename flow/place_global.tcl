@@ -9,6 +9,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[string match $padded_cells [$inst getName]]} { lappend padded [$inst getName] }
 }
 set_placement_padding -instances [get_cells $padded] -left $cell_padding -right $cell_padding
+set padded {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $padded_registers [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lappend padded [$inst getName]
+    }
+}
+set_placement_padding -instances [get_cells $padded] -left $register_padding -right $register_padding
 
 global_placement -timing_driven -density $place_density
 
