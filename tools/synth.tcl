@@ -28,9 +28,6 @@ set_dont_use {
 # DESIGN
 read_slang -top position_decoder {*}$sources
 set_keep_hierarchy template_tile
-# The indexer keeps its hierarchy too, so that placement can spread its cells
-# by name.
-set_keep_hierarchy lattice_indexer
 
 # Registers pair by name with the RTL, equal ones included, so that the tiles'
 # window registers stay apart and the sign-off register checks can follow.
