@@ -2,17 +2,20 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] settings place.tcl]
 open_stage scan_stitch
 
-# The tiles' adder trees and the indexer's compare need more wire than their
-# cells' area gives room for, so their cells are spread by padding.
-proc pad_cells {pattern sites} {
-    set padded {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match $pattern [$inst getName]]} { lappend padded [$inst getName] }
-    }
-    set_placement_padding -instances [get_cells $padded] -left $sites -right $sites
+# The tiles' adder trees need more wire than their cells' area gives room for,
+# so their cells are spread by padding.
+set padded {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $padded_cells [$inst getName]]} { lappend padded [$inst getName] }
 }
-pad_cells $padded_cells $cell_padding
-pad_cells $padded_indexer $indexer_padding
+set_placement_padding -instances [get_cells $padded] -left $cell_padding -right $cell_padding
+set padded {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $padded_registers [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lappend padded [$inst getName]
+    }
+}
+set_placement_padding -instances [get_cells $padded] -left $register_padding -right $register_padding
 
 global_placement -timing_driven -density $place_density
 

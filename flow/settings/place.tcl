@@ -16,12 +16,12 @@ set place_density 0.46
 # routes overflowed it. With four, logic was pushed south of the frame rows.
 set padded_cells {u_correlator.tiles*}
 set cell_padding 3
-# The indexer's half-store compare overflowed 251 gcell edges around it after
-# the route stage's 40 rounds (x 2,250 to 2,500 um, y 1,000 to 1,750 um), and
-# still 184 with its registers alone padded by two sites, so all its cells
-# are spread.
-set padded_indexer {u_lattice_fitter.u_indexer*}
-set indexer_padding 2
+# The indexer's stores feed its half-store compare, whose wires overflowed 251
+# gcell edges around it after the route stage's 40 rounds at x 2,250 to 2,500
+# um, y 1,000 to 1,500 um. Its registers are the only cells that keep its name
+# after synthesis, so they are spread.
+set padded_registers {u_lattice_fitter.u_indexer.*}
+set register_padding 2
 
 # REPAIR
 set slew_margin 10
