@@ -765,9 +765,8 @@ spare flop on a reset net adds the same recovery and removal checks as any
 such register. It joins the scan chain
 of the nearest rising-edge chain flop, ahead of that flop, and so is
 shifted and captures 0 like any register. Every chain keeps its start and
-end, so no chain ends on a synchronizer's first stage. The chains of clk grow
-from 912 or 913 flops to 916 to 927, and the axi_clk chain from 104 to 109
-(run 29). A revision that uses
+end, so no chain ends on a synchronizer's first stage. With the spares the
+chains of clk hold 931 to 938 flops and the axi_clk chain 105 (run 34). A revision that uses
 a spare flop takes its data and reset pins by metal, and it stays on its
 leaf and in its chain.
 
