@@ -9,7 +9,7 @@ if {$gate eq "NULL"} { error "no error count gate" }
 
 # The gate's enable is an OR3 of the discarded frame, the reset and the
 # failed word, in whatever pin order synthesis chose, and the rise's upper bit
-# reaches the adder as its inverse, a NAND2 of the discarded frame and the
+# reaches the adder from a NAND2 or an AND2 of the discarded frame and the
 # failed word. Repair may have put buffers or inverter pairs between these
 # cells, so each signal is known by the cell that drives it through them.
 # These cells are small and stand beside the count, 60 um and more from any
@@ -46,34 +46,27 @@ foreach pin {A B C} {
     }
 }
 if {![info exists failed] || [llength $others] != 2} { error "no OR3 input of the count's enable is the failed word" }
-set upper_low ""
-foreach candidate $others {
-    set origin [signal_origin $candidate]
-    foreach iterm [$candidate getITerms] {
-        set inst [$iterm getInst]
-        if {![string match sky130_fd_sc_hd__nand2_* [[$inst getMaster] getName]]} continue
-        set pair [list [signal_origin [pin_net $inst A]] [signal_origin [pin_net $inst B]]]
+proc upper_cell {inst} {
+    foreach {pattern output} {sky130_fd_sc_hd__nand2_* Y sky130_fd_sc_hd__and2_* X} {
+        if {[string match $pattern [[$inst getMaster] getName]]} { return $output }
+    }
+    return ""
+}
+set found 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set output [upper_cell $inst]
+    if {$output eq "" || [catch {list [signal_origin [pin_net $inst A]] [signal_origin [pin_net $inst B]]} pair]} continue
+    foreach candidate $others {
+        set origin [signal_origin $candidate]
         if {$pair in [list [list $origin $failed_origin] [list $failed_origin $origin]]} {
             set discarded $candidate
-            set upper_low [pin_net $inst Y]
+            set upper [pin_net $inst $output]
+            set upper_inverted [expr {$output eq "Y"}]
+            incr found
         }
     }
 }
-if {$upper_low eq ""} {
-    # The NAND2 may hang on a buffered copy of the discarded frame.
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match sky130_fd_sc_hd__nand2_* [[$inst getMaster] getName]]} continue
-        set pair [list [signal_origin [pin_net $inst A]] [signal_origin [pin_net $inst B]]]
-        foreach candidate $others {
-            set origin [signal_origin $candidate]
-            if {$pair in [list [list $origin $failed_origin] [list $failed_origin $origin]]} {
-                set discarded $candidate
-                set upper_low [pin_net $inst Y]
-            }
-        }
-    }
-}
-if {$upper_low eq ""} { error "no NAND2 of the discarded frame and the failed word" }
+if {$found != 1} { error "$found NAND2 or AND2 cells of the discarded frame and the failed word, not one" }
 set reset_term [lindex [lsearch -all -inline -not -exact $others $discarded] 0]
 
 # SATURATION
@@ -84,8 +77,13 @@ use sky130_fd_sc_hd__and4_2 $enable_or [list A $count(3) B $count(2) C $count(1)
 use sky130_fd_sc_hd__and4_2 $enable_or [list A $count(7) B $count(6) C $count(5) D $count(4) X revc_count_high]
 use sky130_fd_sc_hd__inv_2 $enable_or [list A revc_count_254 Y revc_count_254_low]
 use sky130_fd_sc_hd__nand3_2 $enable_or [list A $discarded B $failed C revc_count_254_low Y revc_upper_low]
-foreach iterm [$upper_low getITerms] {
-    if {[$iterm isInputSignal]} { reconnect [$iterm getInst] [[$iterm getMTerm] getName] revc_upper_low }
+set replacement revc_upper_low
+if {!$upper_inverted} {
+    use sky130_fd_sc_hd__inv_2 $enable_or [list A revc_upper_low Y revc_upper]
+    set replacement revc_upper
+}
+foreach iterm [$upper getITerms] {
+    if {[$iterm isInputSignal]} { reconnect [$iterm getInst] [[$iterm getMTerm] getName] $replacement }
 }
 use sky130_fd_sc_hd__nand2_2 $enable_or [list A revc_count_254 B $count(0) Y revc_count_full_low]
 use sky130_fd_sc_hd__inv_2 $enable_or [list A revc_count_full_low Y revc_count_full]
