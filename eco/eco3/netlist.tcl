@@ -54,14 +54,14 @@ proc upper_cell {inst} {
 }
 set found 0
 foreach inst [[ord::get_db_block] getInsts] {
-    set output [upper_cell $inst]
-    if {$output eq "" || [catch {list [signal_origin [pin_net $inst A]] [signal_origin [pin_net $inst B]]} pair]} continue
+    set upper_pin [upper_cell $inst]
+    if {$upper_pin eq "" || [catch {list [signal_origin [pin_net $inst A]] [signal_origin [pin_net $inst B]]} pair]} continue
     foreach candidate $others {
         set origin [signal_origin $candidate]
         if {$pair in [list [list $origin $failed_origin] [list $failed_origin $origin]]} {
             set discarded $candidate
-            set upper [pin_net $inst $output]
-            set upper_inverted [expr {$output eq "Y"}]
+            set upper [pin_net $inst $upper_pin]
+            set upper_inverted [expr {$upper_pin eq "Y"}]
             incr found
         }
     }
