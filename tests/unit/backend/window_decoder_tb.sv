@@ -262,13 +262,15 @@ module window_decoder_tb;
   // MATRIX SOURCE AND DECODE SINK
   int sink_delay;
 
-  task automatic run_matrix(input string label, input logic check_offsets);
+  // A matrix offered while a result waits finds the decoder busy, so the
+  // idle check is left to the matrices offered to an idle decoder.
+  task automatic decode_matrix(input string label, input logic check_offsets);
     int start_cycle;
     int done_cycle;
     vote(0);
     vote(1);
     @(negedge clk);
-    if (!idle) begin
+    if (!idle && !cells_valid) begin
       fail($sformatf("%s: not idle before the matrix", label));
     end
     cells_valid = 1'b1;
@@ -319,7 +321,9 @@ module window_decoder_tb;
     end
     $display("matrix %-30s X0 %4d margin %2d  Y0 %4d margin %2d  cycles %0d", label, decode_x_offset,
              decode_x_margin, decode_y_offset, decode_y_margin, done_cycle - start_cycle);
+  endtask
 
+  task automatic take_result(input string label);
     repeat (sink_delay) begin
       @(negedge clk);
       if (!decode_valid || idle) begin
@@ -330,9 +334,14 @@ module window_decoder_tb;
     @(negedge clk);
     decode_ready = 1'b0;
     @(negedge clk);
-    if (decode_valid || !idle) begin
+    if (decode_valid || (!idle && !cells_valid)) begin
       fail($sformatf("%s: result held after it was taken", label));
     end
+  endtask
+
+  task automatic run_matrix(input string label, input logic check_offsets);
+    decode_matrix(label, check_offsets);
+    take_result(label);
   endtask
 
   task automatic fit_fields(input int ic, input int jc);
@@ -519,6 +528,35 @@ module window_decoder_tb;
     run_matrix("no complete window", 1'b1);
     if (decode_x_margin != 6'd0 || decode_y_margin != 6'd0 || decode_x_offset != 10'd0) begin
       fail("no complete window gave a candidate");
+    end
+
+    // The next matrix offered while a result waits, with other passed
+    // values, must neither start nor reach the result before it is taken.
+    random_position(x0, y0);
+    sink_delay = 0;
+    decode_matrix("result waiting", 1'b1);
+    begin
+      logic [58:0] waiting_word;
+      waiting_word = present_word;
+      random_position(x0, y0);
+      cells_count = ~decode_count;
+      cells_valid = 1'b1;
+      repeat (20) begin
+        @(negedge clk);
+        if (cells_ready || !decode_valid) begin
+          fail("next matrix taken while a result waits");
+        end
+        if (present_word != waiting_word) begin
+          fail("waiting result changed by the next matrix");
+        end
+      end
+    end
+    take_result("result waiting");
+    decode_matrix("offered while a result waits", 1'b1);
+    take_result("offered while a result waits");
+    if (decode_x_offset != 10'(x0) || decode_y_offset != 10'(y0)) begin
+      fail($sformatf("offered while a result waits: decoded %0d %0d, drawn at %0d %0d", decode_x_offset,
+                     decode_y_offset, x0, y0));
     end
 
     // A failed fit passes at once.
