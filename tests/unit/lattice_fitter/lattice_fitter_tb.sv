@@ -610,6 +610,19 @@ module lattice_fitter_tb;
     end
     send_frame("collinear", corners, 1280, 1'b1);
 
+    // Thirteen corners down a column put the anchor in slot 13 of the
+    // indexed store, and then its right neighbour arrives, which only the
+    // anchor can index. With the neighbour's polarity turned it must stay
+    // pending.
+    for (int turn = 0; turn < 2; turn++) begin
+      corners.delete();
+      for (int n = 0; n <= 13; n++) begin
+        corners.push_back('{960, 160 + 128 * n, bit'(n & 1), K / 2});
+      end
+      corners.push_back('{1088, 160, bit'(turn == 0), K / 2});
+      send_frame((turn == 0) ? "slot 13 match" : "slot 13 polarity", corners, 1024, 1'b1);
+    end
+
     // no corners at all
     corners.delete();
     send_frame("empty", corners, 1280, 1'b1);
