@@ -623,6 +623,27 @@ module lattice_fitter_tb;
       send_frame((turn == 0) ? "slot 13 match" : "slot 13 polarity", corners, 1024, 1'b1);
     end
 
+    // Four neighbours of the anchor's neighbours wait in the older pending
+    // half behind 16 far corners. The corner below the anchor then takes
+    // three of them by +a, -a and +b, oldest first, and its right neighbour
+    // takes the last by -b.
+    corners.delete();
+    corners.push_back('{960, 640, 1'b0, K / 2});
+    corners.push_back('{1088, 512, 1'b0, K / 2});
+    corners.push_back('{832, 768, 1'b0, K / 2});
+    corners.push_back('{960, 896, 1'b0, K / 2});
+    corners.push_back('{1088, 768, 1'b0, K / 2});
+    for (int n = 0; n < 16; n++) begin
+      corners.push_back('{160 + 100 * n, 1664, bit'(n & 1), K / 2});
+    end
+    corners.push_back('{960, 768, 1'b1, K / 2});
+    corners.push_back('{1088, 640, 1'b1, K / 2});
+    corners.push_back('{1216, 640, 1'b0, K / 2});
+    corners.push_back('{1216, 768, 1'b1, K / 2});
+    corners.push_back('{1216, 896, 1'b0, K / 2});
+    corners.push_back('{1088, 896, 1'b1, K / 2});
+    send_frame("pending steps", corners, 1024, 1'b1);
+
     // no corners at all
     corners.delete();
     send_frame("empty", corners, 1280, 1'b1);
