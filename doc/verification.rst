@@ -192,6 +192,38 @@ copy with the mutant it failed in every read cycle (``map read of 4 banks
 its rule on rows not yet written; both pass on the RTL (54 of 54 unit
 runs). The top-level testbench is locked and does not see it.
 
+The draw on the current RTL caught 26 of 30 and 18 of 20. Besides the
+sampler's idle (now mutant 4), 32 and 98, it left three survivors, which the
+unit benches now answer or which nothing can show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - answer
+   * - 1, ``lattice_indexer`` ``chosen_step``, bit 0 of the running value
+       stuck at 0 where a held step is ORed in
+     - Nothing can show it. The running value is ORed only at the oldest
+       held slot, and ``oldest`` is one-hot, so the value is 0 there. A copy
+       with the change passed both fitter benches, and Yosys's equivalence
+       passes, with the indexer's registers paired by name, found it equal
+       to the RTL. The bench's pending-steps frame, which pushes +a, -a and
+       +b oldest first from the older half and then -b, fails a copy whose
+       held step reads bit 0 as 0.
+   * - 27, ``newer_parity`` of bank entry 13 with ``indexed_j`` bit 0 stuck
+       at 1
+     - The fitter bench's two slot-13 frames put the anchor (j = 0) in slot
+       13 and offer its right neighbour. On a copy with the change they
+       failed on ``count is 14, the reference 15`` and ``count is 15, the
+       reference 14``. Random frames of both fitter benches failed it too.
+   * - 109, ``decode_count`` loaded in every cycle (``finish`` stuck at 1
+       for it)
+     - The window decoder bench offers the next matrix, with another count,
+       while a result waits. A copy with the change failed on ``waiting
+       result changed by the next matrix``.
+
+All 57 unit runs pass on the RTL.
+
 We also tried to settle survivors 3, 10 and 98 by proofs of equivalence
 (``make mutant-proofs``, on the RTL of commit ecf1924). Each proof compares
 the RTL with a copy that carries the mutant, synthesized with the registers
