@@ -119,11 +119,11 @@ reason = "the tie hold adds the CONTROL.tie_hold register on a clk leaf, the fra
 figure = "cells_added"
 max = 250
 
-# 1% of the base's 87,712 placed cells, fill, decap and taps aside, as the
-# project's count gives them (make eco1-count, run 29).
+# 1% of the base's 100,156 placed cells, fill, decap and taps aside, as the
+# project's count gives them (make eco1-count, run 34).
 [[goal]]
 figure = "cells_moved"
-max = 877
+max = 1001
 
 # Revision B's share of the chip top's budget: 15% under release 1.1's
 # 262.5 mW.

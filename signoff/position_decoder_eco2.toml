@@ -119,11 +119,11 @@ reason = "the vote-margin flag adds the STATUS.margin_flag register on a clk lea
 figure = "cells_added"
 max = 250
 
-# 1% of ECO 1's 87,934 placed cells, fill, decap and taps aside, as the
-# project's count gives them (make eco2-count, run 29).
+# 1% of ECO 1's 100,399 placed cells, fill, decap and taps aside, as the
+# project's count gives them (make eco2-count, run 34).
 [[goal]]
 figure = "cells_moved"
-max = 879
+max = 1003
 
 # Revision B's share of the chip top's budget: 15% under release 1.1's
 # 262.5 mW.
