@@ -106,20 +106,20 @@ of 0, revisions B and C decode every frame exactly as the base revision does.
 Revision C changes the masks of met1 to met4 and of the cuts mcon, via, via2
 and via3 only; every layer below met1, met5 and via4 are revision B's. The
 mask change list (``make mask-changes``) compares the two GDS files layer by
-layer on merged polygons; on run 29's layouts it found these layers changed,
-all inside x 1,301 to 2,152 um, y 1,544 to 1,767 um:
+layer on merged polygons; on run 34's layouts it found these layers changed,
+all inside x 1,584 to 2,050 um, y 1,252 to 1,634 um:
 
 .. code-block:: text
 
-    mcon 67/44   2.5 um2      via2 69/44    7.1 um2
-    met1 68/20   246.2 um2    met3 70/20  447.2 um2
-    via  68/44   7.6 um2      via3 70/44    1.8 um2
-    met2 69/20   153.9 um2    met4 71/20   97.3 um2
+    mcon 67/44   3.6 um2      via2 69/44    6.1 um2
+    met1 68/20   321.4 um2    met3 70/20  477.2 um2
+    via  68/44   8.8 um2      via3 70/44    3.0 um2
+    met2 69/20   255.4 um2    met4 71/20  219.1 um2
 
 Spare cells
 -----------
 
-The base holds 130 groups of spare cells in the logic's regions, one in each
+The base holds 123 groups of spare cells (run 34) in the logic's regions, one in each
 150 um square that holds 100 or more placed cells, so that a later change
 can be made in the metal layers alone (the specification's section *Spare
 cells*). Each group has a tie cell, and every spare input is tied to it.
@@ -133,23 +133,26 @@ They are in the netlist under names ``spare_cCC_rRR_*``:
      - count
    * - ``sdfrtp_1``, on a clock leaf and in a scan chain
      - 1
-     - 130 (125 on clk, 5 on axi_clk)
+     - 123
    * - ``inv_2``
      - 3
-     - 390
+     - 369
    * - ``nand2_2``, ``nor2_2``, ``or2_2``
      - 2 each
-     - 260 each
+     - 246 each
    * - ``nand3_2``, ``nor3_2``, ``and4_2``, ``a21oi_2``, ``o21ai_2``,
        ``mux2_2``, ``xor2_2``, ``buf_2``, ``dlygate4sd3_1``
      - 1 each
-     - 130 each
+     - 123 each
    * - ``diode_2``
      - 2
-     - 260
+     - 246
    * - ``conb_1`` (the tie)
      - 1
-     - 130
+     - 123
+
+The split of the groups by region below is run 29's, of 130 groups; run
+34's was not counted.
 
 .. list-table::
    :header-rows: 1
@@ -169,9 +172,10 @@ They are in the netlist under names ``spare_cCC_rRR_*``:
    * - map channel: map writes, peak-finder reads
      - 4
 
-Revision C took 11 of them, in the groups ``spare_c09_r11``,
-``spare_c10_r11`` and ``spare_c11_r11`` beside the control registers. The
-spares add 23,260 um2 of cells and their flops' clock load to the base.
+Revision C took 12 of them, in the groups ``spare_c11_r09``,
+``spare_c12_r09``, ``spare_c12_r10`` and ``spare_c13_r10`` beside the control
+registers (run 34). The spares add 22,007 um2 of cells and their flops'
+clock load to the base.
 
 Hand-off views
 --------------
@@ -241,9 +245,8 @@ Netlist
 
 ``position_decoder.v`` is the flow's final netlist. It has no supply pins
 and contains no fill, decap or tap cells, so LVS at the top must take the
-supplies from the layout. It does contain the antenna diodes (64 in each
-revision on run 29's layouts, with 260 spare diodes beside them) and the
-tie cells (121, with 130 spare ties).
+supplies from the layout. It does contain the antenna diodes (95 in the base
+and 97 in revision C on run 34's layouts, with 246 spare diodes beside them) and the tie cells (127, with 123 spare ties).
 
 Timing models
 ~~~~~~~~~~~~~

@@ -968,8 +968,9 @@ rows that the legalizer then places. A change within a unit's logic then
 has its own square's group and those of the squares around it, so two
 groups lie within about 150 um and three within about 200 um of any
 register. Squares with fewer cells hold only ports' and repair buffers. The
-base gets 130 groups, 2,730 spare cells and 130 tie cells, 23,260 um2, which
-is 2.6% of the base's cell area (run 29):
+base gets 123 groups, 2,583 spare cells and 123 tie cells, 22,007 um2, which
+is 2.2% of the base's cell area (run 34). The split by region below is run
+29's, of 130 groups on the base before the mends:
 
 .. list-table::
    :header-rows: 1

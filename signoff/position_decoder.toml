@@ -110,11 +110,12 @@ max = 222
 
 # Release 1.2's power cut may cost at most 1% of release 1.1's cell area
 # (900,878 um2), 909,886 um2, and release 1.3's spare groups add their own
-# area: 2,730 spare cells and 130 ties, 23,260 um2 (the spare stage's log,
-# run 29). The mends of the bit sampler, the peak finder and the lattice
-# indexer add theirs: 52,015 um2 of synthesized cells, and 83,045 um2 as laid
-# out with their repair and tree cells (run 34's 1,014,786 um2 against run
-# 29's 931,741). 909,886 + 23,260 + 83,045 = 1,016,191 um2.
+# area: 2,583 spare cells and 123 ties, 22,007 um2 (the spare stage's log,
+# run 34). The mends of the bit sampler, the peak finder and the lattice
+# indexer add theirs: 52,015 um2 of synthesized cells, and 84,298 um2 as laid
+# out with their repair and tree cells (run 34's 1,014,786 um2 less its
+# spares, against run 29's 931,741 um2 less its 23,260). 909,886 + 22,007 +
+# 84,298 = 1,016,191 um2.
 [[goal]]
 figure = "cell_area_um2"
 max = 1016191
