@@ -548,9 +548,11 @@ not yet run; the README lists what is open.
        apart: the fitter searched one store entry a cycle while the peak
        finder waited.
      - high
-     - The indexer compares a whole store with the probe in one cycle and
-       finds the same matches (Index assignment); the schedule derives the
-       fitter's worst case.
+     - The indexer compares half a store with the probe a cycle, at most 5
+       cycles a corner, and finds the same matches (Index assignment); the
+       schedule derives the fitter's worst case, the densest frame indexed by
+       about cycle 4,680. A whole-store compare, 4 cycles a corner, cost
+       28,000 um2 more and did not close in layout (run 33).
      - ``tests/unit/lattice_fitter`` (fitter period bench: four random frames
        and a constructed 784-corner frame at the sweep's pace, end tokens
        within 4,998 cycles; the old indexer took up to 38,413).
@@ -603,9 +605,13 @@ not yet run; the README lists what is open.
        (4,194 cycles at 4 cycles a corner).
      - medium
      - The bound is the greatest, over the frame's corners, of a corner's
-       arrival plus the fitter's cost of it and every later one.
-     - ``tests/unit/backend`` (the peak finder's last-rows map); the fitter
-       period bench (open).
+       arrival plus the fitter's cost of it and every later one; the densest
+       frame still gives the greatest (about cycle 4,680 at 5 cycles a
+       corner, 4,446 for the late frame).
+     - ``tests/unit/backend`` (the peak finder's last-rows map) and
+       ``tests/unit/lattice_fitter`` (three frames starting at rows 29, 39
+       and 45; the bench's end-token offer at 3,768 cycles hides the
+       fitter's own end on them).
    * - G3
      - A divider of four bits cannot give ``dx = +16``, which the rule
        allows where ``sp = s``.
