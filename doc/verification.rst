@@ -318,7 +318,7 @@ Own checks
    * - ``make eco1-equiv``, ``make eco2-equiv``, ``make eco3-equiv``
      - each ECO revision's routed netlist is proved equal to its patched
        RTL, scan held off (equivalent on run 13's layouts and in run 16;
-       revision C's on run 29's layout).
+       revision C's on run 29's layout; all three on run 34's).
        Sign-off's own comparison leaves 4 compare points of each ECO
        revision, the correlator's entry registers among them, to random
        cycles (run 16), and this proof covers them

@@ -359,3 +359,38 @@ stage says otherwise. Area is standard-cell area without taps.
      - *Run 31: sign-off of the release 1.3 candidate* (ECO 1 SIGNOFF PASS;
        base and revision C fail on the record only, and the base on the
        cell area goal since raised by the spares' area)
+   * - 32
+     - c79312a
+     - reference model, operating range of the position word
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - *Run 32: operating range of the decoded word* (none wrong in 50,000
+       frames at each orientation count inside the conditions)
+   * - 33
+     - 39a2989 to 7a3632a
+     - routed base, whole-store and half-store indexer trials
+     - -0.676 to +0.212 (flow and sign-off)
+     - up to -108.7
+     - +0.100 or more
+     - failed global route to 0 (route stage)
+     - 0
+     - 99,801 to 104,149
+     - 1,040,900 (whole store)
+     - *Run 33: first layouts of the mended base* (half-store compare kept)
+   * - 34
+     - 38cb9f6
+     - sign-off of the mended base; ECO 1, ECO 2, revision C
+     - +0.341 (sign-off; ECO 1 +0.319, revision C +0.417)
+     - 0
+     - +0.102
+     - base 184 and 6, then 0; ECO 1 170, 217; ECO 2 0, 28; revision C 0
+     - 0
+     - 100,156
+     - 1,014,786
+     - *Run 34: the mended base and its revisions* (base fails only the
+       goals and the record, since rewritten)
