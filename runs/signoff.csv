@@ -1,32 +1,32 @@
 name,figure,value
-position_decoder,bench_frame_cycles,3721
-position_decoder,cell_area_um2,931741
+position_decoder,bench_frame_cycles,3710
+position_decoder,cell_area_um2,1.01479e+06
 position_decoder,core_area_um2,6.8849e+06
 position_decoder,die_area_um2,6.99712e+06
-position_decoder,excepted_endpoints,3746
+position_decoder,excepted_endpoints,3708
 position_decoder,exceptions,5
-position_decoder,hold_slack_ns,0.092424
-position_decoder,max_delays_ns,8
+position_decoder,hold_slack_ns,0.102194
+position_decoder,max_delays_ns,10
 position_decoder,period_ns,9.615
-position_decoder,power_mw,208.742
-position_decoder,setup_slack_ns,0.392517
-position_decoder,synth_cells,55314
-position_decoder,timed_endpoints,74659
-position_decoder,wire_length_um,7.94529e+06
-position_decoder_eco1,bench_frame_cycles,3721
-position_decoder_eco1,cell_area_um2,934381
+position_decoder,power_mw,216.021
+position_decoder,setup_slack_ns,0.34129
+position_decoder,synth_cells,62629
+position_decoder,timed_endpoints,75766
+position_decoder,wire_length_um,8.38985e+06
+position_decoder_eco1,bench_frame_cycles,3710
+position_decoder_eco1,cell_area_um2,1.01775e+06
 position_decoder_eco1,core_area_um2,6.8849e+06
 position_decoder_eco1,die_area_um2,6.99712e+06
-position_decoder_eco1,excepted_endpoints,3748
+position_decoder_eco1,excepted_endpoints,3710
 position_decoder_eco1,exceptions,5
-position_decoder_eco1,hold_slack_ns,0.092596
-position_decoder_eco1,max_delays_ns,8
+position_decoder_eco1,hold_slack_ns,0.101958
+position_decoder_eco1,max_delays_ns,10
 position_decoder_eco1,period_ns,9.615
-position_decoder_eco1,power_mw,209.113
-position_decoder_eco1,setup_slack_ns,0.393261
+position_decoder_eco1,power_mw,216.567
+position_decoder_eco1,setup_slack_ns,0.318822
 position_decoder_eco1,synth_cells,55698
-position_decoder_eco1,timed_endpoints,74686
-position_decoder_eco1,wire_length_um,7.9743e+06
+position_decoder_eco1,timed_endpoints,75798
+position_decoder_eco1,wire_length_um,8.42899e+06
 position_decoder_eco2,bench_frame_cycles,3721
 position_decoder_eco2,cell_area_um2,934713
 position_decoder_eco2,core_area_um2,6.8849e+06
