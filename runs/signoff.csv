@@ -27,31 +27,31 @@ position_decoder_eco1,setup_slack_ns,0.318822
 position_decoder_eco1,synth_cells,55698
 position_decoder_eco1,timed_endpoints,75798
 position_decoder_eco1,wire_length_um,8.42899e+06
-position_decoder_eco2,bench_frame_cycles,3721
-position_decoder_eco2,cell_area_um2,934713
+position_decoder_eco2,bench_frame_cycles,3710
+position_decoder_eco2,cell_area_um2,1.01803e+06
 position_decoder_eco2,core_area_um2,6.8849e+06
 position_decoder_eco2,die_area_um2,6.99712e+06
-position_decoder_eco2,excepted_endpoints,3750
+position_decoder_eco2,excepted_endpoints,3712
 position_decoder_eco2,exceptions,5
-position_decoder_eco2,hold_slack_ns,0.092761
-position_decoder_eco2,max_delays_ns,8
+position_decoder_eco2,hold_slack_ns,0.101956
+position_decoder_eco2,max_delays_ns,10
 position_decoder_eco2,period_ns,9.615
-position_decoder_eco2,power_mw,209.134
-position_decoder_eco2,setup_slack_ns,0.393139
+position_decoder_eco2,power_mw,216.588
+position_decoder_eco2,setup_slack_ns,0.417232
 position_decoder_eco2,synth_cells,55669
-position_decoder_eco2,timed_endpoints,74693
-position_decoder_eco2,wire_length_um,7.9805e+06
-position_decoder_eco3,bench_frame_cycles,3721
-position_decoder_eco3,cell_area_um2,934713
+position_decoder_eco2,timed_endpoints,75805
+position_decoder_eco2,wire_length_um,8.4348e+06
+position_decoder_eco3,bench_frame_cycles,3710
+position_decoder_eco3,cell_area_um2,1.01803e+06
 position_decoder_eco3,core_area_um2,6.8849e+06
 position_decoder_eco3,die_area_um2,6.99712e+06
-position_decoder_eco3,excepted_endpoints,3752
+position_decoder_eco3,excepted_endpoints,3714
 position_decoder_eco3,exceptions,5
-position_decoder_eco3,hold_slack_ns,0.092761
-position_decoder_eco3,max_delays_ns,8
+position_decoder_eco3,hold_slack_ns,0.101956
+position_decoder_eco3,max_delays_ns,10
 position_decoder_eco3,period_ns,9.615
-position_decoder_eco3,power_mw,209.135
-position_decoder_eco3,setup_slack_ns,0.393139
+position_decoder_eco3,power_mw,216.591
+position_decoder_eco3,setup_slack_ns,0.417232
 position_decoder_eco3,synth_cells,55591
-position_decoder_eco3,timed_endpoints,74694
-position_decoder_eco3,wire_length_um,7.98182e+06
+position_decoder_eco3,timed_endpoints,75806
+position_decoder_eco3,wire_length_um,8.43704e+06
