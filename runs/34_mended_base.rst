@@ -56,9 +56,9 @@ changes nothing at the indexer's ports by reading (verification notes).
    * - cell area
      - 931,741 um2
      - 1,014,786 um2
-     - not run
-     - not run
-     - not run
+     - 1,017,747 um2
+     - 1,018,026 um2
+     - 1,018,026 um2
    * - placed cells (project's count)
      - 87,712
      - 100,156
@@ -101,5 +101,11 @@ ECOs' revision bits onto its buffer. A loop variable of the patch had also
 overwritten the stage's output folder, so one run wrote its views to the
 file system's root; the variable was renamed.
 
+The records of all four configurations were then written with ``--record``
+from the checks that give the recorded figures (bench, size, placement,
+routing, power, slack, constrained, exceptions). CI on a clean clone of
+commit 298cfac passed 22 checks with three listed misses, and its flow gave
+the same utilization (61.19%).
+
 Not run: the whole sign-off of the three ECO configurations, their DRC and
-LVS, the hand-off views, CI on a clean clone, and the release run.
+LVS, the hand-off views of the mended layouts, and the release run.
