@@ -17,13 +17,10 @@ set balance_limit 24
 # at the slow corner. Balanced to 0.017 ns on placement estimates, clk came out
 # 0.315 ns after axi_clk at the slow corner and 0.083 ns at the fast one (run
 # 11). Each delay cell shifts the fast corner by about a third of the slow
-# one. On the mended base routing adds about 0.34 ns at the slow corner and
-# 0.07 ns at the fast one (-0.222 and -0.007 ns after the tree stage's repair,
-# +0.122 and +0.059 ns routed, run 34), so axi_clk is aimed 0.30 ns late at
-# the tree stage: that takes an eighth delay cell (-0.346 and -0.050 ns after
-# it), and routed the clocks report -0.066 and -0.008 ns (run 35).
-# Aims of -0.15 and -0.25 ns both took the same seven cells.
-set balance_aim -0.30
+# one. With the memory clock gates routing adds only about 0.22 ns (-0.404 ns
+# after the tree stage, -0.184 ns routed, run 23's layout), so axi_clk is
+# made 0.15 ns late at the tree stage.
+set balance_aim -0.15
 
 # REPAIR
 # Setup is repaired with margin while the cells can still move freely, so that
