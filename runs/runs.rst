@@ -394,3 +394,15 @@ stage says otherwise. Area is standard-cell area without taps.
      - 1,014,786
      - *Run 34: the mended base and its revisions* (base fails only the
        goals and the record, since rewritten)
+   * - 35
+     - 63151f1 (reverted)
+     - clock balance aim -0.30 ns on run 34's placement, to final
+     - +0.398 (flow)
+     - 0
+     - +0.101 (flow)
+     - base 63 and 0
+     - 0
+     - n/a
+     - 1,019,964
+     - *Run 35: a later clock balance aim on the mended base* (clock
+       report passes, cell area over the goal; not kept)
