@@ -225,25 +225,29 @@ unit benches now answer or which nothing can show:
 All 57 unit runs pass on the RTL.
 
 The unit benches also fail the three survivors that the top-level
-testbench leaves and that can change a unit's ports. On copies of commit
-263df24's RTL, each with one mutant written in by hand, the zero-start runs
-failed as follows, and the unchanged RTL passes them:
+testbench leaves and that can change a unit's ports. ``make unit-mutants``
+(part of ``make ci``) writes each mutant into a copy of its unit and
+requires the unit's bench to fail it from the zero start. On commit
+263df24's RTL the copies failed as follows (first runs by hand, then the
+target), and the unchanged RTL passes the benches:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - bench and its first failure
+     - bench and its first failures
    * - 4, ``bit_sampler`` idle stuck at 1
      - bit sampler (also from the x start): ``cells dropped before they
        were taken``, since the bench requires idle at 0 while the matrix
        waits to be taken
    * - 32, ``peak_finder`` ``spare_bank`` constant bit inverted
-     - peak finder: ``map read of 4 banks (enables 1111), expected three``
+     - peak finder: ``read of map row 3 with 3 rows written``, then ``map
+       read of 4 banks (enables 1111), expected three``
    * - 98, ``window_decoder`` ``decode_ok`` loading 1 in every cycle
        without a result
-     - window decoder (from all three starts): ``decode bundle changed
-       before it was taken`` and ``case 16: passed values differ``
+     - window decoder (also from the x and random starts): ``case 16:
+       passed values differ``, then ``decode bundle changed before it was
+       taken``
 
 So of run 34's survivors only mutant 1, which nothing can show, is answered
 by reasoning and a proof alone.

@@ -134,6 +134,38 @@ unit-gate-case:
 	    || { echo "the gated-clock assertion did not fire"; exit 1; }
 	@echo "the bench failed the free-running port clock, as it must"
 
+# SURVIVORS OF THE MUTANT DRAW
+# Sign-off's mutants run the top-level testbench, which is locked. Mutants 4,
+# 32 and 98 of its draw on release 1.3's RTL survive it but change a unit's
+# ports, so each unit's bench must fail a copy that carries the mutant, from
+# the zero start. Mutant 1 changes nothing and is answered in the
+# verification notes.
+# $(call unit_mutant,NUMBER,BENCH,FILE,SED SCRIPT,WHAT) adds unit-mutant-NUMBER.
+define unit_mutant
+.PHONY: unit-mutant-$(1)
+unit-mutant-$(1):
+	@mkdir -p $(UNIT_BUILD)/mutant$(1)
+	sed -e '$(4)' $(3) > $(UNIT_BUILD)/mutant$(1)/$(notdir $(3))
+	@! cmp -s $(3) $(UNIT_BUILD)/mutant$(1)/$(notdir $(3)) || { echo "mutant $(1): the copy is unchanged"; exit 1; }
+	@if $$(call simulate,$(subst $(3),$(UNIT_BUILD)/mutant$(1)/$(notdir $(3)),$(unit_sources_$(2))),$(unit_top_$(2)), \
+	        -Itests/cases $(unit_arguments_$(2)) $$(call simulate_start,zero,$(unit_units_$(2))),1, \
+	        $(UNIT_BUILD)/mutant$(1)/bench.log) \
+	    && [ "$$$$($$(call unit_judge,$(UNIT_BUILD)/mutant$(1)/bench.log,0))" = pass ]; then \
+	    echo "mutant $(1): the $(2) bench passed $(5)"; exit 1; fi
+	@echo "mutant $(1): $$$$(grep -m 1 'BENCH FAIL' $(UNIT_BUILD)/mutant$(1)/bench.log || echo 'the run failed without a BENCH FAIL line')"
+	@grep -q 'BENCH FAIL' $(UNIT_BUILD)/mutant$(1)/bench.log || exit 1
+	@echo "mutant $(1): the $(2) bench failed $(5), as it must"
+endef
+$(eval $(call unit_mutant,4,bit_sampler_tb,rtl/bit_sampler.sv, \
+    s/idle        <= waiting_next \&\& !cells_valid_next;/idle        <= 1'"'"'b1;/,a sampler whose idle is stuck at 1))
+$(eval $(call unit_mutant,32,peak_finder_tb,rtl/peak_finder.sv, \
+    s/4'"'"'b0001 << (up_bank + 2'"'"'d3)/4'"'"'b0000 << (up_bank + 2'"'"'d3)/,a peak finder with no spare bank))
+$(eval $(call unit_mutant,98,window_decoder_tb,rtl/window_decoder.sv, \
+    /decode_count <= cells_count;/{n;s/^    end$$$$/    end else begin decode_ok <= 1'"'"'b1; end/},a decoder whose decode_ok loads 1 without a result))
+
+.PHONY: unit-mutants
+unit-mutants: unit-mutant-4 unit-mutant-32 unit-mutant-98
+
 # LINT
 # The whole RTL, with the lint rules that the simulator takes.
 lint:
