@@ -27,10 +27,12 @@ Supplies
   and east edges. The top joins them there on met5. The block's static drop
   budget is its share of the 3% per rail limit, measured from those pins
   only; the top's own drop adds to it.
-* Sign-off puts the block at 207.5 mW at tt_025C_1v80 in the sustained
-  workload run (release 1.2's base, run 26; revision B 208.0 mW; release 1.1
-  drew 262.0 and 262.5 mW). The SRAMs take 84.1 mW of it, an estimate,
-  because their Liberty is typical only and the limits add 5 mW a macro.
+* Sign-off puts the block at 216.0 mW at tt_025C_1v80 in the sustained
+  workload run (release 1.3's mended base, run 34; revision B 216.6 mW;
+  release 1.2 drew 207.5 and 208.0 mW, release 1.1 262.0 and 262.5 mW).
+  The SRAMs take 83.9 mW of it (run 34's power check: 13.9 mW in its table
+  of instances and 5 mW a macro added by the limits), an estimate, because
+  their Liberty is typical only.
   Each SRAM port's clock is gated by its chip select, so the SRAMs' own
   share follows their accesses.
 
@@ -266,22 +268,24 @@ Timing models
   into every arc, which at the top makes hold on the block's inputs look
   better than flat timing does.
 * The top must balance its clock tree to the insertion delays below, which
-  are the latest sinks' arrivals. The ``clk`` figure is 47 to 142 ps above
+  are the latest sinks' arrivals. The ``clk`` figure is 87 to 275 ps above
   the ``axi_clk`` figure, because the SRAM clocks behind their gates arrive
-  last. The mean arrivals at the registers of the two trees differ by 13 ps
-  at the slow corner and 7 ps at the fast one (``make clock-report``, run
-  26), and the block expects both pins aligned. Against the clock edge at
-  the pin, the inputs need up to 3.26 ns of hold at the slow corner.
+  last. The mean arrivals at the registers of the two trees differ by
+  +122 ps at the slow corner and +59 ps at the fast one (``make
+  clock-report``, run 34; over the specification's 0.1 ns at the slow
+  corner, a listed miss), and the block expects both pins aligned. Against
+  the clock edge at the pin, the inputs need up to 3.76 ns of hold at the
+  slow corner.
 * Paths into and out of the SRAMs are timed on their typical view at every
   corner, so the arcs that pass an SRAM are estimates. No port reaches an
   SRAM without a register between them.
 
 .. list-table:: Model arcs against the clock edge at the pin, with ideal
-   input slew and no load (``make views-check`` and ``make views-eco2`` in
-   run 27, release 1.2, commit 6b590d3; release 1.3's views are rebuilt by
-   its release run and not yet read here). Insertion and clock
-   to output are given as base revision / revision B, setup and hold for the
-   base revision as pixel / AXI4-Lite.
+   input slew and no load (``make views-check`` and ``make views-eco2`` on
+   run 34's layouts, commit 263df24, whose release run rebuilt the same
+   layouts). Insertion and clock to output are given as base revision /
+   revision B, setup and hold for the base revision as pixel /
+   AXI4-Lite.
    :header-rows: 1
 
    * - corner
@@ -291,27 +295,28 @@ Timing models
      - setup, pixel / AXI4-Lite
      - hold, pixel / AXI4-Lite
    * - slow
-     - 4.157 / 4.159 ns
-     - 4.017 / 4.017 ns
-     - 7.277 / 7.276 ns (``pos_*``)
-     - +0.246 / -0.662 ns
-     - 2.951 / 3.259 ns
+     - 4.872 / 4.874 ns
+     - 4.599 / 4.599 ns
+     - 7.879 / 7.942 ns (``pos_*``)
+     - -0.382 / -0.961 ns
+     - 3.757 / 3.750 ns
    * - typical
-     - 2.254 / 2.255 ns
-     - 2.184 / 2.184 ns
-     - 3.814 / 3.814 ns
-     - -0.081 / -0.507 ns
-     - 1.630 / 1.815 ns
+     - 2.621 / 2.622 ns
+     - 2.475 / 2.475 ns
+     - 4.168 / 4.196 ns
+     - -0.380 / -0.644 ns
+     - 2.059 / 2.073 ns
    * - fast
-     - 1.504 / 1.505 ns
-     - 1.457 / 1.458 ns
-     - 2.473 / 2.473 ns
-     - -0.164 / -0.425 ns
-     - 1.111 / 1.239 ns
+     - 1.730 / 1.730 ns
+     - 1.643 / 1.643 ns
+     - 2.682 / 2.683 ns
+     - -0.352 / -0.530 ns
+     - 1.385 / 1.410 ns
 
-Setup and hold of the ports differ between the revisions by 53 ps at most
-(scan-port hold at the fast corner, 0.780 ns in the base and 0.730 ns in
-revision B), and by 8 ps at most on the functional ports.
+Setup and hold of the ports differ between the revisions by 10 ps at most
+(scan-port hold at the typical corner, 1.707 ns in the base and 1.717 ns in
+revision B), and by 2 ps at most on the functional ports. The latest
+``pos_*`` clock to output is 63 ps later in revision B at the slow corner.
 
 Constraints
 ~~~~~~~~~~~
@@ -341,8 +346,9 @@ Checks of the views
 * Timed in a wrapper, every port group has clock to output, setup and hold
   arcs, the fast model is faster than the slow one on each, and typical
   lies between them on clock to output.
-* Each SPEF reads back onto ``position_decoder.v`` (85,359 instances and
-  90,972 nets in the base revision, 85,607 and 91,218 in revision B) and
-  annotates every driver that has a load. The 411 drivers without
-  parasitics drive no load (unused SRAM and adder outputs and the free
-  outputs of tie cells).
+* Each SPEF reads back onto ``position_decoder.v`` (100,156 instances and
+  103,465 nets in the base revision, 100,420 and 103,727 in revision B, on
+  run 34's layouts) and annotates every driver that has a load. The 2,922
+  drivers without parasitics in each drive no load (the spare cells'
+  outputs, unused SRAM and adder outputs and the free outputs of tie
+  cells).
