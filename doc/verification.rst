@@ -229,7 +229,9 @@ testbench leaves and that can change a unit's ports. ``make unit-mutants``
 (part of ``make ci``) writes each mutant into a copy of its unit and
 requires the unit's bench to fail it from the zero start. On commit
 263df24's RTL the copies failed as follows (first runs by hand, then the
-target), and the unchanged RTL passes the benches:
+target), and the unchanged RTL passes the benches. Given a copy that
+changes only a comment, the target failed on ``the bit_sampler_tb bench
+passed`` the copy, as it must:
 
 .. list-table::
    :header-rows: 1
