@@ -388,8 +388,8 @@ SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
 SIGNOFF_BUILDS ?= final gds eco-sources eco1-synth eco2-synth eco3-synth eco1-gds eco2-gds eco3-gds
 SIGNOFF_SCRIPTS ?= scan-shift reset-x check-floorplan clock-report route-overflow utilization eco1-count eco2-count eco3-count eco-count-case \
     eco-overflow mask-changes mask-changes-case eco1-equiv eco2-equiv eco3-equiv views-check views-eco2 views-eco3
-SIGNOFF_JOBS ?= 4
-SIGNOFF_PARALLEL ?= 2
+SIGNOFF_JOBS ?= 8
+SIGNOFF_PARALLEL ?= 1
 
 .PHONY: signoff utilization
 signoff:

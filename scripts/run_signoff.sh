@@ -14,16 +14,19 @@ verdicts=()
 status=0
 
 # SIGN-OFF RUNS
-# Two at a time by default: two whole runs side by side at 4 jobs each took
-# at most 40.6 GB of the machine's 48 GB (run 31), and three do not fit.
+# One at a time by default (SIGNOFF_PARALLEL), at 8 jobs (SIGNOFF_JOBS). Two
+# whole runs side by side at 4 jobs each took at most 40.6 GB of the
+# machine's 48 GB on the 88,000 cells of run 31, and on the 100,000 of
+# release 1.3's layouts the machine's memory limit stopped one of two, with
+# a views check beside them (run 36).
 run_one() {
     local config=$1 name
     name=$(basename "$config" .toml)
-    signoff run "$config" -j "${SIGNOFF_JOBS:-4}" > "build/signoff/$name.log" 2>&1
+    signoff run "$config" -j "${SIGNOFF_JOBS:-8}" > "build/signoff/$name.log" 2>&1
 }
 running=0
 for config in "${configs[@]}"; do
-    if [ "$running" -ge "${SIGNOFF_PARALLEL:-2}" ]; then
+    if [ "$running" -ge "${SIGNOFF_PARALLEL:-1}" ]; then
         wait -n
         running=$((running - 1))
     fi
