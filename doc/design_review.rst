@@ -338,8 +338,10 @@ not yet run; the README lists what is open.
      - medium
      - All four configurations are signed off on the candidate and their
        figures committed first; two sign-offs run side by side only if
-       their measured memory fits.
-     - Run 31 (records and memory) and the release run's record.
+       their measured memory fits. On release 1.3's mended layouts two did
+       not fit (run 36), so ``make signoff`` runs one at a time.
+     - Run 31 (records and memory), run 36 (memory) and the release run's
+       record.
    * - D1
      - Revision C's first enable, ``(d | f | reset) & count != 255``, closes
        the count's gate through a core reset at 255, against the rule that
