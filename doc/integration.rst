@@ -347,8 +347,9 @@ Checks of the views
   arcs, the fast model is faster than the slow one on each, and typical
   lies between them on clock to output.
 * Each SPEF reads back onto ``position_decoder.v`` (100,156 instances and
-  103,465 nets in the base revision, 100,420 and 103,727 in revision B, on
-  run 34's layouts) and annotates every driver that has a load. The 2,922
-  drivers without parasitics in each drive no load (the spare cells'
-  outputs, unused SRAM and adder outputs and the free outputs of tie
-  cells).
+  103,465 nets in the base revision, 100,420 and 103,727 in revision B,
+  100,420 and 103,739 in revision C, on run 34's layouts) and annotates
+  every driver that has a load. The drivers without parasitics, 2,922 in
+  the base and revision B and 2,912 in revision C, whose change wires 12
+  spares, drive no load (the spare cells' outputs, unused SRAM and adder
+  outputs and the free outputs of tie cells).
