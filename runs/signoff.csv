@@ -24,7 +24,7 @@ position_decoder_eco1,max_delays_ns,10
 position_decoder_eco1,period_ns,9.615
 position_decoder_eco1,power_mw,216.567
 position_decoder_eco1,setup_slack_ns,0.318822
-position_decoder_eco1,synth_cells,55698
+position_decoder_eco1,synth_cells,61492
 position_decoder_eco1,timed_endpoints,75798
 position_decoder_eco1,wire_length_um,8.42899e+06
 position_decoder_eco2,bench_frame_cycles,3710
@@ -38,7 +38,7 @@ position_decoder_eco2,max_delays_ns,10
 position_decoder_eco2,period_ns,9.615
 position_decoder_eco2,power_mw,216.588
 position_decoder_eco2,setup_slack_ns,0.417232
-position_decoder_eco2,synth_cells,55669
+position_decoder_eco2,synth_cells,61771
 position_decoder_eco2,timed_endpoints,75805
 position_decoder_eco2,wire_length_um,8.4348e+06
 position_decoder_eco3,bench_frame_cycles,3710
@@ -52,6 +52,6 @@ position_decoder_eco3,max_delays_ns,10
 position_decoder_eco3,period_ns,9.615
 position_decoder_eco3,power_mw,216.591
 position_decoder_eco3,setup_slack_ns,0.417232
-position_decoder_eco3,synth_cells,55591
+position_decoder_eco3,synth_cells,61441
 position_decoder_eco3,timed_endpoints,75806
 position_decoder_eco3,wire_length_um,8.43704e+06
