@@ -406,3 +406,27 @@ stage says otherwise. Area is standard-cell area without taps.
      - 1,019,964
      - *Run 35: a later clock balance aim on the mended base* (clock
        report passes, cell area over the goal; not kept)
+   * - 36
+     - 263df24
+     - ``make signoff``, two sign-offs side by side
+     - as run 34
+     - 0
+     - as run 34
+     - as run 34
+     - 0
+     - 100,156
+     - 1,014,786
+     - *Runs 36 and 37: the release run of release 1.3* (stopped: ECO 1's
+       sign-off killed by the memory limit)
+   * - 37
+     - 1b47d6a, then 518b8ec (record)
+     - ``make signoff``, release 1.3, one sign-off at a time
+     - +0.341 (sign-off, base; ECO 1 +0.319, revision C +0.417)
+     - 0
+     - +0.102
+     - base 184 and 6, then 0; ECO 1 170, 217; ECO 2 0, 28; revision C 0
+     - 0
+     - 100,156
+     - 1,014,786
+     - *Runs 36 and 37: the release run of release 1.3* (SIGNOFF PASS on
+       all four, ECO 1 after its record was renewed)
