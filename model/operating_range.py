@@ -270,11 +270,197 @@ def sharp_square(key):
     return key[8] == 0 and key[9] == 0 and key[10] == 0 and key[11] <= 44.0
 
 
+# NOISE AND LEVELS
+# Pixel noise here is a bound: each pixel gets its own uniform draw within
+# +-bound grey levels after the blur, and the result is rounded and clamped.
+# The light and dark levels are offsets from 200 and 50.
+
+LIGHT = 200
+DARK = 50
+
+
+@dataclass
+class NoisePlan:
+    geometry: Plan
+    bounds: tuple             # noise bounds, grey levels, one picked a frame
+    levels: float             # light and dark offsets within +-levels
+    level_ends: bool          # a quarter of the offsets at the ends of the range
+    samples: tuple            # samples a pixel on each axis, one picked a frame
+    level_edges: tuple
+    setting: int              # PITCH for every frame, or None to follow the imaged pitch
+
+
+def noise_plan(arguments):
+    levels = arguments.levels
+    step = max(5.0, levels / 4)
+    edges = tuple(round(-levels + step * k, 4) for k in range(int(round(2 * levels / step)) + 1)) if levels else (0.0, 0.0)
+    return NoisePlan(check_plan(arguments), tuple(arguments.noise), levels, arguments.level_ends,
+                     tuple(arguments.samples), edges,
+                     None if arguments.setting is None else int(arguments.setting, 16))
+
+
+def noisy_frame(view, sigma, bound, seed):
+    pixels = blurred_frame(replace(view, noise=0.0), sigma).astype(np.float64)
+    if bound > 0:
+        index = np.arange(FRAME_SIZE * FRAME_SIZE, dtype=np.uint64)
+        draws = uniform(seed ^ 0x4E015E, index).reshape(FRAME_SIZE, FRAME_SIZE)
+        pixels = pixels + bound * (2.0 * draws - 1.0)
+    return np.clip(np.floor(pixels + 0.5), 0, 255).astype(np.int64)
+
+
+def noise_parameters(plan, seed, number):
+    view, dot, register, blur, setting = frame_parameters(plan.geometry, seed, number)
+    draws = uniform(seed, np.arange(DRAWS, dtype=np.uint64) + np.uint64(DRAWS * number))
+    bound = pick(draws[9], plan.bounds)
+    limits = (-plan.levels, plan.levels)
+    if plan.level_ends:
+        light = span_with_ends(draws[10], limits)
+        dark = span_with_ends(draws[11], limits)
+    else:
+        light = span(draws[10], limits)
+        dark = span(draws[11], limits)
+    samples = pick(draws[12], plan.samples)
+    if plan.setting is not None:
+        setting = plan.setting
+        register = 100.0 * (setting / 256 / view.pitch - 1)
+    view = replace(view, noise=0.0, light=int(round(LIGHT + light)), dark=int(round(DARK + dark)),
+                   supersample=samples)
+    return view, dot, register, blur, setting, bound, view.light - LIGHT, view.dark - DARK, samples
+
+
+def run_noise_frame(task):
+    plan, seed, number = task
+    view, dot, register, blur, setting, bound, light, dark, samples = noise_parameters(plan, seed, number)
+    frame = noisy_frame(view, blur, bound, view.seed)
+    records = []
+    for orientations in ORIENTATION_SETS:
+        result = decode_frame(frame, TEMPLATE_SETS[orientations], replace(GOOD, pitch=setting))
+        right, swapped, position_error, yaw_error = judge(view, result)
+        margins = (result.x_vote.margin, result.y_vote.margin)
+        records.append((orientations, result.fit.ok, margins, right, swapped, position_error, yaw_error,
+                        result.word.quality))
+    parameters = (view.stage_x, view.stage_y, view.yaw, view.pitch, dot, register, blur, setting, bound, light,
+                  dark, samples)
+    return number, parameters, records
+
+
+NOISE_COLUMNS = ("plan", "orientations", "noise", "light_low", "light_high", "dark_low", "dark_high", "samples",
+                 "frames", "fit_ok", "margins_2", "margins_2_wrong", "margins_2_swapped", "margins_low",
+                 "margins_low_wrong", "worst_position_error", "worst_yaw_error")
+
+
+def noise_key(plan, orientations, parameters):
+    bound, light, dark, samples = parameters[8:12]
+    edges = plan.level_edges
+    k = locate(light, edges)
+    m = locate(dark, edges)
+    return ("noise", orientations, bound, *edges[k:k + 2], *edges[m:m + 2], samples)
+
+
+INDEXED_FLOORS = (16, 24, 32, 48, 64, 96)
+
+
+def noise_tally(plan, outcomes):
+    cells = {}
+    wrong = []
+    floors = {}
+    for number, parameters, records in outcomes:
+        for orientations, ok, margins, right, swapped, position_error, yaw_error, quality in records:
+            counts = cells.setdefault(noise_key(plan, orientations, parameters), [0, 0, 0, 0, 0, 0, 0, 0.0, 0.0])
+            counts[0] += 1
+            if not ok:
+                continue
+            counts[1] += 1
+            if min(margins) >= 2:
+                counts[2] += 1
+                if right:
+                    counts[7] = max(counts[7], position_error)
+                    counts[8] = max(counts[8], yaw_error)
+                else:
+                    counts[3] += 1
+                    counts[4] += int(swapped)
+                    wrong.append((number, orientations, parameters, margins, swapped, quality))
+                for floor in INDEXED_FLOORS:
+                    entry = floors.setdefault((orientations, floor), [0, 0, 0.0, 0.0])
+                    if quality & 0xFF >= floor:
+                        entry[0] += 1
+                        entry[1] += int(not right)
+                        if right:
+                            entry[2] = max(entry[2], position_error)
+                            entry[3] = max(entry[3], yaw_error)
+            else:
+                counts[5] += 1
+                counts[6] += int(not right)
+    return cells, wrong, floors
+
+
+def noise_summary(cells, label, place):
+    totals = {}
+    for key, counts in cells.items():
+        group = (key[1], key[place] if isinstance(place, int) else place(key))
+        entry = totals.setdefault(group, [0, 0, 0, 0, 0, 0])
+        for k in range(6):
+            entry[k] += counts[k]
+    lines = [f"{'O':>2} {label:>14} {'frames':>7} {'fit ok':>7} {'margin 2':>9} {'wrong':>6} {'swapped':>8} {'margin<2':>9}"]
+    for (orientations, value), entry in sorted(totals.items()):
+        lines.append(f"{orientations:>2} {value:>14g} {entry[0]:>7} {entry[1]:>7} {entry[2]:>9} {entry[3]:>6} "
+                     f"{entry[4]:>8} {entry[5]:>9}")
+    return "\n".join(lines)
+
+
+def run_noise_plan(arguments, command):
+    plan = noise_plan(arguments)
+    start = time.time()
+    tasks = [(plan, arguments.seed, number) for number in range(arguments.frames)]
+    with multiprocessing.Pool(arguments.workers) as pool:
+        outcomes = list(pool.imap_unordered(run_noise_frame, tasks, chunksize=8))
+    outcomes.sort()
+    elapsed = time.time() - start
+    cells, wrong, floors = noise_tally(plan, outcomes)
+
+    output = arguments.output or os.path.join(REPOSITORY, "build", "model", "operating_range_noise.csv")
+    os.makedirs(os.path.dirname(output), exist_ok=True)
+    with open(output, "w", newline="") as handle:
+        handle.write(f"# Generated by {command}. Do not edit.\n")
+        writer = csv.writer(handle)
+        writer.writerow(NOISE_COLUMNS)
+        for key in sorted(cells):
+            counts = cells[key]
+            writer.writerow([*(f"{value:g}" if isinstance(value, float) else value for value in key), *counts[:7],
+                             f"{counts[7]:.4f}", f"{counts[8]:.3f}"])
+
+    print(f"noise: {arguments.frames} frames, each decoded at ORIENTATIONS {ORIENTATION_SETS}, "
+          f"{elapsed:.0f} s on {arguments.workers} workers")
+    print(f"wrong words with both margins 2 or more: {len(wrong)}")
+    for number, orientations, parameters, margins, swapped, quality in wrong:
+        stage_x, stage_y, yaw, pitch, dot, register, blur, setting, bound, light, dark, samples = parameters
+        print(f"  frame {number} O {orientations} stage {stage_x:.3f} {stage_y:.3f} yaw {yaw:.3f} pitch {pitch:.4f} "
+              f"dot {dot:.3f} PITCH 0x{setting:04X} ({register:+.2f}%) blur {blur:.3f} noise {bound:g} "
+              f"light {LIGHT + light} dark {DARK + dark} samples {samples} margins {margins[0]} {margins[1]} "
+              f"quality 0x{quality:04X}{' swapped' if swapped else ''}")
+    print()
+    print(noise_summary(cells, "noise", 2))
+    print()
+    print(f"{'O':>2} {'indexed from':>14} {'margin 2':>9} {'wrong':>6} {'worst error of right words':>27}")
+    for (orientations, floor), (count, bad, position_error, yaw_error) in sorted(floors.items()):
+        print(f"{orientations:>2} {floor:>14} {count:>9} {bad:>6} {position_error:>11.4f} cell {yaw_error:>6.3f} degree")
+    print()
+    print(noise_summary(cells, "samples", 7))
+    if plan.levels:
+        print()
+        print(noise_summary(cells, "light from", 3))
+        print()
+        print(noise_summary(cells, "dark from", 5))
+        print()
+        print(noise_summary(cells, "level offset", lambda key: max(abs(key[3]), abs(key[4]), abs(key[5]), abs(key[6]))))
+    return 0
+
+
 # MAIN
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("plan", choices=("survey", "check", "edge", "frames"))
+    parser.add_argument("plan", choices=("survey", "check", "edge", "noise", "frames"))
     parser.add_argument("--frames", type=int, default=1000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--workers", type=int, default=4)
@@ -283,11 +469,18 @@ def main():
     parser.add_argument("--register", type=float, default=5.0)
     parser.add_argument("--blur", type=float, default=0.5)
     parser.add_argument("--yaw", type=float, default=44.0)
+    parser.add_argument("--noise", type=float, nargs="+", default=(0.0,))
+    parser.add_argument("--levels", type=float, default=0.0)
+    parser.add_argument("--level-ends", action="store_true")
+    parser.add_argument("--samples", type=int, nargs="+", default=(16,))
+    parser.add_argument("--setting", default=None)
     parser.add_argument("--output", default=None)
     arguments = parser.parse_args()
 
     if arguments.plan == "frames":
         return known_frames()
+    if arguments.plan == "noise":
+        return run_noise_plan(arguments, "python3 model/operating_range.py " + " ".join(sys.argv[1:]))
     plan = {"survey": survey_plan, "check": lambda: check_plan(arguments),
             "edge": lambda: edge_plan(arguments)}[arguments.plan]()
     command = "python3 model/operating_range.py " + " ".join(sys.argv[1:])
