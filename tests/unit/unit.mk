@@ -186,3 +186,80 @@ lint-case:
 	    echo "the lint passed an assignment that cuts a width"; exit 1; fi
 	@grep -i 'width' $(UNIT_BUILD)/case/lint.log
 	@echo "the lint failed the changed copy, as it must"
+
+# FRAME PERIOD
+# Dense frames as a saturated stream, at ORIENTATIONS 8 and 4. The generator
+# writes each frame, its map entries, its corners and its settings to the
+# build folder from the model. The block bench streams the frames through the
+# whole block. The hand-over bench runs the peak finder and the lattice fitter
+# alone on the maps, at the pace that the block's sweep gives, so it also
+# takes maps that no frame of single pixels can give; with +alone it offers
+# the fitter every corner at once, which gives the fitter's own cost. A run
+# passes when every frame gives the model's corner count and no two position
+# words or frame starts lie more than PERIOD_LIMIT cycles apart.
+PERIOD_BENCH := tests/unit/frame_period
+PERIOD_BUILD := $(UNIT_BUILD)/frame_period
+PERIOD_LIMIT ?= 5000
+PERIOD_COUNTS := 8 4
+PERIOD_BLOCK_SOURCES = $(RTL_FILES) $(PERIOD_BENCH)/frame_period_tb.sv
+PERIOD_HANDOVER_SOURCES := rtl/map_bank.sv rtl/clock_gate.sv rtl/signature_crc.sv rtl/peak_finder.sv \
+    $(UNIT_FITTER_RTL) $(PERIOD_BENCH)/handover_tb.sv
+
+# $(call period_run,KIND,SOURCES,TOP,RUN,ARGUMENTS) runs a variant such as
+# k8/rows. The SRAM models print every access, so their lines leave the log.
+define period_run
+	@count=$(patsubst k%,%,$(notdir $(patsubst %/,%,$(dir $(4))))); \
+	$(call simulate,$(2),$(3),-GORIENTATIONS=$$count +variant=$(PERIOD_BUILD)/$(4) +limit=$(PERIOD_LIMIT) $(5), \
+	    1,$(PERIOD_BUILD)/$(4).$(1).log); \
+	status=$$?; \
+	sed -i -E '/ (Reading|Writing) /d' $(PERIOD_BUILD)/$(4).$(1).log; \
+	verdict=$$($(call unit_judge,$(PERIOD_BUILD)/$(4).$(1).log,$$status)); \
+	echo "$$verdict $(4) $(1): $$(grep -h -E 'FIGURE' $(PERIOD_BUILD)/$(4).$(1).log | tr '\n' ' ')" > $@
+endef
+
+$(PERIOD_BUILD)/%.block.verdict: FORCE
+	$(call period_run,block,$(PERIOD_BLOCK_SOURCES),frame_period_tb,$*,+trace)
+
+$(PERIOD_BUILD)/%.handover.verdict: FORCE
+	$(call period_run,handover,$(PERIOD_HANDOVER_SOURCES),handover_tb,$*,)
+
+$(PERIOD_BUILD)/%.alone.verdict: FORCE
+	$(call period_run,alone,$(PERIOD_HANDOVER_SOURCES),handover_tb,$*,+alone)
+
+# $(call period_list,FILE,KIND) names the runs of a list that the generator wrote.
+period_list = $$(for count in $(PERIOD_COUNTS); do sed "s|^\(.*\)$$|k$$count/\1.$(2)|" \
+    $(PERIOD_BUILD)/k$$count/$(1); done | tr '\n' ' ')
+
+.PHONY: frame-period frame-period-runs frame-period-case
+frame-period-runs: $(addprefix $(PERIOD_BUILD)/,$(addsuffix .verdict,$(PERIOD_RUNS)))
+
+frame-period:
+	@rm -rf $(PERIOD_BUILD)
+	@for count in $(PERIOD_COUNTS); do \
+	    python3 $(PERIOD_BENCH)/make_frame_period.py --orientations $$count --output $(PERIOD_BUILD)/k$$count \
+	        > /dev/null || exit 1; \
+	done
+	@echo "$(call period_list,frames.txt,block) $(call period_list,maps.txt,handover) \
+	    $(call period_list,maps.txt,alone)" > $(PERIOD_BUILD)/runs.txt
+	@$(MAKE) --no-print-directory -j $(UNIT_JOBS) frame-period-runs PERIOD_RUNS="$$(cat $(PERIOD_BUILD)/runs.txt)"
+	@for run in $$(cat $(PERIOD_BUILD)/runs.txt); do \
+	    test -f $(PERIOD_BUILD)/$$run.verdict || echo "FAIL $$run: no verdict"; \
+	    cat $(PERIOD_BUILD)/$$run.verdict 2>/dev/null; \
+	done > $(PERIOD_BUILD)/summary.txt
+	@cat $(PERIOD_BUILD)/summary.txt
+	@echo "$$(grep -c '^pass' $(PERIOD_BUILD)/summary.txt) passed, $$(grep -c '^FAIL' $(PERIOD_BUILD)/summary.txt) failed"
+	@! grep -q '^FAIL' $(PERIOD_BUILD)/summary.txt && grep -q '^pass' $(PERIOD_BUILD)/summary.txt
+
+# The rows frame at ORIENTATIONS 8 takes 4,784 cycles a frame, so a limit of
+# 4,700 must fail both benches.
+frame-period-case:
+	@rm -rf $(PERIOD_BUILD)/case
+	@python3 $(PERIOD_BENCH)/make_frame_period.py --orientations 8 --output $(PERIOD_BUILD)/case/k8 --only rows \
+	    > /dev/null
+	@$(MAKE) --no-print-directory $(PERIOD_BUILD)/case/k8/rows.block.verdict \
+	    $(PERIOD_BUILD)/case/k8/rows.handover.verdict PERIOD_LIMIT=4700
+	@cat $(PERIOD_BUILD)/case/k8/rows.*.verdict
+	@if grep -q '^pass' $(PERIOD_BUILD)/case/k8/rows.*.verdict; then \
+	    echo "a bench passed a period above its limit"; exit 1; fi
+	@grep -h -m 1 'BENCH FAIL' $(PERIOD_BUILD)/case/k8/rows.*.log
+	@echo "both benches failed the period above their limit, as they must"
