@@ -183,7 +183,7 @@ def variants(orientations):
                   (0, orientations - 1))
 
     # The negative corners of the first pixel row lie six rows above it.
-    for first_row in (9, 19, 29, 39):
+    for first_row in (11, 19, 31, 39):
         late = [(x, y) for x, y in row_pixels() if y >= first_row + 6]
         for pitch in (0x06C0, 0x0700):
             pixel_variant(f"rows_from_{first_row}_{pitch:03x}",
