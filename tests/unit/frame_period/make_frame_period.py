@@ -225,6 +225,49 @@ def write_hex(path, header, values, digits=8):
             handle.write(f"{int(value) & ((1 << (4 * digits)) - 1):0{digits}x}\n")
 
 
+# Writes the frame (if any), the map, the corners and the settings of a
+# variant, and gives its summary line and whether it has a frame.
+def write_variant(name, variant, orientations, output):
+    if variant.corners is None:
+        frame = variant.frame
+        if frame is None:
+            frame = np.zeros((64, 64), dtype=np.int64)
+            for x, y in variant.pixels:
+                frame[y][x] = LIGHT
+        entries = correlate(frame, variant.terms, variant.score_shift).entries
+    else:
+        frame = None
+        entries = map_of(variant.corners)
+    corners = find_corners(entries, variant.threshold).corners
+    if variant.corners is not None:
+        wanted = [corner.word for corner in variant.corners]
+        if [corner.word for corner in corners] != wanted:
+            sys.exit(f"{name}: the map gives {len(corners)} corners, not the {len(wanted)} listed")
+    if variant.polarity is not None:
+        wanted = {(2 * i + 1, 2 * j + 1): int(variant.polarity[j][i] < 0) for j in range(GRID) for i in range(GRID)}
+        if {(corner.px, corner.py): corner.polarity for corner in corners} != wanted:
+            sys.exit(f"{name}: the frame gives {len(corners)} corners, not the {len(wanted)} of its pattern")
+    if any(corner.dx or corner.dy for corner in corners) and variant.pixels is not None:
+        sys.exit(f"{name}: a corner off its position")
+    first_row = min(corner.py for corner in corners)
+    settings = [(variant.score_shift << 4) | 1, (PIXEL_THRESHOLD << 16) | variant.threshold, variant.pitch,
+                len(corners)]
+    terms = variant.terms if variant.terms is not None else np.zeros((orientations, 8, 8), dtype=np.int64)
+    settings += template_words(terms)
+    summary = (f"{name}: {variant.description}, {len(corners)} corners from map row {first_row}, PITCH "
+               f"0x{variant.pitch:04x}, ORIENTATIONS {orientations}")
+    if frame is not None:
+        write_hex(os.path.join(output, f"{name}.frame.hex"), f"{summary}; a beat a line", frame_beats(frame))
+    write_hex(os.path.join(output, f"{name}.map.hex"), f"{summary}; map entries by row, then column",
+              entries.reshape(-1), 4)
+    write_hex(os.path.join(output, f"{name}.corners.hex"),
+              f"{summary}; the corners in raster order, {{5'b0, cx, cy, polarity, orientation}}",
+              [corner.word for corner in corners])
+    write_hex(os.path.join(output, f"{name}.settings.hex"),
+              f"{summary}; CONTROL, THRESHOLD, PITCH, corners, then the TEMPLATE words", settings)
+    return summary, frame is not None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--orientations", type=int, default=8)
@@ -240,44 +283,9 @@ def main():
     for name, variant in variants(orientations).items():
         if arguments.only and name not in arguments.only:
             continue
-        if variant.corners is None:
-            frame = variant.frame
-            if frame is None:
-                frame = np.zeros((64, 64), dtype=np.int64)
-                for x, y in variant.pixels:
-                    frame[y][x] = LIGHT
-            entries = correlate(frame, variant.terms, variant.score_shift).entries
-        else:
-            frame = None
-            entries = map_of(variant.corners)
-        corners = find_corners(entries, variant.threshold).corners
-        if variant.corners is not None:
-            wanted = [corner.word for corner in variant.corners]
-            if [corner.word for corner in corners] != wanted:
-                sys.exit(f"{name}: the map gives {len(corners)} corners, not the {len(wanted)} listed")
-        if variant.polarity is not None:
-            wanted = {(2 * i + 1, 2 * j + 1): int(variant.polarity[j][i] < 0) for j in range(GRID) for i in range(GRID)}
-            if {(corner.px, corner.py): corner.polarity for corner in corners} != wanted:
-                sys.exit(f"{name}: the frame gives {len(corners)} corners, not the {len(wanted)} of its pattern")
-        if any(corner.dx or corner.dy for corner in corners) and variant.pixels is not None:
-            sys.exit(f"{name}: a corner off its position")
-        first_row = min(corner.py for corner in corners)
-        settings = [(variant.score_shift << 4) | 1, (PIXEL_THRESHOLD << 16) | variant.threshold, variant.pitch,
-                    len(corners)]
-        terms = variant.terms if variant.terms is not None else np.zeros((orientations, 8, 8), dtype=np.int64)
-        settings += template_words(terms)
-        summary = (f"{name}: {variant.description}, {len(corners)} corners from map row {first_row}, PITCH "
-                   f"0x{variant.pitch:04x}, ORIENTATIONS {orientations}")
-        if frame is not None:
-            write_hex(os.path.join(output, f"{name}.frame.hex"), f"{summary}; a beat a line", frame_beats(frame))
+        summary, has_frame = write_variant(name, variant, orientations, output)
+        if has_frame:
             frames.append(name)
-        write_hex(os.path.join(output, f"{name}.map.hex"), f"{summary}; map entries by row, then column",
-                  entries.reshape(-1), 4)
-        write_hex(os.path.join(output, f"{name}.corners.hex"),
-                  f"{summary}; the corners in raster order, {{5'b0, cx, cy, polarity, orientation}}",
-                  [corner.word for corner in corners])
-        write_hex(os.path.join(output, f"{name}.settings.hex"),
-                  f"{summary}; CONTROL, THRESHOLD, PITCH, corners, then the TEMPLATE words", settings)
         maps.append(name)
         print(summary)
 
