@@ -140,6 +140,66 @@ def drawn_corners(seed, orientations):
     return names[style], corners
 
 
+# SEARCHED MAPS AND FRAMES
+# The period search writes its best maps and frames as text: the PITCH, the
+# orientation count, then a line per corner (px py dx dy polarity
+# orientation), or a line per pixel at LIGHT (pixel x y) and per template
+# term (term orientation v u value).
+SEARCHED = os.path.join(HERE, "searched")
+
+
+def read_searched(path):
+    pitch = None
+    orientations = None
+    corners = []
+    pixels = []
+    terms = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if words[0] == "pitch":
+                pitch = int(words[1], 0)
+            elif words[0] == "orientations":
+                orientations = int(words[1])
+            elif words[0] == "pixel":
+                pixels.append((int(words[1]), int(words[2])))
+            elif words[0] == "term":
+                terms.append(tuple(int(word) for word in words[1:]))
+            else:
+                px, py, dx, dy, polarity, orientation = (int(word) for word in words)
+                corners.append(Corner(px, py, dx, dy, 32 * (px + 4) + dx, 32 * (py + 4) + dy, polarity, orientation,
+                                      0))
+    if pitch is None or orientations is None or not (corners or pixels) or (corners and (pixels or terms)):
+        sys.exit(f"{path}: a PITCH, an orientation count and either corners or pixels are needed")
+    if corners:
+        return orientations, Variant("", pitch, corners=sorted(corners, key=lambda corner: (corner.py, corner.px)))
+    template = np.zeros((orientations, 8, 8), dtype=np.int64)
+    for orientation, v, u, value in terms:
+        template[orientation, v, u] = value
+    frame = np.zeros((64, 64), dtype=np.int64)
+    for x, y in pixels:
+        frame[y][x] = LIGHT
+    return orientations, Variant("", pitch, frame=frame, terms=template)
+
+
+def write_searched(path, header, pitch, orientations, corners=None, pixels=None, terms=None):
+    with open(path, "w") as handle:
+        handle.write(f"# {header}\n")
+        handle.write(f"pitch 0x{pitch:04x}\norientations {orientations}\n")
+        if corners is not None:
+            handle.write("# px py dx dy polarity orientation\n")
+            for corner in sorted(corners, key=lambda corner: (corner.py, corner.px)):
+                handle.write(f"{corner.px} {corner.py} {corner.dx} {corner.dy} {corner.polarity} "
+                             f"{corner.orientation}\n")
+        else:
+            for x, y in sorted(pixels, key=lambda pixel: (pixel[1], pixel[0])):
+                handle.write(f"pixel {x} {y}\n")
+            for orientation, v, u in zip(*np.nonzero(terms)):
+                handle.write(f"term {orientation} {v} {u} {int(terms[orientation, v, u])}\n")
+
+
 # VARIANTS
 def variants(orientations):
     middle = (orientations // 2 - 1, orientations // 2)
@@ -214,6 +274,15 @@ def variants(orientations):
     for first_row in cases.LATE_ROWS:
         table[f"late_{first_row}"] = Variant(f"the fitter period's odd positions of rows {first_row} to 55",
                                              cases.PITCH, corners=cases.late_corners(first_row, anchor))
+
+    # The period search's best maps and frames, at their own orientation count.
+    if os.path.isdir(SEARCHED):
+        for file_name in sorted(os.listdir(SEARCHED)):
+            count, variant = read_searched(os.path.join(SEARCHED, file_name))
+            if count == orientations:
+                name = os.path.splitext(file_name)[0]
+                variant.description = f"{name} of the period search"
+                table[name] = variant
     return table
 
 

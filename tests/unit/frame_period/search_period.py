@@ -17,6 +17,7 @@ LOWEST = 1
 HIGHEST = 55  # the peak finder's positions run from 1 to 55
 PITCHES = (0x0200, 0x0C00)
 STEPS = (0, 16)
+FRAME = 64
 
 
 # MAPS
@@ -37,6 +38,22 @@ class Map:
             listed.append(Corner(px, py, dx, dy, 32 * (px + 4) + dx, 32 * (py + 4) + dy, polarity, orientation, 0))
         return listed
 
+    def variant(self, description):
+        return generator.Variant(description, self.pitch, corners=self.corner_list())
+
+    def write(self, path, orientations, header):
+        generator.write_searched(path, header, self.pitch, orientations, corners=self.corner_list())
+
+    # The map must give exactly its own corners back through the model's
+    # peak finder, or the bench would count a different frame.
+    def consistent(self):
+        corners = self.corner_list()
+        if not corners:
+            return False
+        entries = generator.map_of(corners)
+        found = find_corners(entries, generator.CORNER_THRESHOLD).corners
+        return [corner.word for corner in found] == [corner.word for corner in corners]
+
     def free(self, position, ignore=None):
         px, py = position
         if not (LOWEST <= px <= HIGHEST and LOWEST <= py <= HIGHEST):
@@ -52,10 +69,24 @@ def map_from_corners(pitch, corners):
     return Map(pitch, {(c.px, c.py): (c.dx, c.dy, c.polarity, c.orientation) for c in corners})
 
 
-def start_map(name, orientations):
+def start(name, orientations, space):
     if os.path.isfile(name):
-        return read_map(name)
-    variant = generator.variants(orientations)[name]
+        count, variant = generator.read_searched(name)
+        if count != orientations:
+            sys.exit(f"{name}: ORIENTATIONS {count}, not {orientations}")
+    else:
+        variant = generator.variants(orientations)[name]
+    if space == "frame":
+        if variant.frame is None and variant.pixels is None:
+            sys.exit(f"{name}: a map without a frame")
+        frame = variant.frame
+        if frame is None:
+            pixels = variant.pixels
+        else:
+            pixels = [(int(x), int(y)) for y, x in zip(*np.nonzero(frame))]
+            if any(frame[y][x] != generator.LIGHT for x, y in pixels):
+                sys.exit(f"{name}: pixels other than LIGHT")
+        return Design(variant.pitch, pixels, variant.terms)
     if variant.corners is not None:
         return map_from_corners(variant.pitch, variant.corners)
     frame = variant.frame
@@ -70,44 +101,43 @@ def start_map(name, orientations):
     return map_from_corners(variant.pitch, corners)
 
 
-def read_map(path):
-    pitch = None
-    corners = {}
-    with open(path) as handle:
-        for line in handle:
-            words = line.split("#")[0].split()
-            if not words:
-                continue
-            if words[0] == "pitch":
-                pitch = int(words[1], 0)
-            elif words[0] == "orientations":
-                continue
-            else:
-                px, py, dx, dy, polarity, orientation = (int(word) for word in words)
-                corners[(px, py)] = (dx, dy, polarity, orientation)
-    if pitch is None or not corners:
-        sys.exit(f"{path}: no pitch or no corners")
-    return Map(pitch, corners)
 
 
-def write_map(path, board, orientations, header):
-    with open(path, "w") as handle:
-        handle.write(f"# {header}\n")
-        handle.write(f"pitch 0x{board.pitch:04x}\norientations {orientations}\n")
-        handle.write("# px py dx dy polarity orientation\n")
-        for corner in board.corner_list():
-            handle.write(f"{corner.px} {corner.py} {corner.dx} {corner.dy} {corner.polarity} {corner.orientation}\n")
+# FRAMES
+# A frame is its PITCH, a set of pixels at LIGHT and the templates, one to
+# three terms of -1 or +1 each, so that the block can be given it as it is.
+class Design:
+    def __init__(self, pitch, pixels, terms):
+        self.pitch = pitch
+        self.pixels = set(pixels)
+        self.terms = np.array(terms, dtype=np.int64)
 
+    def copy(self):
+        return Design(self.pitch, self.pixels, self.terms)
 
-# The map must give exactly its own corners back through the model's peak
-# finder, or the bench would count a different frame.
-def consistent(board):
-    corners = board.corner_list()
-    if not corners:
-        return False
-    entries = generator.map_of(corners)
-    found = find_corners(entries, generator.CORNER_THRESHOLD).corners
-    return [corner.word for corner in found] == [corner.word for corner in corners]
+    def frame(self):
+        frame = np.zeros((FRAME, FRAME), dtype=np.int64)
+        for x, y in self.pixels:
+            frame[y][x] = generator.LIGHT
+        return frame
+
+    def variant(self, description):
+        return generator.Variant(description, self.pitch, frame=self.frame(), terms=self.terms)
+
+    def write(self, path, orientations, header):
+        generator.write_searched(path, header, self.pitch, orientations, pixels=self.pixels, terms=self.terms)
+
+    def corner_count(self):
+        entries = correlate(self.frame(), self.terms, 0).entries
+        return len(find_corners(entries, generator.CORNER_THRESHOLD).corners)
+
+    def consistent(self):
+        used = np.count_nonzero(self.terms.reshape(self.terms.shape[0], -1), axis=1)
+        return self.pixels and used.max() <= 3 and self.corner_count() > 0
+
+    @property
+    def corners(self):
+        return self.pixels
 
 
 # MUTATIONS
@@ -237,46 +267,114 @@ def pick(board, random):
     return positions[int(random.integers(len(positions)))]
 
 
-def mutate(board, random, orientations):
-    weights = np.array([weight for _, weight in MUTATIONS])
+# Frame mutations.
+def toggle_pixel(design, random, orientations):
+    pixel = tuple(int(value) for value in random.integers(0, FRAME, 2))
+    design.pixels ^= {pixel}
+    return f"pixel {pixel}"
+
+
+def move_pixel(design, random, orientations):
+    pixel = sorted(design.pixels)[int(random.integers(len(design.pixels)))]
+    offset = tuple(int(value) for value in random.integers(-2, 3, 2))
+    target = (pixel[0] + offset[0], pixel[1] + offset[1])
+    if offset == (0, 0) or target in design.pixels or not (0 <= min(target) and max(target) < FRAME):
+        return None
+    design.pixels = (design.pixels - {pixel}) | {target}
+    return f"move pixel {pixel} to {target}"
+
+
+# A band of pixel rows or columns moved by one or two pixels.
+def shift_band(design, random, orientations):
+    axis = int(random.integers(2))
+    low, high = sorted(int(value) for value in random.integers(0, FRAME, 2))
+    offset = int(random.choice((-2, -1, 1, 2)))
+    moved = set()
+    for pixel in design.pixels:
+        if low <= pixel[1 - axis] <= high:
+            pixel = (pixel[0] + offset, pixel[1]) if axis == 0 else (pixel[0], pixel[1] + offset)
+        if 0 <= min(pixel) and max(pixel) < FRAME:
+            moved.add(pixel)
+    design.pixels = moved
+    return f"shift {'rows' if axis == 0 else 'columns'} {low}-{high} by {offset}"
+
+
+def set_term(design, random, orientations):
+    k, v, u = int(random.integers(orientations)), int(random.integers(8)), int(random.integers(8))
+    value = int(random.choice([value for value in (-1, 0, 1) if value != design.terms[k, v, u]]))
+    design.terms[k, v, u] = value
+    return f"term {k} ({u}, {v}) {value}"
+
+
+def move_term(design, random, orientations):
+    placed = list(zip(*np.nonzero(design.terms)))
+    if not placed:
+        return None
+    k, v, u = (int(value) for value in placed[int(random.integers(len(placed)))])
+    dv, du = ((0, 1), (0, -1), (1, 0), (-1, 0))[int(random.integers(4))]
+    if not (0 <= v + dv < 8 and 0 <= u + du < 8) or design.terms[k, v + dv, u + du]:
+        return None
+    design.terms[k, v + dv, u + du] = design.terms[k, v, u]
+    design.terms[k, v, u] = 0
+    return f"move term {k} ({u}, {v}) by ({du}, {dv})"
+
+
+# Equal scores go to the lower orientation, so an exchange changes the ties.
+def swap_templates(design, random, orientations):
+    first, second = (int(value) for value in random.choice(orientations, 2, replace=False))
+    design.terms[[first, second]] = design.terms[[second, first]]
+    return f"swap templates {first} {second}"
+
+
+FRAME_MUTATIONS = ((toggle_pixel, 3), (move_pixel, 2), (shift_band, 0.5), (set_term, 1), (move_term, 1),
+                   (swap_templates, 0.3), (repitch, 0.4))
+
+
+def mutate(board, random, orientations, mutations=MUTATIONS):
+    weights = np.array([weight for _, weight in mutations])
     while True:
         child = board.copy()
         done = []
         count = 1 + min(int(random.geometric(0.5)) - 1, 5)
         for _ in range(count):
-            mutation = MUTATIONS[int(random.choice(len(MUTATIONS), p=weights / weights.sum()))][0]
+            mutation = mutations[int(random.choice(len(mutations), p=weights / weights.sum()))][0]
             description = mutation(child, random, orientations)
             if description is not None:
                 done.append(description)
-        if done and consistent(child):
+        if done and child.consistent():
             return child, "; ".join(done)
 
 
 # BENCH
 # Each slot is a variant of the frame period benches in the search's own
-# folder, which make frame-period never clears.
+# folder, which make frame-period never clears. The block bench gives two
+# periods, between position words and between frame starts, and the longer
+# one counts.
+FIGURES = {"handover": ("handover_period_cycles",), "block": ("word_period_cycles", "sweep_period_cycles")}
+
+
 def write_slot(board, folder, name, orientations, description):
-    variant = generator.Variant(description, board.pitch, corners=board.corner_list())
-    generator.write_variant(name, variant, orientations, folder)
+    generator.write_variant(name, board.variant(description), orientations, folder)
 
 
-def run_slots(build, names, orientations):
-    targets = [f"{build}/k{orientations}/{name}.handover.verdict" for name in names]
+def run_slots(build, names, orientations, bench):
+    targets = [f"{build}/k{orientations}/{name}.{bench}.verdict" for name in names]
     runs = [subprocess.Popen(["make", "--no-print-directory", f"PERIOD_BUILD={build}", target], cwd=REPOSITORY,
                              stdout=subprocess.DEVNULL, stderr=subprocess.PIPE, text=True) for target in targets]
     results = []
     for name, run in zip(names, runs):
         _, errors = run.communicate()
-        log = os.path.join(REPOSITORY, build, f"k{orientations}", f"{name}.handover.log")
+        log = os.path.join(REPOSITORY, build, f"k{orientations}", f"{name}.{bench}.log")
         if run.returncode != 0 or not os.path.isfile(log):
-            sys.exit(f"the hand-over bench did not run for {name}: {errors.strip()}")
+            sys.exit(f"the {bench} bench did not run for {name}: {errors.strip()}")
         with open(log) as handle:
             lines = handle.read().splitlines()
-        figures = [int(line.split()[-1]) for line in lines if line.startswith("FIGURE handover_period_cycles")]
+        figures = [int(line.split()[-1]) for line in lines
+                   if line.startswith("FIGURE ") and line.split()[1] in FIGURES[bench]]
         failures = [line for line in lines if line.startswith("BENCH FAIL")]
-        if not figures:
-            sys.exit(f"the hand-over bench gave no period for {name}: {failures[:2]}")
-        results.append((figures[0], failures))
+        if len(figures) != len(FIGURES[bench]):
+            sys.exit(f"the {bench} bench gave no period for {name}: {failures[:2]}")
+        results.append((max(figures), failures))
     return results
 
 
@@ -287,25 +385,32 @@ def main():
     parser.add_argument("--generations", type=int, required=True)
     parser.add_argument("--jobs", type=int, required=True, help="children of a generation, run side by side")
     parser.add_argument("--orientations", type=int, default=8)
-    parser.add_argument("--start", default="drawn_111", help="a generator variant, or a map file")
+    parser.add_argument("--space", choices=("map", "frame"), default="map",
+                        help="maps of corners, or pixel frames with their templates")
+    parser.add_argument("--bench", choices=("handover", "block"), default="handover")
+    parser.add_argument("--start", default="drawn_111", help="a generator variant, or a file the search wrote")
     parser.add_argument("--stop-above", type=int, default=5000)
     parser.add_argument("--output", default=None)
     arguments = parser.parse_args()
     orientations = arguments.orientations
+    if arguments.space == "map" and arguments.bench == "block":
+        sys.exit("the block bench takes frames, not maps")
     build = arguments.output or f"build/unit/period_search/seed{arguments.seed}"
     folder = os.path.join(REPOSITORY, build, f"k{orientations}")
     os.makedirs(folder, exist_ok=True)
     random = np.random.default_rng(arguments.seed)
+    mutations = MUTATIONS if arguments.space == "map" else FRAME_MUTATIONS
     command = " ".join(sys.argv)
+    kind = arguments.space
 
     names = [f"slot{slot}" for slot in range(arguments.jobs)]
-    board = start_map(arguments.start, orientations)
-    if not consistent(board):
-        sys.exit(f"{arguments.start}: the map does not give its own corners")
+    board = start(arguments.start, orientations, arguments.space)
+    if not board.consistent():
+        sys.exit(f"{arguments.start}: the {kind} does not give its own corners")
     write_slot(board, folder, names[0], orientations, f"start {arguments.start}")
-    best, failures = run_slots(build, names[:1], orientations)[0]
+    best, failures = run_slots(build, names[:1], orientations, arguments.bench)[0]
     if failures and best <= arguments.stop_above:
-        sys.exit(f"the start map fails the bench: {failures[0]}")
+        sys.exit(f"the start {kind} fails the bench: {failures[0]}")
 
     log_path = os.path.join(folder, "search.log")
     log = open(log_path, "w")
@@ -315,9 +420,9 @@ def main():
     started = time.time()
 
     def keep(generation, note):
-        header = (f"best map of {command}, {best} cycles at generation {generation}, "
-                  f"{len(board.corners)} corners{note}")
-        write_map(os.path.join(folder, "best.txt"), board, orientations, header)
+        header = (f"best {kind} of {command}, {best} cycles at generation {generation}, "
+                  f"{len(board.corners)} {'corners' if kind == 'map' else 'pixels'}{note}")
+        board.write(os.path.join(folder, "best.txt"), orientations, header)
         write_slot(board, folder, "best", orientations, header)
         with open(os.path.join(folder, "best_period.txt"), "w") as handle:
             handle.write(f"{best} {generation}\n")
@@ -326,25 +431,26 @@ def main():
     for generation in range(1, arguments.generations + 1):
         children = []
         for name in names:
-            child, description = mutate(board, random, orientations)
+            child, description = mutate(board, random, orientations, mutations)
             write_slot(child, folder, name, orientations, description)
             children.append((child, description))
-        results = run_slots(build, names, orientations)
+        results = run_slots(build, names, orientations, arguments.bench)
 
-        # Ties go to the child of the lowest slot, and a child as good as the
-        # current map replaces it, so the search can cross level ground.
         # A map that fails for another cause than its period is kept aside
         # and never taken.
         scores = []
         for slot, (period, failures) in enumerate(results):
             if failures and period <= arguments.stop_above:
                 failed = f"failed_{generation}_{slot}.txt"
-                write_map(os.path.join(folder, failed), children[slot][0], orientations,
-                          f"generation {generation} of {command}: {failures[0]}")
-                print(f"generation {generation}: the bench failed a map, kept as {failed}: {failures[0]}",
+                children[slot][0].write(os.path.join(folder, failed), orientations,
+                                        f"generation {generation} of {command}: {failures[0]}")
+                print(f"generation {generation}: the bench failed a {kind}, kept as {failed}: {failures[0]}",
                       flush=True)
                 period = -1
             scores.append(period)
+
+        # Ties go to the child of the lowest slot, and a child as good as the
+        # current map replaces it, so the search can cross level ground.
         choice = max(range(len(scores)), key=lambda k: (scores[k], -k))
         period = scores[choice]
         accepted = ""
@@ -359,11 +465,11 @@ def main():
         if best > arguments.stop_above:
             keep(generation, f", more than {arguments.stop_above}")
             print(f"generation {generation}: {best} cycles, more than {arguments.stop_above}; "
-                  f"the map is in {build}/k{orientations}/best.txt")
+                  f"the {kind} is in {build}/k{orientations}/best.txt")
             sys.exit(2)
         if generation % 100 == 0:
             print(f"generation {generation}: best {best} cycles, {time.time() - started:.0f} s", flush=True)
-    print(f"best {best} cycles after {arguments.generations} generations; the map is in "
+    print(f"best {best} cycles after {arguments.generations} generations; the {kind} is in "
           f"{build}/k{orientations}/best.txt")
 
 
