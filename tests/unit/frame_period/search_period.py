@@ -268,8 +268,17 @@ def pick(board, random):
 
 
 # Frame mutations.
+# Half the toggles keep to the parity of a pixel already there, so that
+# the corners stay on their lattice.
 def toggle_pixel(design, random, orientations):
-    pixel = tuple(int(value) for value in random.integers(0, FRAME, 2))
+    if design.pixels and random.random() < 0.5:
+        base = sorted(design.pixels)[int(random.integers(len(design.pixels)))]
+        offset = 2 * random.integers(-3, 4, 2)
+        pixel = (base[0] + int(offset[0]), base[1] + int(offset[1]))
+        if not (0 <= min(pixel) and max(pixel) < FRAME):
+            return None
+    else:
+        pixel = tuple(int(value) for value in random.integers(0, FRAME, 2))
     design.pixels ^= {pixel}
     return f"pixel {pixel}"
 
