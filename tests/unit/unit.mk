@@ -263,3 +263,44 @@ frame-period-case:
 	    echo "a bench passed a period above its limit"; exit 1; fi
 	@grep -h -m 1 'BENCH FAIL' $(PERIOD_BUILD)/case/k8/rows.*.log
 	@echo "both benches failed the period above their limit, as they must"
+
+# NOISE FRAMES
+# Frames of the operating-range plans with pixel noise, streamed through the
+# whole block at ORIENTATIONS 8 and 4; every position word must equal the
+# model's.
+WORDS_BUILD := $(PERIOD_BUILD)/words
+
+$(PERIOD_BUILD)/%.words.verdict: FORCE
+	$(call period_run,words,$(PERIOD_BLOCK_SOURCES),frame_period_tb,$*,+words)
+
+.PHONY: frame-words frame-words-runs frame-words-case
+frame-words-runs: $(addprefix $(PERIOD_BUILD)/,$(addsuffix .verdict,$(WORDS_RUNS)))
+
+frame-words:
+	@rm -rf $(WORDS_BUILD)
+	@for count in $(PERIOD_COUNTS); do \
+	    python3 $(PERIOD_BENCH)/make_noise_frames.py --orientations $$count --output $(WORDS_BUILD)/k$$count \
+	        > /dev/null || exit 1; \
+	done
+	@for count in $(PERIOD_COUNTS); do sed "s|^|words/k$$count/|; s|$$|.words|" $(WORDS_BUILD)/k$$count/frames.txt; \
+	    done | tr '\n' ' ' > $(WORDS_BUILD)/runs.txt
+	@$(MAKE) --no-print-directory -j $(UNIT_JOBS) frame-words-runs WORDS_RUNS="$$(cat $(WORDS_BUILD)/runs.txt)"
+	@for run in $$(cat $(WORDS_BUILD)/runs.txt); do \
+	    test -f $(PERIOD_BUILD)/$$run.verdict || echo "FAIL $$run: no verdict"; \
+	    cat $(PERIOD_BUILD)/$$run.verdict 2>/dev/null; \
+	done > $(WORDS_BUILD)/summary.txt
+	@cat $(WORDS_BUILD)/summary.txt
+	@echo "$$(grep -c '^pass' $(WORDS_BUILD)/summary.txt) passed, $$(grep -c '^FAIL' $(WORDS_BUILD)/summary.txt) failed"
+	@! grep -q '^FAIL' $(WORDS_BUILD)/summary.txt && grep -q '^pass' $(WORDS_BUILD)/summary.txt
+
+# One frame's expected word with bit 0 flipped must fail the bench.
+frame-words-case:
+	@rm -rf $(WORDS_BUILD)/case
+	@python3 $(PERIOD_BENCH)/make_noise_frames.py --orientations 8 --output $(WORDS_BUILD)/case/k8 \
+	    --corrupt confirm_21_5 > /dev/null
+	@$(MAKE) --no-print-directory $(WORDS_BUILD)/case/k8/confirm_21_5.words.verdict
+	@cat $(WORDS_BUILD)/case/k8/confirm_21_5.words.verdict
+	@if grep -q '^pass' $(WORDS_BUILD)/case/k8/confirm_21_5.words.verdict; then \
+	    echo "the bench passed a word that differs from the expected one"; exit 1; fi
+	@grep -h -m 1 'position word' $(WORDS_BUILD)/case/k8/confirm_21_5.words.log
+	@echo "the bench failed the changed word, as it must"

@@ -174,6 +174,8 @@ module frame_period_tb #(
   bit          trace;
   logic [31:0] beats[BEATS];
   logic [31:0] settings[SETTINGS];
+  logic [31:0] expected_word[3];  // x, y, then yaw and quality, with +words
+  bit          check_words;
 
   // PIXEL STREAM
   // Once started, a beat is offered in every cycle until the last frame has
@@ -207,6 +209,7 @@ module frame_period_tb #(
   longint end_token[FRAMES];
   longint indexed[FRAMES];
   longint word_cycle[FRAMES];
+  logic [95:0] word_data[FRAMES];
   int     corners[FRAMES];
   int     peak_waits[FRAMES];     // a corner is offered and not taken
   int     fitter_waits[FRAMES];   // the fitter is ready and no corner is offered
@@ -261,6 +264,7 @@ module frame_period_tb #(
       if (pos_valid) begin
         if (words < FRAMES) begin
           word_cycle[words] = cycle;
+          word_data[words]  = pos_data;
         end
         words++;
       end
@@ -314,10 +318,19 @@ module frame_period_tb #(
       limit = 5000;
     end
     trace = $test$plusargs("trace");
+    check_words = $test$plusargs("words");
     beats    = '{default: 32'hxxxx_xxxx};
     settings = '{default: 32'hxxxx_xxxx};
     $readmemh({variant, ".frame.hex"}, beats);
     $readmemh({variant, ".settings.hex"}, settings);
+    expected_word = '{default: 32'hxxxx_xxxx};
+    if (check_words) begin
+      $readmemh({variant, ".word.hex"}, expected_word);
+      if ($isunknown({expected_word[0], expected_word[1], expected_word[2]})) begin
+        $display("BENCH FAIL +words given and %s.word.hex is missing or short", variant);
+        $finish;
+      end
+    end
     if ($isunknown(beats[BEATS - 1]) || $isunknown(settings[SETTINGS - 1])) begin
       $display("BENCH FAIL the files of %s are missing or short for ORIENTATIONS %0d", variant, K);
       $finish;
@@ -366,6 +379,13 @@ module frame_period_tb #(
                f, corners[f], first_corner[f] - sweep_cycle[f], last_corner[f] - sweep_cycle[f],
                end_token[f] - sweep_cycle[f], indexed[f] - sweep_cycle[f], next_sweep,
                word_cycle[f] - sweep_cycle[f], peak_waits[f], fitter_waits[f], window_stalls[f]);
+      if (check_words) begin
+        $display("FIGURE word %0d %024h", f, word_data[f]);
+        if (word_data[f] !== {expected_word[0], expected_word[1], expected_word[2]}) begin
+          fail($sformatf("frame %0d: position word %024h, the model gives %08h%08h%08h", f, word_data[f],
+                         expected_word[0], expected_word[1], expected_word[2]));
+        end
+      end
       if (corners[f] != int'(settings[3])) begin
         fail($sformatf("frame %0d: %0d corners sent, the model finds %0d", f, corners[f], settings[3]));
       end
@@ -392,7 +412,7 @@ module frame_period_tb #(
     if (worst_sweep > limit) begin
       fail($sformatf("%0d cycles between sweep starts, more than %0d", worst_sweep, limit));
     end
-    $display("%0d checks, %0d errors", FRAMES + 4, errors);
+    $display("%0d checks, %0d errors", FRAMES * (1 + int'(check_words)) + 4, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
