@@ -17,7 +17,8 @@ E1 to E3 came from reading release 1.2 itself. F1 to F7 came from tests of
 the release 1.3 candidate at its ports against the interface and the
 specification, and the mends of F1 to F3 and F6 went through the same
 review, by a reader with only the requirements, the specification and the
-interface, which gave G1 to G6. The
+interface, which gave G1 to G6. H1 to H3 came from tests of release 1.3 at
+its ports and on a bit-exact model of the specified algorithms. The
 table keeps each finding, the fix now in the specification, and the test or
 run that covers it. Bench runs are named by their plusargs (``test=...``),
 and unit benches by their folder under ``tests/unit``. A cover marked open is
@@ -552,8 +553,8 @@ not yet run; the README lists what is open.
      - high
      - The indexer compares half a store with the probe a cycle, at most 5
        cycles a corner, and finds the same matches (Index assignment); the
-       schedule derives the fitter's worst case, the densest frame indexed by
-       about cycle 4,680. A whole-store compare, 4 cycles a corner, cost
+       schedule gives the cost of dense frames, whose period rests on
+       measurement (H2). A whole-store compare, 4 cycles a corner, cost
        28,000 um2 more and did not close in layout (run 33).
      - ``tests/unit/lattice_fitter`` (fitter period bench: four random frames
        and a constructed 784-corner frame at the sweep's pace, end tokens
@@ -606,10 +607,9 @@ not yet run; the README lists what is open.
        frame of 252 corners in rows 39 to 55 starts late and ends later
        (4,194 cycles at 4 cycles a corner).
      - medium
-     - The bound is the greatest, over the frame's corners, of a corner's
-       arrival plus the fitter's cost of it and every later one; the densest
-       frame still gives the greatest (about cycle 4,680 at 5 cycles a
-       corner, 4,446 for the late frame).
+     - A frame that starts dense later ends sooner, because the peak finder
+       keeps pace with the sweep until its first row of corners (rows from
+       map row 39: 3,953 cycles at the ports, run 39).
      - ``tests/unit/backend`` (the peak finder's last-rows map) and
        ``tests/unit/lattice_fitter`` (three frames starting at rows 29, 39
        and 45; the bench's end-token offer at 3,768 cycles hides the
@@ -639,3 +639,40 @@ not yet run; the README lists what is open.
      - The pins replace the whole reset sequence; the waiver and its reason
        stand in Clocks, resets and modes.
      - The specification as changed.
+   * - H1
+     - The operating conditions bounded neither the pixel noise nor the
+       light and dark levels ("near 200 and 50"). With uniform noise of
+       +-20 grey levels, 2 of 8,000 frames inside every listed condition
+       gave wrong words with both margins at 2 or more, and a light level of
+       170 gave 1 in 3,000.
+     - high
+     - The conditions bound the noise to +-10 grey levels and the levels to
+       within 20 of 200 and 50, and name the default templates. A word is
+       right when both margins are 2 or more and at least 64 corners are
+       indexed, because a fit from few corners was wrong from noise of +-6
+       on (Stage pattern code).
+     - Run 38 (no wrong word above the floor in 140,000 frames at each of
+       ORIENTATIONS 8 and 4) and ``make frame-words`` (six of its frames
+       through the block, each word the model's).
+   * - H2
+     - The frame schedule bounded the densest frames at about 4,690 cycles,
+       but rows of corners of alternating polarity took 4,784 at the ports:
+       the derivation left out how the peak finder hands its corners to the
+       fitter, and the fitter alone needs only 3,590 on them.
+     - medium
+     - The schedule describes the hand-over, in which the two units work in
+       series at every change of row, and states that the costs give no
+       bound inside 5,000 cycles for every frame; the period of dense frames
+       rests on measurement.
+     - Run 39 (``make frame-period``: 57 frames through the block, at most
+       4,808 cycles, and 78 maps on the peak finder and the fitter, of which
+       a searched map takes 5,001 and fails); ``make frame-period-case``.
+       Open: the period for any content is not shown to hold.
+   * - H3
+     - The README called release 1.3 signed off, though the project's
+       scripts missed four targets and ECO 1 passed sign-off only in a
+       second run.
+     - medium
+     - The README says release 1.3 is not signed off, with each
+       configuration's verdict and the four listed misses.
+     - The README as changed.

@@ -169,10 +169,11 @@ any unit holds a frame.
      - 3,648
      - back to back across frames
    * - peak finder
-     - trails the sweep by two map rows and ends at most 76 cycles after the
-       last map row is written, while the fitter takes every corner. A last
-       row of 28 corners takes 69 cycles (33 without corners), and its last
-       corner, its signature and the end token take 7 more.
+     - trails the sweep by two map rows. While the fitter keeps pace it ends
+       at most 76 cycles after the last map row is written: a last row of 28
+       corners takes 69 cycles (33 without corners), and its last corner,
+       its signature and the end token take 7 more. On dense frames it ends
+       after the fitter takes its last corner (below).
      - none, the next sweep waits for it
    * - lattice fitter, solve
      - 600 budget
@@ -184,8 +185,8 @@ any unit holds a frame.
      - 300 budget
      - during the next frame's sweep
 
-The steady-state period is the sweep plus the peak finder's tail, about 3,800
-cycles against the 5,000 limit. A buffer is back in use after its sampling,
+While the fitter keeps pace with the peak finder, the period is the sweep plus
+the peak finder's tail, about 3,800 cycles against the 5,000 limit. A buffer is back in use after its sampling,
 within 600 + 369 = 969 cycles of the next sweep's start (the solve's and the
 sampler's bounds), which leaves more than 2,600 cycles to receive the next
 frame at full stream rate. A frame's position word comes at most
@@ -199,33 +200,55 @@ saturated stream.
 The peak finder waits for the fitter to take each corner, so a frame with
 many corners can lengthen the period. A frame has at most 784 corners. Of two
 8-adjacent positions the later must beat the earlier and the earlier must at
-least match the later, so no two corners touch, and positions 1 to 55 hold 28
-in a row and 28 rows. The fitter spends at most
+least match the later, so no two corners touch, and a corner on every odd
+position from 1 to 55 gives 784, 28 in each odd map row with the even rows
+empty. The fitter spends
 
 * 39 cycles on the anchor, which are its take, the 36-cycle step set-up, its
   push and the take of the next corner,
-* 5 cycles on each later corner, which is taken while the corner before it
-  is searched. A match in the newer half of the indexed store takes 3, which
-  are its compare, its push with the compare of the older pending half, and
-  the newer pending half. A match in the older half takes 5, because the
-  corner's bounds are loaded again while it is pushed. A corner without a
-  match takes 2 to compare both halves, and when it matches from the pending
-  store 1 to push it and 2 to compare the pending store with it,
-* 2 more cycles for each of the at most 255 corners that the normal sums
-  accumulate, because they take a corner every 3 cycles,
+* 5 cycles on a corner matched in the older half of the indexed store, 3 on
+  a match in the newer half and 2 on a corner without a match,
+* 3 more on a corner later indexed from the pending store, its push and its
+  compare of the pending store,
+* up to 2 more on a push that follows the one before within 2 cycles,
+  because the normal sums take a corner every 3 cycles (at most 255
+  corners),
 * 1 cycle to mark the frame indexed.
 
-A frame of 784 corners thus costs the fitter at most
-39 + 5 x 783 + 2 x 255 + 1 = 4,465 cycles. A frame is indexed by the
-greatest, over its corners, of a corner's arrival plus the fitter's cost of
-it and of every later corner. For the densest frame that is its first corner,
-about 215 cycles into the sweep after map row 2, so the frame is indexed by
-about cycle 4,680, 6% inside the limit. A frame that starts dense later ends
-sooner: 28 corners on each odd row from row 39 (252 corners, the first about
-cycle 2,647) give 2,647 + 39 + 5 x 251 + 2 x 252 + 1 = 4,446. The peak finder
-passes a full row's corners in about 2.3 cycles each, so the densest frames
-are set by the fitter, and the peak finder's end follows the fitter's last
-take by its 7-cycle tail.
+On dense frames the fitter and the peak finder work in series at every
+change of row. When a row of corners ends, at most five corners are in hand:
+the one the fitter searches, its arrival register, and the peak finder's
+stream register, divider and candidate, at most 25 cycles of the fitter's
+work. The peak finder then scans the empty row below in 34 cycles and meets
+the next row's first corner 10 cycles later, and the fitter waits. A pair of
+map rows therefore takes 47 cycles plus the fitter's work on the first 23
+corners of its row, 162 cycles at 5 cycles a corner against 128 for two rows
+of the sweep, and the peak finder falls behind the sweep within the first
+rows. The densest frame's first corner is taken 212 cycles into the sweep,
+and with 27 pairs, the anchor's 34 more cycles, 143 for the last row (1 cycle,
+28 corners, 2 to mark the frame indexed) and 3 to the next sweep it takes
+212 + 27 x 162 + 34 + 143 + 3 = 4,766 cycles. Corners indexed from the
+pending store and the waits on the normal sums add to the pairs, and the
+costs above give no bound inside the limit for every frame: the waits on the
+normal sums alone could add 510 cycles.
+
+The period of dense frames therefore rests on measurement (run 39). The
+frame period benches stream 57 frames of pixels through the whole block at a
+saturated stream, most of them single bright pixels with programmed
+two-term templates, and run 76 maps of corners (78 at ORIENTATIONS 8) on the
+peak finder and the fitter at the sweep's pace, at ORIENTATIONS 8 and 4. The
+densest frame, rows of corners of alternating polarity at PITCH 0x06C0,
+takes 4,784 cycles at both counts, and the longest frame, columns of
+alternating polarity whose steps are turned by about 30 degrees, takes
+4,808. A hill climb over maps of corners reached 5,001 cycles on a map of 782
+corners at ORIENTATIONS 8 and was still rising, so the period of 5,000
+cycles or fewer for any content is not shown to hold. A third of that map's
+corners take half-pixel steps, and no frame of pixels that gives it is
+known. A frame that starts dense
+later ends sooner, because the peak finder keeps pace with the sweep until
+its first row of corners (rows of alternating polarity from map row 39 take
+3,953 cycles), and frames of uniform random pixels with the default
+templates take 3,697 to 3,721.
 
 Correlator
 ----------
@@ -561,19 +584,36 @@ colour. The dot is a disc 0.40 to 0.44 of the cell's width in diameter.
 Operating conditions. The position word is specified for frames in which the
 stage is imaged at 4.8 to 5.2 pixels a cell, with PITCH within 5% of the
 imaged pitch, a blur of at most 0.5 pixel (the sigma of a Gaussian spot),
-light and dark cells near 200 and 50 grey levels, the reset values of
-THRESHOLD and CONTROL.score_shift, and a yaw within +-44.5 degrees. Within
-them the reference model gave no wrong word in 50,000 frames at each of
-ORIENTATIONS 4 and 8, and every word lay within 0.02 cell and 0.5 degree of
-the stage (run 32). Outside them a word can be wrong with both vote margins at
-2 or more. Every X window of every row pair reads the same stage columns, so a
-systematic misread gives the same wrong window in all twelve pairs. The
-sampler reads the one pixel that holds the cell centre, and a dot 1.1 to 1.5
-pixels across without blur (1.15 to 1.75 at a blur of 0.5) covers it only in
-part, so it reads near the threshold in every row of its column. Nearer +-45
-degrees than 44.5 the word is not defined and can have X and Y exchanged with
-both margins at 2 or more (0.24% of frames at ORIENTATIONS 8 and 0.44% at
-ORIENTATIONS 4 at 44.5 to 45 degrees, all beyond 44.9 degrees, run 32).
+light and dark cells within 20 grey levels of 200 and 50, pixel noise within
++-10 grey levels and a yaw within +-44.5 degrees, and decoded with the
+default templates (Templates) and the reset values of THRESHOLD and
+CONTROL.score_shift. Within them a word whose vote margins are both 2 or
+more and whose fit indexed at least 64 corners is right. The reference model
+gave no wrong word of that kind in 140,000 frames at each of ORIENTATIONS 4
+and 8, 40,000 of them sharp frames of dots 0.44 across at PITCH 0x0500 and a
+yaw within +-34 degrees, with the noise and both levels a quarter of the
+time at the ends of their ranges, and every such word lay within 0.031 cell
+and 0.43 degree of the stage (run 38).
+
+Outside them a word can be wrong with both vote margins at 2 or more. Every
+X window of every row pair reads the same stage columns, so a systematic
+misread gives the same wrong window in all twelve pairs. The sampler reads
+the one pixel that holds the cell centre, and a dot 1.1 to 1.5 pixels across
+without blur (1.15 to 1.75 at a blur of 0.5) covers it only in part, so it
+reads near the threshold in every row of its column (run 32). Noise and light
+or dark levels away from 200 and 50 move such pixels across the pixel
+threshold alike, and noise of +-16 with a light level of 180 gave wrong words
+with full fits (run 38). Nearer +-45 degrees than 44.5 the word is not
+defined and can have X and Y exchanged with both margins at 2 or more (0.24%
+of frames at ORIENTATIONS 8 and 0.44% at ORIENTATIONS 4 at 44.5 to 45
+degrees, all beyond 44.9 degrees, run 32).
+
+A fit from few corners can be wrong even inside the conditions. Where the
+imaged pitch lies below PITCH and the yaw falls between two template angles,
+the indexer can chain only a small part of the corners, and a lattice fitted
+to 9 to 30 of them moves the outer cells' sample points off their dots. Such
+words came at noise of +-6 to +-20 with both margins at 2 or more (run 38),
+so the indexed count is part of the rule.
 
 Each pair of vertically neighbouring cells holds one light and one dark cell,
 so two neighbouring cell rows give ten consecutive bits of ``m[X]`` over ten

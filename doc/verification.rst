@@ -45,6 +45,32 @@ checks load a unit as the frame schedule can:
   sub-pixel steps of +16 (the right or lower neighbour equal to the centre),
   -15, 0 and +15 on both axes must give the reference's corners, each of the
   four values at least once.
+* Frame period (``make frame-period``): 57 frames of single bright pixels
+  with two-term templates (rows, columns and checkerboards of alternating
+  polarity over a PITCH sweep, late starts, random polarities) and of
+  uniform random pixels with the default templates, each streamed six times
+  through the whole block at a saturated stream, and 76 maps of corners (78
+  at ORIENTATIONS 8) on the peak finder, the fitter and the map banks at the
+  sweep's pace and on the fitter alone, at ORIENTATIONS 8 and 4 (422 runs).
+  The maps include two from a hill climb over maps
+  (``tests/unit/frame_period/search_period.py``). Each frame must give the
+  model's corner count, and no two position words or sweep starts may lie
+  more than 5,000 cycles apart. The searched map of seed 1 takes 5,001 cycles
+  and fails, a listed miss; the other 421 runs pass (run 39). ``make
+  frame-period-case`` sets the limit to 4,700 and sees both benches fail on
+  the rows frame (4,784 cycles).
+* Noise frames (``make frame-words``): six frames of the operating range's
+  noise plans streamed six times through the whole block at ORIENTATIONS 8
+  and 4, every position word equal to the model's. ``make
+  frame-words-case`` flips one bit of an expected word and sees the bench
+  fail.
+
+The fitter period bench offers a row's corners as fast as the fitter takes
+them, and the peak finder's bench has a fitter that is always ready, so
+neither sees the fitter wait at a change of row. Both pass: the fitter bench
+gives 3,792 cycles for its 784-corner frame, whose map takes 3,838 to 4,416
+cycles on the hand-over bench, and the block's densest frames of pixels take
+4,784 to 4,808.
 
 ``make unit`` runs each bench in the four-state simulator from three start
 states: every register unknown, as a netlist starts; every register at zero;

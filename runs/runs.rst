@@ -430,3 +430,28 @@ stage says otherwise. Area is standard-cell area without taps.
      - 1,014,786
      - *Runs 36 and 37: the release run of release 1.3* (SIGNOFF PASS on
        all four, ECO 1 after its record was renewed)
+   * - 38
+     - 3c30930
+     - reference model, pixel noise and light and dark levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - *Run 38: pixel noise and light and dark levels* (noise +-10 and
+       levels within 20 chosen, with a floor of 64 indexed corners; none
+       wrong in 140,000 frames at each orientation count)
+   * - 39
+     - ab3314d
+     - frame period benches and a hill climb over maps of corners, RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - *Run 39: frame period of dense frames* (frames of pixels at most
+       4,808 cycles; a searched map 5,001, over the limit)
