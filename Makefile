@@ -370,7 +370,8 @@ layout-check: final gds
 # sign-off's layout checks, the hand-off views and the project's scripts run
 # side by side, each at its own thread count, so that CI keeps within the
 # machine's cores (scripts/run_ci.sh).
-CI_FUNCTION ?= model-test cases-check cases-check-case lint lint-case unit unit-case unit-gate-case unit-mutants function
+CI_FUNCTION ?= model-test cases-check cases-check-case lint lint-case unit unit-case unit-gate-case unit-mutants \
+    frame-period frame-period-case frame-words frame-words-case function
 CI_LAYOUT ?= final gds
 CI_SIGNOFF ?= layout-check
 CI_VIEWS ?= views views-check
