@@ -230,6 +230,17 @@ $(PERIOD_BUILD)/%.alone.verdict: FORCE
 period_list = $$(for count in $(PERIOD_COUNTS); do sed "s|^\(.*\)$$|k$$count/\1.$(2)|" \
     $(PERIOD_BUILD)/k$$count/$(1); done | tr '\n' ' ')
 
+# $(call period_summary,FOLDER) collects the verdicts of the runs that
+# FOLDER/runs.txt names into FOLDER/summary.txt, and fails unless every run
+# passed.
+period_summary = for run in $$(cat $(1)/runs.txt); do \
+	    test -f $(PERIOD_BUILD)/$$run.verdict || echo "FAIL $$run: no verdict"; \
+	    cat $(PERIOD_BUILD)/$$run.verdict 2>/dev/null; \
+	done > $(1)/summary.txt; \
+	cat $(1)/summary.txt; \
+	echo "$$(grep -c '^pass' $(1)/summary.txt) passed, $$(grep -c '^FAIL' $(1)/summary.txt) failed"; \
+	! grep -q '^FAIL' $(1)/summary.txt && grep -q '^pass' $(1)/summary.txt
+
 .PHONY: frame-period frame-period-runs frame-period-case
 frame-period-runs: $(addprefix $(PERIOD_BUILD)/,$(addsuffix .verdict,$(PERIOD_RUNS)))
 
@@ -242,13 +253,7 @@ frame-period:
 	@echo "$(call period_list,frames.txt,block) $(call period_list,maps.txt,handover) \
 	    $(call period_list,maps.txt,alone)" > $(PERIOD_BUILD)/runs.txt
 	@$(MAKE) --no-print-directory -j $(UNIT_JOBS) frame-period-runs PERIOD_RUNS="$$(cat $(PERIOD_BUILD)/runs.txt)"
-	@for run in $$(cat $(PERIOD_BUILD)/runs.txt); do \
-	    test -f $(PERIOD_BUILD)/$$run.verdict || echo "FAIL $$run: no verdict"; \
-	    cat $(PERIOD_BUILD)/$$run.verdict 2>/dev/null; \
-	done > $(PERIOD_BUILD)/summary.txt
-	@cat $(PERIOD_BUILD)/summary.txt
-	@echo "$$(grep -c '^pass' $(PERIOD_BUILD)/summary.txt) passed, $$(grep -c '^FAIL' $(PERIOD_BUILD)/summary.txt) failed"
-	@! grep -q '^FAIL' $(PERIOD_BUILD)/summary.txt && grep -q '^pass' $(PERIOD_BUILD)/summary.txt
+	@$(call period_summary,$(PERIOD_BUILD))
 
 # The rows frame at ORIENTATIONS 8 takes 4,784 cycles a frame, so a limit of
 # 4,700 must fail both benches.
@@ -285,13 +290,7 @@ frame-words:
 	@for count in $(PERIOD_COUNTS); do sed "s|^|words/k$$count/|; s|$$|.words|" $(WORDS_BUILD)/k$$count/frames.txt; \
 	    done | tr '\n' ' ' > $(WORDS_BUILD)/runs.txt
 	@$(MAKE) --no-print-directory -j $(UNIT_JOBS) frame-words-runs WORDS_RUNS="$$(cat $(WORDS_BUILD)/runs.txt)"
-	@for run in $$(cat $(WORDS_BUILD)/runs.txt); do \
-	    test -f $(PERIOD_BUILD)/$$run.verdict || echo "FAIL $$run: no verdict"; \
-	    cat $(PERIOD_BUILD)/$$run.verdict 2>/dev/null; \
-	done > $(WORDS_BUILD)/summary.txt
-	@cat $(WORDS_BUILD)/summary.txt
-	@echo "$$(grep -c '^pass' $(WORDS_BUILD)/summary.txt) passed, $$(grep -c '^FAIL' $(WORDS_BUILD)/summary.txt) failed"
-	@! grep -q '^FAIL' $(WORDS_BUILD)/summary.txt && grep -q '^pass' $(WORDS_BUILD)/summary.txt
+	@$(call period_summary,$(WORDS_BUILD))
 
 # One frame's expected word with bit 0 flipped must fail the bench.
 frame-words-case:
