@@ -10,7 +10,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.dirname(HERE)))
 sys.path.insert(0, os.path.join(REPOSITORY, "model"))
 
-from position_model import (POSITIONS, Corner, correlate, default_templates, find_corners,  # noqa: E402
+from position_model import (FRAME_SIZE, POSITIONS, Corner, correlate, default_templates, find_corners,  # noqa: E402
                             frame_beats, template_words)
 from stage_render import uniform  # noqa: E402
 
@@ -283,7 +283,110 @@ def variants(orientations):
                 name = os.path.splitext(file_name)[0]
                 variant.description = f"{name} of the period search"
                 table[name] = variant
+
+    # The longest searched map, given by a frame of pixels.
+    count, variant = read_searched(os.path.join(SEARCHED, "searched_seed1.txt"))
+    if count == orientations:
+        frame, terms = realized_frame("pixels_seed1", variant.corners, orientations)
+        table["pixels_seed1"] = Variant("the corners of searched_seed1 from pixels of many levels, one template of "
+                                        "two terms", variant.pitch, frame=frame, terms=terms,
+                                        threshold=REALIZED_THRESHOLD)
     return table
+
+
+# PIXELS FROM A MAP
+# One template, +1 at (0, 0) and -1 at (u, v) = (7, 5), gives position q the
+# signed sum F(q) - F(q + (7, 5)), so its sign sets the polarity and the pixels
+# of each chain q, q + (7, 5), ... follow from the sums along it. The map is
+# first written with scores of REALIZED_THRESHOLD + px + py, which keep every
+# corner above the entries that must not beat it and stay within 8-bit
+# differences. Entries that neighbour no corner on an axis may take any sum
+# below the scores around them, and that slack keeps each chain's pixels in
+# 0 to 255. Corner orientations all become the anchor's, which folds no
+# polarity at ORIENTATIONS 8.
+REALIZED_OFFSET = (7, 5)
+REALIZED_THRESHOLD = 40
+
+
+def realized_sums(corners):
+    scores = np.zeros((POSITIONS, POSITIONS), dtype=np.int64)
+    fixed = np.zeros((POSITIONS, POSITIONS), dtype=bool)
+    signs = {}
+    for corner in sorted(corners, key=lambda corner: (corner.py, corner.px)):
+        px, py = corner.px, corner.py
+        score = REALIZED_THRESHOLD + px + py
+        scores[py, px] = score
+        signs[(px, py)] = -1 if corner.polarity else 1
+        left = scores[py, px - 1]
+        up = scores[py - 1, px]
+        scores[py, px + 1] = score if corner.dx == 16 else left
+        scores[py + 1, px] = score if corner.dy == 16 else up
+        for nx, ny in ((px - 1, py), (px + 1, py), (px, py - 1), (px, py + 1)):
+            fixed[ny, nx] = True
+
+    allowed = {}
+    for py in range(POSITIONS):
+        for px in range(POSITIONS):
+            score = int(scores[py, px])
+            if (px, py) in signs:
+                allowed[(px, py)] = [signs[(px, py)] * score]
+            elif fixed[py, px]:
+                allowed[(px, py)] = sorted({score, -score})
+            else:
+                bound = REALIZED_THRESHOLD - 1
+                for ny in range(py - 1, py + 2):
+                    for nx in range(px - 1, px + 2):
+                        if (nx, ny) in signs:
+                            later = (ny, nx) > (py, px)
+                            bound = min(bound, int(scores[ny, nx]) - int(later))
+                allowed[(px, py)] = list(range(-bound, bound + 1))
+    return allowed
+
+
+def realized_frame(name, corners, orientations):
+    du, dv = REALIZED_OFFSET
+    allowed = realized_sums(corners)
+    frame = np.zeros((FRAME_SIZE, FRAME_SIZE), dtype=np.int64)
+    last = POSITIONS - 1
+    for y0 in range(last + 1):
+        for x0 in range(last + 1):
+            if x0 >= du and y0 >= dv:
+                continue
+            chain = []
+            x, y = x0, y0
+            while x <= last and y <= last:
+                chain.append((x, y))
+                x, y = x + du, y + dv
+
+            # feasible pixel values from the far end of the chain back
+            feasible = [np.ones(256, dtype=bool)]
+            for position in reversed(chain):
+                later = np.nonzero(feasible[0])[0]
+                here = np.zeros(256, dtype=bool)
+                for total in allowed[position]:
+                    values = later + total
+                    here[values[(values >= 0) & (values < 256)]] = True
+                feasible.insert(0, here)
+            if not feasible[0].any():
+                sys.exit(f"{name}: no pixels give the sums of the chain from ({x0}, {y0})")
+
+            # each pixel as near mid-scale as the rest of the chain allows
+            options = np.nonzero(feasible[0])[0]
+            value = int(options[np.argmin(np.abs(options - 128))])
+            frame[y0, x0] = value
+            for step, position in enumerate(chain):
+                values = [value - total for total in allowed[position]
+                          if 0 <= value - total < 256 and feasible[step + 1][value - total]]
+                value = min(values, key=lambda candidate: abs(candidate - 128))
+                frame[y0 + (step + 1) * dv, x0 + (step + 1) * du] = value
+
+    terms = np.zeros((orientations, 8, 8), dtype=np.int64)
+    terms[corners[0].orientation, 0, 0] = 1
+    terms[corners[0].orientation, dv, du] = -1
+    found = find_corners(correlate(frame, terms, 0).entries, REALIZED_THRESHOLD).corners
+    if [(c.cx, c.cy, c.polarity) for c in found] != [(c.cx, c.cy, c.polarity) for c in corners]:
+        sys.exit(f"{name}: the frame gives {len(found)} corners, not the {len(corners)} of its map")
+    return frame, terms
 
 
 def write_hex(path, header, values, digits=8):
