@@ -661,13 +661,14 @@ not yet run; the README lists what is open.
        fitter, and the fitter alone needs only 3,590 on them.
      - medium
      - The schedule describes the hand-over, in which the two units work in
-       series at every change of row, and states that the costs give no
-       bound inside 5,000 cycles for every frame; the period of dense frames
-       rests on measurement.
-     - Run 39 (``make frame-period``: 57 frames through the block, at most
-       4,808 cycles, and 78 maps on the peak finder and the fitter, of which
-       a searched map takes 5,001 and fails); ``make frame-period-case``.
-       Open: the period for any content is not shown to hold.
+       series at every change of row, states that the costs give no bound
+       inside 5,000 cycles for every frame, and gives the measured frames,
+       among them one that takes 5,001 cycles.
+     - Run 39 (``make frame-period``: 59 frames through the block and 80
+       maps on the peak finder and the fitter; a frame built from a searched
+       map takes 5,001 cycles and fails); ``make frame-period-case``. Open:
+       the block misses the period for that frame, and the RTL is not
+       changed.
    * - H3
      - The README called release 1.3 signed off, though the project's
        scripts missed four targets and ECO 1 passed sign-off only in a

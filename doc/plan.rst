@@ -232,23 +232,23 @@ pending store and the waits on the normal sums add to the pairs, and the
 costs above give no bound inside the limit for every frame: the waits on the
 normal sums alone could add 510 cycles.
 
-The period of dense frames therefore rests on measurement (run 39). The
-frame period benches stream 57 frames of pixels through the whole block at a
-saturated stream, most of them single bright pixels with programmed
-two-term templates, and run 76 maps of corners (78 at ORIENTATIONS 8) on the
-peak finder and the fitter at the sweep's pace, at ORIENTATIONS 8 and 4. The
-densest frame, rows of corners of alternating polarity at PITCH 0x06C0,
-takes 4,784 cycles at both counts, and the longest frame, columns of
-alternating polarity whose steps are turned by about 30 degrees, takes
-4,808. A hill climb over maps of corners reached 5,001 cycles on a map of 782
-corners at ORIENTATIONS 8 and was still rising, so the period of 5,000
-cycles or fewer for any content is not shown to hold. A third of that map's
-corners take half-pixel steps, and no frame of pixels that gives it is
-known. A frame that starts dense
-later ends sooner, because the peak finder keeps pace with the sweep until
-its first row of corners (rows of alternating polarity from map row 39 take
-3,953 cycles), and frames of uniform random pixels with the default
-templates take 3,697 to 3,721.
+The frame period benches measure dense frames (run 39). They stream 59
+frames of pixels (57 at ORIENTATIONS 4) through the whole block at a
+saturated stream, most of them single bright pixels with programmed two-term
+templates, and run 80 maps of corners (76) on the peak finder and the fitter
+at the sweep's pace. The densest frame, rows of corners of alternating
+polarity at PITCH 0x06C0, takes 4,784 cycles at both counts. Columns of
+alternating polarity whose steps are turned by about 30 degrees take 4,808,
+and a hill climb over such frames reached 4,836. A hill climb over maps of
+corners reached 5,001 cycles on a map of 782 corners at ORIENTATIONS 8 and
+was still rising. A frame of pixels of many levels gives that map's corners
+with one template of two terms (+1 at (0, 0) and -1 at (7, 5)), score shift
+0, corner threshold 40 and PITCH 0x06E0, and it takes 5,001 cycles through
+the whole block. The block therefore does not decode every content within
+5,000 cycles. A frame that starts dense later ends sooner, because the peak
+finder keeps pace with the sweep until its first row of corners (rows of
+alternating polarity from map row 39 take 3,953 cycles), and frames of
+uniform random pixels with the default templates take 3,697 to 3,721.
 
 Correlator
 ----------

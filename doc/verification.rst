@@ -45,20 +45,22 @@ checks load a unit as the frame schedule can:
   sub-pixel steps of +16 (the right or lower neighbour equal to the centre),
   -15, 0 and +15 on both axes must give the reference's corners, each of the
   four values at least once.
-* Frame period (``make frame-period``): 57 frames of single bright pixels
+* Frame period (``make frame-period``): frames of single bright pixels
   with two-term templates (rows, columns and checkerboards of alternating
-  polarity over a PITCH sweep, late starts, random polarities) and of
-  uniform random pixels with the default templates, each streamed six times
-  through the whole block at a saturated stream, and 76 maps of corners (78
-  at ORIENTATIONS 8) on the peak finder, the fitter and the map banks at the
-  sweep's pace and on the fitter alone, at ORIENTATIONS 8 and 4 (422 runs).
-  The maps include two from a hill climb over maps
-  (``tests/unit/frame_period/search_period.py``). Each frame must give the
+  polarity over a PITCH sweep, late starts, random polarities, one from a
+  hill climb over frames), of uniform random pixels with the default
+  templates, and one of many levels built to give the corners of a searched
+  map, each streamed six times through the whole block at a saturated
+  stream, and the maps of corners of all of them and of more on the peak
+  finder, the fitter and the map banks at the sweep's pace and on the fitter
+  alone, at ORIENTATIONS 8 and 4 (428 runs). The hill climbs are
+  ``tests/unit/frame_period/search_period.py``. Each frame must give the
   model's corner count, and no two position words or sweep starts may lie
-  more than 5,000 cycles apart. The searched map of seed 1 takes 5,001 cycles
-  and fails, a listed miss; the other 421 runs pass (run 39). ``make
-  frame-period-case`` sets the limit to 4,700 and sees both benches fail on
-  the rows frame (4,784 cycles).
+  more than 5,000 cycles apart. The built frame fails at 5,001 cycles on
+  both benches, and the searched map it realizes on the hand-over bench, a
+  listed miss; the other 425 runs pass (run 39). ``make frame-period-case``
+  sets the limit to 4,700 and sees both benches fail on the rows frame
+  (4,784 cycles).
 * Noise frames (``make frame-words``): six frames of the operating range's
   noise plans streamed six times through the whole block at ORIENTATIONS 8
   and 4, every position word equal to the model's. ``make

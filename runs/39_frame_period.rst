@@ -4,22 +4,26 @@ Run 39: frame period of dense frames
 The frame schedule bounded a frame of 784 corners by the lattice fitter's
 own cost, about 4,690 cycles. Frames with a corner on every odd position
 took 4,784 cycles at the block's ports, so we measured the period of dense
-frames on the RTL and traced where the cycles go.
+frames on the RTL, traced where the cycles go and searched for longer ones.
+A frame built for it takes 5,001 cycles, one over the requirement.
 
-``make frame-period`` (commit ab3314d, 4 jobs, 1 minute 49 s) generates the
+``make frame-period`` (commit ca118a9, 4 jobs, 1 minute 48 s) generates the
 frames and maps at ORIENTATIONS 8 and 4 with
-``tests/unit/frame_period/make_frame_period.py`` and runs 422 benches:
+``tests/unit/frame_period/make_frame_period.py`` and runs 428 benches:
 
 * the block bench, the whole block with its SRAM models, six copies of each
-  of 57 frames at a saturated stream, a beat every cycle,
+  of 59 frames (57 at ORIENTATIONS 4) at a saturated stream, a beat every
+  cycle,
 * the hand-over bench, the peak finder, the lattice fitter and the map banks
-  on 76 maps (78 at ORIENTATIONS 8), paced as the sweep writes the map rows,
+  on 80 maps (76), the frames' maps among them, paced as the sweep writes
+  the map rows,
 * the same bench with every corner offered at once (``+alone``), which gives
   the fitter's own cost.
 
-The hand-over bench gives the block's period on every one of the 114 frame
-runs. 421 runs passed. The searched map of seed 1 took 5,001 cycles on the
-hand-over bench and failed (``signoff/pending``, frame-period).
+The hand-over bench gives the block's period on every one of the 116 frame
+runs. 425 runs passed. The built frame pixels_seed1 failed on both benches
+and the searched map of seed 1 on the hand-over bench, each at 5,001 cycles
+(``signoff/pending``, frame-period).
 
 .. list-table:: Cycles between frame starts, saturated stream
    :header-rows: 1
@@ -69,7 +73,15 @@ hand-over bench and failed (``signoff/pending``, frame-period).
      - see its file
      - 4,979
      - n/a
+   * - frame: hill climb over frames of single pixels, seed 21
+     - 0x0810
+     - 4,836
+     - n/a
    * - map: hill climb, seed 1 (782 corners)
+     - 0x06E0
+     - 5,001 (fails)
+     - n/a
+   * - frame built to give the seed 1 map's corners (pixels_seed1)
      - 0x06E0
      - 5,001 (fails)
      - n/a
@@ -149,18 +161,35 @@ The two best maps are ``tests/unit/frame_period/searched/``. The seed 1 map
 has 782 corners, of which 154 are indexed from the pending store, and the
 fitter waits 987 cycles on it.
 
-That map is not shown to come from any frame of pixels. A third of its
-corners take half-pixel steps, which a frame of single pixels at one level
-cannot give, because equal scores suppress the next corner. An earlier best
-map of seed 1 (about 4,932 cycles), projected onto frames of single pixels
-with two-term templates, lost 48 to 52 corners and gave 4,465 to 4,586
-cycles.
+A frame of single pixels at one level cannot give that map, because a third
+of its corners take half-pixel steps and equal scores suppress the next
+corner. Pixels of many levels can. One template of two terms, +1 at (0, 0)
+and -1 at (7, 5), gives position ``q`` the sum ``F(q) - F(q + (7, 5))``, so
+the pixels of each chain ``q, q + (7, 5), ...`` follow from the sums wanted
+along it. The generator writes the map's scores as 40 + ``px`` + ``py``, and
+positions that neighbour no corner on an axis take any sum below the scores
+around them, which keeps each chain within 0 to 255. With score shift 0 and
+corner threshold 40 the model finds the 782 corners of the map, with their
+positions, steps and polarities, all at orientation 3 (which folds no
+polarity at ORIENTATIONS 8). Through the whole block the frame takes 5,001
+cycles between position words and between sweep starts. With a corner
+threshold of 100, or other template offsets, 1 to 34 chains had no solution.
+
+A hill climb over frames of single pixels at one level with two- or
+three-term templates, scored on the hand-over bench from the model's map
+(``--space frame``), rose from 4,808 to 4,836 cycles in 429 generations
+(seed 21), and was stopped once the built frame passed the limit:
+
+.. code-block:: text
+
+    python3 tests/unit/frame_period/search_period.py --seed 21 --generations 2000 --jobs 1 --space frame --bench handover --start columns_steep_800 --output build/unit/period_search/frame21
 
 Not covered
 -----------
 
-* The hill climb ran at ORIENTATIONS 8 only, and the 3,078 generations of
-  seed 1 were not run again from the start.
+* The hill climbs ran at ORIENTATIONS 8 only, and the 3,078 generations of
+  seed 1 were not run again from the start. No search went on from 5,001,
+  so how far past the limit a frame can go is not known.
 * No bound on the period for every frame was derived.
 * The RTL only: no netlist and no ECO revision, and only the benches' reset
   start.

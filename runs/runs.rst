@@ -444,8 +444,8 @@ stage says otherwise. Area is standard-cell area without taps.
        levels within 20 chosen, with a floor of 64 indexed corners; none
        wrong in 140,000 frames at each orientation count)
    * - 39
-     - ab3314d
-     - frame period benches and a hill climb over maps of corners, RTL
+     - ca118a9
+     - frame period benches and hill climbs over maps and frames, RTL
      - n/a
      - n/a
      - n/a
@@ -453,5 +453,5 @@ stage says otherwise. Area is standard-cell area without taps.
      - n/a
      - n/a
      - n/a
-     - *Run 39: frame period of dense frames* (frames of pixels at most
-       4,808 cycles; a searched map 5,001, over the limit)
+     - *Run 39: frame period of dense frames* (a frame built from a
+       searched map takes 5,001 cycles, over the limit)
