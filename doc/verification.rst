@@ -72,7 +72,7 @@ them, and the peak finder's bench has a fitter that is always ready, so
 neither sees the fitter wait at a change of row. Both pass: the fitter bench
 gives 3,792 cycles for its 784-corner frame, whose map takes 3,838 to 4,416
 cycles on the hand-over bench, and the block's densest frames of pixels take
-4,784 to 4,808.
+4,784 to 5,001.
 
 ``make unit`` runs each bench in the four-state simulator from three start
 states: every register unknown, as a netlist starts; every register at zero;
