@@ -668,7 +668,8 @@ not yet run; the README lists what is open.
        maps on the peak finder and the fitter; a frame built from a searched
        map takes 5,001 cycles and fails); ``make frame-period-case``. Open:
        the block misses the period for that frame, and the RTL is not
-       changed.
+       changed (a queue of two corners took it to 4,640 cycles in a trial,
+       run 40).
    * - H3
      - The README called release 1.3 signed off, though the project's
        scripts missed four targets and ECO 1 passed sign-off only in a

@@ -455,3 +455,17 @@ stage says otherwise. Area is standard-cell area without taps.
      - n/a
      - *Run 39: frame period of dense frames* (a frame built from a
        searched map takes 5,001 cycles, over the limit)
+   * - 40
+     - 0016526 and a patch
+     - synthesis, a queue of corners between the peak finder and the fitter
+       (trial)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 61,436
+     - 649,473 (synthesis)
+     - *Run 40: a queue of corners between the peak finder and the fitter
+       (trial)* (depth 2: the 5,001-cycle frame takes 4,640; not in the
+       design)
