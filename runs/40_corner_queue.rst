@@ -81,9 +81,20 @@ frame-period-case`` failed at a limit of 4,400 as it must. The queue adds a
 cycle of latency, so sparse frames take one cycle more. A short hill climb
 over maps on the changed RTL raised depth 1's worst map from 4,891 to 4,919
 cycles in about 440 generations, and depth 2's from 4,720 to 4,770, still
-rising. Depth 1 is the only one inside the cell area goal's room of about
-1,400 um2, but with little margin on the period; depth 2 is about 200 um2
-over it as synthesized, and more once its 59 flops become scan flops.
+rising. Two longer climbs on depth 2 with the patch applied, from the
+seed 2 map, side by side,
+
+.. code-block:: text
+
+    python3 tests/unit/frame_period/search_period.py --seed 31 --generations 3500 --jobs 1 --start searched_seed2 --output build/unit/period_search/queue_seed31
+    python3 tests/unit/frame_period/search_period.py --seed 32 --generations 3500 --jobs 1 --start searched_seed2 --output build/unit/period_search/queue_seed32
+
+reached 4,839 and 4,878 cycles (4,759 and 4,757 at generation 500, 4,838
+and 4,877 at 3,000), so depth 2 leaves about 120 cycles to the limit on the
+maps found so far and still has no bound. Depth 1 is the only one inside
+the cell area goal's room of about 1,400 um2, but with little margin on the
+period. Depth 2 is about 200 um2 over it as synthesized, and more once its
+59 flops become scan flops.
 
 Synthesis
 ---------
@@ -124,7 +135,7 @@ Not covered
 
 * No placement, routing, sign-off, equivalence, scan or unknown-output run,
   no coverage and no mutants.
-* The hill climbs on the trial were short, and no bound on the period was
-  derived for it.
+* No bound on the period was derived for the trial, and its climbs were
+  not run on frames of pixels.
 * The specification, the interface's frame order and the design review
   were not written for the queue.
