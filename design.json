@@ -15,6 +15,7 @@
     "rtl/template_tile.sv",
     "rtl/correlator.sv",
     "rtl/peak_finder.sv",
+    "rtl/corner_queue.sv",
     "rtl/serial_multiplier.sv",
     "rtl/serial_divider.sv",
     "rtl/lattice_indexer.sv",

@@ -17,7 +17,7 @@ E1 to E3 came from reading release 1.2 itself. F1 to F7 came from tests of
 the release 1.3 candidate at its ports against the interface and the
 specification, and the mends of F1 to F3 and F6 went through the same
 review, by a reader with only the requirements, the specification and the
-interface, which gave G1 to G6. H1 to H3 came from tests of release 1.3 at
+interface, which gave G1 to G6. H1 to H4 came from tests of release 1.3 at
 its ports and on a bit-exact model of the specified algorithms. The
 table keeps each finding, the fix now in the specification, and the test or
 run that covers it. Bench runs are named by their plusargs (``test=...``),
@@ -665,11 +665,8 @@ not yet run; the README lists what is open.
        inside 5,000 cycles for every frame, and gives the measured frames,
        among them one that takes 5,001 cycles.
      - Run 39 (``make frame-period``: 59 frames through the block and 80
-       maps on the peak finder and the fitter; a frame built from a searched
-       map takes 5,001 cycles and fails); ``make frame-period-case``. Open:
-       the block misses the period for that frame, and the RTL is not
-       changed (a queue of two corners took it to 4,640 cycles in a trial,
-       run 40).
+       maps on the peak finder and the fitter); ``make frame-period-case``.
+       The block's miss on the frame built from a searched map is H4.
    * - H3
      - The README called release 1.3 signed off, though the project's
        scripts missed four targets and ECO 1 passed sign-off only in a
@@ -678,3 +675,21 @@ not yet run; the README lists what is open.
      - The README says release 1.3 is not signed off, with each
        configuration's verdict and the four listed misses.
      - The README as changed.
+   * - H4
+     - A frame of pixels of many levels, with one programmed template of two
+       terms, score shift 0 and corner threshold 40, took 5,001 cycles
+       between position words at a saturated stream, against the
+       requirement's 5,000 for any content. The peak finder held one corner
+       at a time and scanned a map row without corners only once the fitter
+       had taken it, so the two units worked in series at every change of
+       row.
+     - high
+     - A corner queue of 40 corners between the peak finder and the fitter.
+       The frame schedule derives the period of any frame from the units'
+       costs, the pending store's corners and the normal sums' waits
+       included, and bounds it at 4,799 cycles (Frame buffers and the frame
+       schedule).
+     - Run 42 (``make frame-period``: the built frame takes 4,054 cycles,
+       every frame and map at most 4,206, each within its bound, through the
+       block and on the hand-over bench); ``make frame-period-case`` (a queue
+       of one corner must fail the bound).

@@ -169,11 +169,13 @@ any unit holds a frame.
      - 3,648
      - back to back across frames
    * - peak finder
-     - trails the sweep by two map rows. While the fitter keeps pace it ends
-       at most 76 cycles after the last map row is written: a last row of 28
-       corners takes 69 cycles (33 without corners), and its last corner,
-       its signature and the end token take 7 more. On dense frames it ends
-       after the fitter takes its last corner (below).
+     - trails the sweep by two map rows. Unless the corner queue is full it
+       ends at most 76 cycles after the last map row is written: a last row
+       of 28 corners takes 69 cycles (33 without corners), and its last
+       corner, its signature and the end token take 7 more
+     - none, the next sweep waits for it
+   * - lattice fitter, index assignment
+     - at most 4,465 (below)
      - none, the next sweep waits for it
    * - lattice fitter, solve
      - 600 budget
@@ -197,12 +199,14 @@ cycles after the word. The workload testbench prints
 ``FIGURE frame_cycles N``, the cycles between consecutive position words at a
 saturated stream.
 
-The peak finder waits for the fitter to take each corner, so a frame with
-many corners can lengthen the period. A frame has at most 784 corners. Of two
-8-adjacent positions the later must beat the earlier and the earlier must at
-least match the later, so no two corners touch, and a corner on every odd
-position from 1 to 55 gives 784, 28 in each odd map row with the even rows
-empty. The fitter spends
+Corners pass from the peak finder to the lattice fitter through the corner
+queue, 40 corners deep, so the peak finder waits for the fitter only while
+the queue is full. A frame has at most 784 corners. Of two 8-adjacent
+positions the later must beat the earlier and the earlier must at least match
+the later, so no two corners touch, and each 2 x 2 block of positions holds
+at most one. Two adjacent map rows therefore hold at most 28 corners, and a
+corner on every odd position from 1 to 55 gives 784, 28 in each odd map row
+with the even rows empty. The fitter spends
 
 * 39 cycles on the anchor, which are its take, the 36-cycle step set-up, its
   push and the take of the next corner,
@@ -215,40 +219,59 @@ empty. The fitter spends
   corners),
 * 1 cycle to mark the frame indexed.
 
-On dense frames the fitter and the peak finder work in series at every
-change of row. When a row of corners ends, at most five corners are in hand:
-the one the fitter searches, its arrival register, and the peak finder's
-stream register, divider and candidate, at most 25 cycles of the fitter's
-work. The peak finder then scans the empty row below in 34 cycles and meets
-the next row's first corner 10 cycles later, and the fitter waits. A pair of
-map rows therefore takes 47 cycles plus the fitter's work on the first 23
-corners of its row, 162 cycles at 5 cycles a corner against 128 for two rows
-of the sweep, and the peak finder falls behind the sweep within the first
-rows. The densest frame's first corner is taken 212 cycles into the sweep,
-and with 27 pairs, the anchor's 34 more cycles, 143 for the last row (1 cycle,
-28 corners, 2 to mark the frame indexed) and 3 to the next sweep it takes
-212 + 27 x 162 + 34 + 143 + 3 = 4,766 cycles. Corners indexed from the
-pending store and the waits on the normal sums add to the pairs, and the
-costs above give no bound inside the limit for every frame: the waits on the
-normal sums alone could add 510 cycles.
+A corner thus costs at most 5 cycles besides the waits on the normal sums,
+and the fitter's work on a frame of ``n`` corners is at most
+``W(n) = 39 + 5 (n - 1) + 2 min(n, 255) + 1`` cycles, 4,465 for 784.
 
-The frame period benches measure dense frames (run 39). They stream 59
+The period follows from the chain of waits that ends at the frame's last
+piece of work. Going back from it, the fitter works without a wait back to
+the corner ``c`` whose take ended its last wait for a corner. Corner ``c``
+reached the fitter either on the peak finder's own pace from the sweep, or
+behind a full queue.
+
+* On the sweep's pace. The peak finder starts map row ``r`` once row
+  ``r + 1`` is written, at 64 cycles a row, and scans a pair of rows in at
+  most 103 cycles, so a corner of row ``r`` is taken at most
+  ``213 + 64 (r - 1) + 34`` cycles into the sweep (213 for position 1 of row
+  1, 34 for a row's scan).
+* Behind a full queue. The queue took the corner that the peak finder held two
+  cycles after the fitter started the corner 41 places before it. The chain
+  then runs back into the fitter's work, and the held corner and the 40 before
+  it, with any that the peak finder finds on its way on to ``c``, are worked
+  on while the peak finder scans. Each of them would cost the chain at least 2
+  cycles, and at least 5 unless it went to the pending store to be indexed
+  later. The pending store holds 32, so these corners are worth at least
+  32 x 2 + 9 x 5 = 109 cycles of the count ``W``. The peak finder's scan on to
+  ``c`` takes 34 cycles for each map row of positions it passes, 10 more to
+  bring ``c`` to the fitter and at most 1.4 for each corner it finds on the
+  way. Count the corners by pairs of rows. A scan that passes a whole pair
+  without a corner takes 28 corners, 140 cycles, out of the count, and one
+  that ends or starts a pair in a row without corners takes out the blocks it
+  passes in the pair's other row, 5 cycles for every 1.2 cycles of scan. What
+  is left over is at most two rows of positions, 80 cycles with the 10 and the
+  2, less than the 109. So a wait behind a full queue never makes the chain
+  longer than the count without it.
+
+Corners of rows before ``r`` can still be in the pending store when ``c`` is
+taken, at most 32, whose indexing adds 3 cycles each. The period of a frame
+whose last wait ends in map row ``r`` is therefore at most
+
+``213 + 64 (r - 1) + 34 + W(min(n, 28 ceil((56 - r) / 2))) + 96 + 3``,
+
+without the 96 for ``r = 1``, with 3 cycles from the frame marked indexed
+to the next sweep. Over ``r`` this is largest at ``r = 3``, where it gives
+4,799 cycles for any frame, against the 5,000 limit. The hand-over bench
+checks every frame's period and the fitter's work against these bounds.
+
+The frame period benches measure dense frames (run 42). They stream 59
 frames of pixels (57 at ORIENTATIONS 4) through the whole block at a
 saturated stream, most of them single bright pixels with programmed two-term
-templates, and run 80 maps of corners (76) on the peak finder and the fitter
-at the sweep's pace. The densest frame, rows of corners of alternating
-polarity at PITCH 0x06C0, takes 4,784 cycles at both counts. Columns of
-alternating polarity whose steps are turned by about 30 degrees take 4,808,
-and a hill climb over such frames reached 4,836. A hill climb over maps of
-corners reached 5,001 cycles on a map of 782 corners at ORIENTATIONS 8 and
-was still rising. A frame of pixels of many levels gives that map's corners
-with one template of two terms (+1 at (0, 0) and -1 at (7, 5)), score shift
-0, corner threshold 40 and PITCH 0x06E0, and it takes 5,001 cycles through
-the whole block. The block therefore does not decode every content within
-5,000 cycles. A frame that starts dense later ends sooner, because the peak
-finder keeps pace with the sweep until its first row of corners (rows of
-alternating polarity from map row 39 take 3,953 cycles), and frames of
-uniform random pixels with the default templates take 3,697 to 3,721.
+templates, and run 80 maps of corners (76) on the peak finder, the corner
+queue and the fitter at the sweep's pace. The longest takes 4,206 cycles, a
+map of rows of corners with their columns turned; the rows frame at PITCH
+0x06C0 takes 3,986 and the frame of pixels pixels_seed1, which took 5,001
+cycles before the corner queue, 4,054. Frames of uniform random pixels with
+the default templates take 3,697 to 3,721.
 
 Correlator
 ----------
@@ -412,7 +435,8 @@ most 16. The corner lies at
   pixel (11 bits, 112 to 1,936),
 
 and carries the polarity and orientation of its map entry. Corners leave in
-raster order, followed by an end-of-frame token.
+raster order, followed by an end-of-frame token, through the corner queue to
+the lattice fitter (Frame buffers and the frame schedule).
 
 Because ``|sp - sm| <= D``, a quotient of 16 comes exactly when the
 right (or lower) neighbour equals ``s``, and the other bits are then 0. The

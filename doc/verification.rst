@@ -52,15 +52,18 @@ checks load a unit as the frame schedule can:
   templates, and one of many levels built to give the corners of a searched
   map, each streamed six times through the whole block at a saturated
   stream, and the maps of corners of all of them and of more on the peak
-  finder, the fitter and the map banks at the sweep's pace and on the fitter
-  alone, at ORIENTATIONS 8 and 4 (428 runs). The hill climbs are
-  ``tests/unit/frame_period/search_period.py``. Each frame must give the
-  model's corner count, and no two position words or sweep starts may lie
-  more than 5,000 cycles apart. The built frame fails at 5,001 cycles on
-  both benches, and the searched map it realizes on the hand-over bench, a
-  listed miss; the other 425 runs pass (run 39). ``make frame-period-case``
-  sets the limit to 4,700 and sees both benches fail on the rows frame
-  (4,784 cycles).
+  finder, the corner queue, the fitter and the map banks at the sweep's pace
+  and on the fitter alone, at ORIENTATIONS 8 and 4 (428 runs). The hill
+  climbs are ``tests/unit/frame_period/search_period.py``. Each frame must
+  give the model's corner count, and no two position words or sweep starts
+  may lie more than 5,000 cycles apart. The hand-over bench also checks each
+  frame's period and the fitter's work against the specification's bounds
+  for the frame's corner count. All 428 runs pass, the longest at 4,206
+  cycles against a bound of 4,799 (run 42). ``make frame-period-case`` sets
+  the limit to 3,900 and sees both benches fail on the rows frame (3,986
+  cycles), and runs the hand-over bench with a queue of one corner, which
+  must fail the bound on the frame pixels_seed1 (4,891 cycles against
+  4,799).
 * Noise frames (``make frame-words``): six frames of the operating range's
   noise plans streamed six times through the whole block at ORIENTATIONS 8
   and 4, every position word equal to the model's. ``make
@@ -69,10 +72,7 @@ checks load a unit as the frame schedule can:
 
 The fitter period bench offers a row's corners as fast as the fitter takes
 them, and the peak finder's bench has a fitter that is always ready, so
-neither sees the fitter wait at a change of row. Both pass: the fitter bench
-gives 3,792 cycles for its 784-corner frame, whose map takes 3,838 to 4,416
-cycles on the hand-over bench, and the block's densest frames of pixels take
-4,784 to 5,001.
+neither sees the two units wait on each other; the hand-over bench does.
 
 ``make unit`` runs each bench in the four-state simulator from three start
 states: every register unknown, as a netlist starts; every register at zero;

@@ -27,6 +27,7 @@ units = [
     ("u_frame_control", "frame control", 0xffd92f),
     ("banks", "SRAM read capture", 0x525252),
     ("u_peak_finder", "peak finder", 0xff7f0e),
+    ("u_corner_queue", "corner queue", 0xff00ff),
     ("u_lattice_fitter", "lattice fitter", 0x2ca02c),
     ("u_bit_sampler", "bit sampler", 0xbcbd22),
     ("u_log_table_builder", "log table builder", 0xf4a6d7),

@@ -17,6 +17,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set_placement_padding -instances [get_cells $padded] -left $register_padding -right $register_padding
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}[tool_options global_placement]
 
 save_stage place_global

@@ -326,13 +326,13 @@ module position_decoder #(
   );
 
   // PEAK FINDER
-  logic        corner_valid;
-  logic        corner_ready;
-  logic        corner_end;
-  logic [10:0] corner_x;
-  logic [10:0] corner_y;
-  logic        corner_polarity;
-  logic [3:0]  corner_orientation;
+  logic        peak_valid;
+  logic        peak_ready;
+  logic        peak_end;
+  logic [10:0] peak_x;
+  logic [10:0] peak_y;
+  logic        peak_polarity;
+  logic [3:0]  peak_orientation;
 
   peak_finder u_peak_finder (
       .clk               (clk),
@@ -344,16 +344,47 @@ module position_decoder #(
       .map_read_enable   (map_port1_enable),
       .map_read_address  (map_port1_address),
       .map_read_data     (map_port1_read_data),
-      .corner_valid      (corner_valid),
-      .corner_ready      (corner_ready),
-      .corner_end        (corner_end),
-      .corner_x          (corner_x),
-      .corner_y          (corner_y),
-      .corner_polarity   (corner_polarity),
-      .corner_orientation(corner_orientation),
+      .corner_valid      (peak_valid),
+      .corner_ready      (peak_ready),
+      .corner_end        (peak_end),
+      .corner_x          (peak_x),
+      .corner_y          (peak_y),
+      .corner_polarity   (peak_polarity),
+      .corner_orientation(peak_orientation),
       .idle              (peak_idle),
       .corner_signature  (corner_signature),
       .corner_count      (corner_count)
+  );
+
+  // CORNER QUEUE
+  // The peak finder runs ahead into the queue while the fitter works, so the
+  // fitter has corners in hand across a map row without corners.
+  logic        corner_valid;
+  logic        corner_ready;
+  logic        corner_end;
+  logic [10:0] corner_x;
+  logic [10:0] corner_y;
+  logic        corner_polarity;
+  logic [3:0]  corner_orientation;
+
+  corner_queue u_corner_queue (
+      .clk            (clk),
+      .reset          (core_reset),
+      .scan_en        (scan_en),
+      .in_valid       (peak_valid),
+      .in_ready       (peak_ready),
+      .in_end         (peak_end),
+      .in_x           (peak_x),
+      .in_y           (peak_y),
+      .in_polarity    (peak_polarity),
+      .in_orientation (peak_orientation),
+      .out_valid      (corner_valid),
+      .out_ready      (corner_ready),
+      .out_end        (corner_end),
+      .out_x          (corner_x),
+      .out_y          (corner_y),
+      .out_polarity   (corner_polarity),
+      .out_orientation(corner_orientation)
   );
 
   // LATTICE FITTER

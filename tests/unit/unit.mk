@@ -191,19 +191,20 @@ lint-case:
 # Dense frames as a saturated stream, at ORIENTATIONS 8 and 4. The generator
 # writes each frame, its map entries, its corners and its settings to the
 # build folder from the model. The block bench streams the frames through the
-# whole block. The hand-over bench runs the peak finder and the lattice fitter
-# alone on the maps, at the pace that the block's sweep gives, so it also
-# takes maps that no frame of single pixels can give; with +alone it offers
-# the fitter every corner at once, which gives the fitter's own cost. A run
-# passes when every frame gives the model's corner count and no two position
-# words or frame starts lie more than PERIOD_LIMIT cycles apart.
+# whole block. The hand-over bench runs the peak finder, the corner queue and
+# the lattice fitter alone on the maps, at the pace that the block's sweep
+# gives, so it also takes maps that no frame of single pixels can give; with
+# +alone it offers the fitter every corner at once, which gives the fitter's
+# own cost. A run passes when every frame gives the model's corner count and
+# no two position words or frame starts lie more than PERIOD_LIMIT cycles
+# apart.
 PERIOD_BENCH := tests/unit/frame_period
 PERIOD_BUILD := $(UNIT_BUILD)/frame_period
 PERIOD_LIMIT ?= 5000
 PERIOD_COUNTS := 8 4
 PERIOD_BLOCK_SOURCES = $(RTL_FILES) $(PERIOD_BENCH)/frame_period_tb.sv
 PERIOD_HANDOVER_SOURCES := rtl/map_bank.sv rtl/clock_gate.sv rtl/signature_crc.sv rtl/peak_finder.sv \
-    $(UNIT_FITTER_RTL) $(PERIOD_BENCH)/handover_tb.sv
+    rtl/corner_queue.sv $(UNIT_FITTER_RTL) $(PERIOD_BENCH)/handover_tb.sv
 
 # $(call period_run,KIND,SOURCES,TOP,RUN,ARGUMENTS) runs a variant such as
 # k8/rows. The SRAM models print every access, so their lines leave the log.
@@ -225,6 +226,9 @@ $(PERIOD_BUILD)/%.handover.verdict: FORCE
 
 $(PERIOD_BUILD)/%.alone.verdict: FORCE
 	$(call period_run,alone,$(PERIOD_HANDOVER_SOURCES),handover_tb,$*,+alone)
+
+$(PERIOD_BUILD)/%.shallow.verdict: FORCE
+	$(call period_run,shallow,$(PERIOD_HANDOVER_SOURCES),handover_tb,$*,-GQUEUE_DEPTH=1)
 
 # $(call period_list,FILE,KIND) names the runs of a list that the generator wrote.
 period_list = $$(for count in $(PERIOD_COUNTS); do sed "s|^\(.*\)$$|k$$count/\1.$(2)|" \
@@ -255,19 +259,29 @@ frame-period:
 	@$(MAKE) --no-print-directory -j $(UNIT_JOBS) frame-period-runs PERIOD_RUNS="$$(cat $(PERIOD_BUILD)/runs.txt)"
 	@$(call period_summary,$(PERIOD_BUILD))
 
-# The rows frame at ORIENTATIONS 8 takes 4,784 cycles a frame, so a limit of
-# 4,700 must fail both benches.
+# The rows frame at ORIENTATIONS 8 takes 3,986 cycles a frame, so a limit of
+# 3,900 must fail both benches. With a queue of one corner the frame
+# pixels_seed1 takes 4,891 cycles, above its bound, which the hand-over bench
+# must find.
 frame-period-case:
 	@rm -rf $(PERIOD_BUILD)/case
 	@python3 $(PERIOD_BENCH)/make_frame_period.py --orientations 8 --output $(PERIOD_BUILD)/case/k8 --only rows \
 	    > /dev/null
 	@$(MAKE) --no-print-directory $(PERIOD_BUILD)/case/k8/rows.block.verdict \
-	    $(PERIOD_BUILD)/case/k8/rows.handover.verdict PERIOD_LIMIT=4700
+	    $(PERIOD_BUILD)/case/k8/rows.handover.verdict PERIOD_LIMIT=3900
 	@cat $(PERIOD_BUILD)/case/k8/rows.*.verdict
 	@if grep -q '^pass' $(PERIOD_BUILD)/case/k8/rows.*.verdict; then \
 	    echo "a bench passed a period above its limit"; exit 1; fi
 	@grep -h -m 1 'BENCH FAIL' $(PERIOD_BUILD)/case/k8/rows.*.log
 	@echo "both benches failed the period above their limit, as they must"
+	@python3 $(PERIOD_BENCH)/make_frame_period.py --orientations 8 --output $(PERIOD_BUILD)/case/k8 \
+	    --only pixels_seed1 > /dev/null
+	@$(MAKE) --no-print-directory $(PERIOD_BUILD)/case/k8/pixels_seed1.shallow.verdict
+	@cat $(PERIOD_BUILD)/case/k8/pixels_seed1.shallow.verdict
+	@grep -q 'above the bound' $(PERIOD_BUILD)/case/k8/pixels_seed1.shallow.log || { \
+	    echo "the hand-over bench kept a queue of one corner within the bound"; exit 1; }
+	@grep -h -m 1 'above the bound' $(PERIOD_BUILD)/case/k8/pixels_seed1.shallow.log
+	@echo "the hand-over bench failed the bound with a queue of one corner, as it must"
 
 # NOISE FRAMES
 # Frames of the operating-range plans with pixel noise, streamed through the

@@ -1,9 +1,10 @@
-// Hand-over testbench: the peak finder and the lattice fitter on preloaded maps at the sweep's pace.
+// Hand-over testbench: the peak finder, the corner queue and the lattice fitter on preloaded maps at the sweep's pace.
 `timescale 1ns / 1ps
 `default_nettype none
 
 module handover_tb #(
-    parameter int ORIENTATIONS = 8
+    parameter int ORIENTATIONS = 8,
+    parameter int QUEUE_DEPTH  = 0
 );
 
   localparam int  K         = ORIENTATIONS;
@@ -59,6 +60,13 @@ module handover_tb #(
   logic [10:0]        peak_y;
   logic               peak_polarity;
   logic [3:0]         peak_orientation;
+  logic               queue_valid;
+  logic               queue_ready;
+  logic               queue_end;
+  logic [10:0]        queue_x;
+  logic [10:0]        queue_y;
+  logic               queue_polarity;
+  logic [3:0]         queue_orientation;
   logic               peak_idle;
   logic [31:0]        corner_signature;
   logic [15:0]        corner_count;
@@ -116,6 +124,51 @@ module handover_tb #(
       .corner_count      (corner_count)
   );
 
+  // A QUEUE_DEPTH of 0 keeps the block's own depth.
+  if (QUEUE_DEPTH == 0) begin : block_queue
+    corner_queue u_corner_queue (
+        .clk            (clk),
+        .reset          (reset),
+        .scan_en        (1'b0),
+        .in_valid       (peak_valid),
+        .in_ready       (peak_ready),
+        .in_end         (peak_end),
+        .in_x           (peak_x),
+        .in_y           (peak_y),
+        .in_polarity    (peak_polarity),
+        .in_orientation (peak_orientation),
+        .out_valid      (queue_valid),
+        .out_ready      (queue_ready),
+        .out_end        (queue_end),
+        .out_x          (queue_x),
+        .out_y          (queue_y),
+        .out_polarity   (queue_polarity),
+        .out_orientation(queue_orientation)
+    );
+  end else begin : other_queue
+    corner_queue #(
+        .DEPTH(QUEUE_DEPTH)
+    ) u_corner_queue (
+        .clk            (clk),
+        .reset          (reset),
+        .scan_en        (1'b0),
+        .in_valid       (peak_valid),
+        .in_ready       (peak_ready),
+        .in_end         (peak_end),
+        .in_x           (peak_x),
+        .in_y           (peak_y),
+        .in_polarity    (peak_polarity),
+        .in_orientation (peak_orientation),
+        .out_valid      (queue_valid),
+        .out_ready      (queue_ready),
+        .out_end        (queue_end),
+        .out_x          (queue_x),
+        .out_y          (queue_y),
+        .out_polarity   (queue_polarity),
+        .out_orientation(queue_orientation)
+    );
+  end
+
   lattice_fitter #(
       .ORIENTATIONS(K)
   ) u_lattice_fitter (
@@ -154,7 +207,7 @@ module handover_tb #(
 
   // CORNER PORT
   // With +alone the fitter takes the frame's corners from the bench, every
-  // one offered from the frame start on, and the peak finder's stream is
+  // one offered from the frame start on, and the corner queue's stream is
   // taken and dropped; the fitter's own cost of the frame is then the cycles
   // from its first take to frame_indexed.
   bit          alone;
@@ -162,13 +215,13 @@ module handover_tb #(
   logic        bench_end = 1'b0;
   logic [31:0] bench_word = '0;
 
-  assign peak_ready         = alone ? 1'b1 : corner_ready;
-  assign corner_valid       = alone ? bench_valid : peak_valid;
-  assign corner_end         = alone ? bench_end : peak_end;
-  assign corner_x           = alone ? bench_word[26:16] : peak_x;
-  assign corner_y           = alone ? bench_word[15:5] : peak_y;
-  assign corner_polarity    = alone ? bench_word[4] : peak_polarity;
-  assign corner_orientation = alone ? bench_word[3:0] : peak_orientation;
+  assign queue_ready        = alone ? 1'b1 : corner_ready;
+  assign corner_valid       = alone ? bench_valid : queue_valid;
+  assign corner_end         = alone ? bench_end : queue_end;
+  assign corner_x           = alone ? bench_word[26:16] : queue_x;
+  assign corner_y           = alone ? bench_word[15:5] : queue_y;
+  assign corner_polarity    = alone ? bench_word[4] : queue_polarity;
+  assign corner_orientation = alone ? bench_word[3:0] : queue_orientation;
 
   int errors = 0;
 
@@ -401,6 +454,34 @@ module handover_tb #(
     end
   end
 
+  // PERIOD BOUND
+  // The bounds that the specification derives for a frame of n corners
+  // (Frame buffers and the frame schedule): the fitter's work from a corner
+  // that the sweep's pace lets through at map row r, on no more corners than
+  // rows r to 55 can hold, 28 in each pair of rows, and on the pending
+  // corners of the rows before.
+  localparam int FIRST_TAKE = 213;  // a corner at map row 1, column 1
+  localparam int ROW_REACH  = 34;
+  localparam int CARRIED    = 96;   // 32 pending corners at 3 cycles
+  localparam int NEXT_START = 3;
+
+  function automatic int work_bound(input int corners);
+    return 39 + 5 * (corners - 1) + 2 * ((corners < 255) ? corners : 255) + 1;
+  endfunction
+
+  function automatic int period_bound(input int corners);
+    int bound = 0;
+    for (int row = 1; row <= 55; row++) begin
+      int capacity;
+      int value;
+      capacity = 28 * ((57 - row) / 2);
+      value    = FIRST_TAKE + ROW_CYCLES * (row - 1) + ROW_REACH
+               + work_bound((corners < capacity) ? corners : capacity) + ((row > 1) ? CARRIED : 0) + NEXT_START;
+      bound    = (value > bound) ? value : bound;
+    end
+    return bound;
+  endfunction
+
   // The design's assertions wait for the reset to act.
   initial $assertoff;
 
@@ -474,8 +555,19 @@ module handover_tb #(
     $display("FIGURE indexer_working_cycles %0d", work[1]);
     $display("FIGURE indexed_after_first_take_cycles %0d", indexed[1] - first_corner[1]);
     $display("FIGURE indexer_waiting_cycles %0d", indexed[1] - first_corner[1] - work[1]);
+    $display("FIGURE period_bound_cycles %0d", period_bound(int'(settings[3])));
     if (worst > limit) begin
       fail($sformatf("%0d cycles between frame starts, more than %0d", worst, limit));
+    end
+    if (worst > period_bound(int'(settings[3]))) begin
+      fail($sformatf("%0d cycles between frame starts, above the bound of %0d for %0d corners", worst,
+                     period_bound(int'(settings[3])), settings[3]));
+    end
+    for (int f = 1; f < FRAMES; f++) begin
+      if (work[f] > work_bound(corners[f])) begin
+        fail($sformatf("frame %0d: the indexer worked %0d cycles, above the bound of %0d for %0d corners", f,
+                       work[f], work_bound(corners[f]), corners[f]));
+      end
     end
     if (errors == 0) begin
       $display("BENCH PASS");
