@@ -7,6 +7,9 @@ proc tool_options {command} {
             # moves the port registers off the mean arrival.
             return [list -max_skew $::clock_skew_limit]
         }
+        global_placement {
+            return [list -random_seed $::place_seed]
+        }
         repair_timing {
             # An ECO's repair keeps the start's cells where they stand, the
             # clock tree with them, rebuilds no logic and changes only cells
