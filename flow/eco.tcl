@@ -18,6 +18,20 @@ proc release {held} {
     foreach inst $held { $inst setPlacementStatus PLACED }
 }
 
+# The spares stay where they stand through the repairs as well, whose own
+# legalisation of the buffers they insert moved a spare by a site in
+# revision B of run 42.
+proc hold_spares {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    return $held
+}
+
 # PATCH CELLS
 set new_cells {}
 set new_flops {}
@@ -249,11 +263,13 @@ remove_fill
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set routed_record [cell_record]
 global_route -start_incremental
+set spares [hold_spares]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}[tool_options repair_timing]
 set held [hold_unchanged $routed_record]
 detailed_placement -max_displacement $max_displacement
 release $held
+release $spares
 check_placement
 set rerouted [changed_nets $routed_record]
 puts "eco: wires of [destroy_wires $rerouted] of [llength $rerouted] changed nets removed"
@@ -282,11 +298,13 @@ while {$violations == 0} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     set checked_record [cell_record]
     global_route -start_incremental
+    set spares [hold_spares]
     repair_design -slew_margin 0 -cap_margin 0
     repair_timing -setup -hold -setup_margin 0 -hold_margin 0 {*}[tool_options repair_timing]
     set held [hold_unchanged $checked_record]
     detailed_placement -max_displacement $max_displacement
     release $held
+    release $spares
     check_placement
     set rerouted [changed_nets $checked_record]
     puts "eco: wires of [destroy_wires $rerouted] of [llength $rerouted] changed nets removed"
