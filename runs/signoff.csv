@@ -1,18 +1,18 @@
 name,figure,value
-position_decoder,bench_frame_cycles,3710
-position_decoder,cell_area_um2,1.01479e+06
+position_decoder,bench_frame_cycles,3711
+position_decoder,cell_area_um2,1.04667e+06
 position_decoder,core_area_um2,6.8849e+06
 position_decoder,die_area_um2,6.99712e+06
-position_decoder,excepted_endpoints,3708
+position_decoder,excepted_endpoints,3750
 position_decoder,exceptions,5
-position_decoder,hold_slack_ns,0.102194
+position_decoder,hold_slack_ns,0.098361
 position_decoder,max_delays_ns,10
 position_decoder,period_ns,9.615
-position_decoder,power_mw,216.021
-position_decoder,setup_slack_ns,0.34129
-position_decoder,synth_cells,62629
+position_decoder,power_mw,211.956
+position_decoder,setup_slack_ns,0.273847
+position_decoder,synth_cells,63549
 position_decoder,timed_endpoints,75766
-position_decoder,wire_length_um,8.38985e+06
+position_decoder,wire_length_um,8.11584e+06
 position_decoder_eco1,bench_frame_cycles,3710
 position_decoder_eco1,cell_area_um2,1.01775e+06
 position_decoder_eco1,core_area_um2,6.8849e+06

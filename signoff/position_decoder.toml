@@ -114,8 +114,10 @@ max = 222
 # run 34). The mends of the bit sampler, the peak finder and the lattice
 # indexer add theirs: 52,015 um2 of synthesized cells, and 84,298 um2 as laid
 # out with their repair and tree cells (run 34's 1,014,786 um2 less its
-# spares, against run 29's 931,741 um2 less its 23,260). 909,886 + 22,007 +
-# 84,298 = 1,016,191 um2.
+# spares, against run 29's 931,741 um2 less its 23,260). The corner queue
+# adds its own: 31,879 um2 as laid out (run 42's 1,046,665 um2 against run
+# 34's 1,014,786 um2, both with the spares). 909,886 + 22,007 + 84,298 +
+# 31,879 = 1,048,070 um2.
 [[goal]]
 figure = "cell_area_um2"
-max = 1016191
+max = 1048070
