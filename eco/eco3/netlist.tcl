@@ -7,13 +7,13 @@ for {set bit 0} {$bit < 8} {incr bit} {
 set gate [[ord::get_db_block] findInst u_control_registers.u_error_count_gate.u_gate]
 if {$gate eq "NULL"} { error "no error count gate" }
 
-# The gate's enable is an OR3 of the discarded frame, the reset and the
-# failed word, in whatever pin order synthesis chose, and the rise's upper bit
-# reaches the adder from a NAND2 or an AND2 of the discarded frame and the
-# failed word. Repair may have put buffers or inverter pairs between these
-# cells, so each signal is known by the cell that drives it through them.
-# These cells are small and stand beside the count, 60 um and more from any
-# spare, so their outputs are replaced rather than extended.
+# The gate's enable is a NAND2 of the reset, low, and a NOR2 of the discarded
+# frame and the failed word, in whatever pin order synthesis chose, and the
+# rise's upper bit reaches the adder from a NAND2 or an AND2 of the discarded
+# frame and the failed word. Repair may have put buffers or inverter pairs
+# between these cells, so each signal is known by the cell that drives it
+# through them. The NOR2 is small, so the new gate takes its own NOR2 of the
+# two errors rather than a long wire from it.
 proc signal_origin {net} {
     set inverted 0
     while 1 {
@@ -32,20 +32,42 @@ proc signal_origin {net} {
     }
 }
 
-set enable_or [[[$gate findITerm GATE] getNet] getFirstOutput]
-set enable_or [$enable_or getInst]
-if {[[$enable_or getMaster] getName] ne "sky130_fd_sc_hd__or3_1"} { error "the count's enable is no OR3" }
+proc origin_cell {net} {
+    while 1 {
+        set inst [[$net getFirstOutput] getInst]
+        if {![regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} { return $inst }
+        set net [pin_net $inst A]
+    }
+}
+
+set enable_nand [[[[$gate findITerm GATE] getNet] getFirstOutput] getInst]
+if {![string match sky130_fd_sc_hd__nand2_* [[$enable_nand getMaster] getName]]} {
+    error "the count's enable is no NAND2"
+}
 set failed_origin [signal_origin [pin_net [register u_position_output.word_failed] Q]]
+foreach pin {A B} {
+    set net [pin_net $enable_nand $pin]
+    set cell [origin_cell $net]
+    if {[string match sky130_fd_sc_hd__nor2_* [[$cell getMaster] getName]]} {
+        set no_error $net
+        set error_nor $cell
+    } else {
+        set reset_low $net
+    }
+}
+if {![info exists no_error] || ![info exists reset_low]} { error "the count's enable is no NAND2 of a NOR2 and the reset" }
 set others {}
-foreach pin {A B C} {
-    set net [pin_net $enable_or $pin]
+foreach pin {A B} {
+    set net [pin_net $error_nor $pin]
     if {[signal_origin $net] eq $failed_origin} {
         set failed $net
     } else {
         lappend others $net
     }
 }
-if {![info exists failed] || [llength $others] != 2} { error "no OR3 input of the count's enable is the failed word" }
+if {![info exists failed] || [llength $others] != 1} { error "no NOR2 input of the count's enable is the failed word" }
+set discarded [lindex $others 0]
+set discarded_origin [signal_origin $discarded]
 proc upper_cell {inst} {
     foreach {pattern output} {sky130_fd_sc_hd__nand2_* Y sky130_fd_sc_hd__and2_* X} {
         if {[string match $pattern [[$inst getMaster] getName]]} { return $output }
@@ -54,45 +76,40 @@ proc upper_cell {inst} {
 }
 set found 0
 foreach inst [[ord::get_db_block] getInsts] {
+    if {$inst eq $enable_nand} continue
     set upper_pin [upper_cell $inst]
     if {$upper_pin eq "" || [catch {list [signal_origin [pin_net $inst A]] [signal_origin [pin_net $inst B]]} pair]} continue
-    foreach candidate $others {
-        set origin [signal_origin $candidate]
-        if {$pair in [list [list $origin $failed_origin] [list $failed_origin $origin]]} {
-            set discarded $candidate
-            set upper [pin_net $inst $upper_pin]
-            set upper_inverted [expr {$upper_pin eq "Y"}]
-            incr found
-        }
+    if {$pair in [list [list $discarded_origin $failed_origin] [list $failed_origin $discarded_origin]]} {
+        set upper [pin_net $inst $upper_pin]
+        set upper_inverted [expr {$upper_pin eq "Y"}]
+        incr found
     }
 }
 if {$found != 1} { error "$found NAND2 or AND2 cells of the discarded frame and the failed word, not one" }
-set reset_term [lindex [lsearch -all -inline -not -exact $others $discarded] 0]
 
 # SATURATION
 # The nearer AND4 takes count[3:1], whose bit 3 broke the slew limit over the
 # farther one's 106 um. At 254 the rise's upper bit is dropped, and the adder's own OR of the two
 # errors then adds 1. At 255 the gate stays closed and the count holds.
-use sky130_fd_sc_hd__and4_2 $enable_or [list A $count(3) B $count(2) C $count(1) D revc_count_high X revc_count_254]
-use sky130_fd_sc_hd__and4_2 $enable_or [list A $count(7) B $count(6) C $count(5) D $count(4) X revc_count_high]
-use sky130_fd_sc_hd__inv_2 $enable_or [list A revc_count_254 Y revc_count_254_low]
-use sky130_fd_sc_hd__nand3_2 $enable_or [list A $discarded B $failed C revc_count_254_low Y revc_upper_low]
+use sky130_fd_sc_hd__and4_2 $enable_nand [list A $count(3) B $count(2) C $count(1) D revc_count_high X revc_count_254]
+use sky130_fd_sc_hd__and4_2 $enable_nand [list A $count(7) B $count(6) C $count(5) D $count(4) X revc_count_high]
+use sky130_fd_sc_hd__inv_2 $enable_nand [list A revc_count_254 Y revc_count_254_low]
+use sky130_fd_sc_hd__nand3_2 $enable_nand [list A $discarded B $failed C revc_count_254_low Y revc_upper_low]
 set replacement revc_upper_low
 if {!$upper_inverted} {
-    use sky130_fd_sc_hd__inv_2 $enable_or [list A revc_upper_low Y revc_upper]
+    use sky130_fd_sc_hd__inv_2 $enable_nand [list A revc_upper_low Y revc_upper]
     set replacement revc_upper
 }
 foreach iterm [$upper getITerms] {
     if {[$iterm isInputSignal]} { reconnect [$iterm getInst] [[$iterm getMTerm] getName] $replacement }
 }
-use sky130_fd_sc_hd__nand2_2 $enable_or [list A revc_count_254 B $count(0) Y revc_count_full_low]
-use sky130_fd_sc_hd__inv_2 $enable_or [list A revc_count_full_low Y revc_count_full]
+use sky130_fd_sc_hd__nand2_2 $enable_nand [list A revc_count_254 B $count(0) Y revc_count_full_low]
+use sky130_fd_sc_hd__inv_2 $enable_nand [list A revc_count_full_low Y revc_count_full]
 
 # The gate stays open through a reset, as every gate with reset registers
 # behind it does: reset or (an error and the count not full).
-use sky130_fd_sc_hd__nor2_2 $enable_or [list A $discarded B $failed Y revc_no_error]
-use sky130_fd_sc_hd__inv_2 $enable_or [list A $reset_term Y revc_reset_low]
-use sky130_fd_sc_hd__o21ai_2 $gate [list A1 revc_no_error A2 revc_count_full B1 revc_reset_low Y revc_enable]
+use sky130_fd_sc_hd__nor2_2 $enable_nand [list A $discarded B $failed Y revc_no_error]
+use sky130_fd_sc_hd__o21ai_2 $gate [list A1 revc_no_error A2 revc_count_full B1 $reset_low Y revc_enable]
 reconnect $gate GATE revc_enable
 lappend report_nets revc_upper_low revc_enable
 
