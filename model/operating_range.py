@@ -46,6 +46,7 @@ class Plan:
     register_edges: tuple
     blur_edges: tuple
     yaw_edges: tuple
+    end_share: float = 0.25   # share of each factor's draws at the two ends of its range
 
 
 def survey_plan():
@@ -57,9 +58,13 @@ def survey_plan():
                 yaw_edges=(0.0, 15.0, 30.0, 40.0, 44.0, 44.5, 45.0))
 
 
+def ends(values):
+    return values[0], values[-1]
+
+
 def check_plan(arguments):
-    d0, d1 = arguments.dot
-    p0, p1 = arguments.pitch
+    d0, d1 = ends(arguments.dot)
+    p0, p1 = ends(arguments.pitch)
     t = arguments.register
     s = arguments.blur
     y = arguments.yaw
@@ -68,12 +73,13 @@ def check_plan(arguments):
     return Plan("check", dot=(d0, d1), pitch=(p0, p1), register=(-t, t), blur=(0.0, s),
                 yaw=(0.0, y), edge_share=0.0, dot_edges=dot_edges, pitch_edges=pitch_edges,
                 register_edges=(-t, -t / 2, 0.0, t / 2, t), blur_edges=(0.0, s / 2, s),
-                yaw_edges=(0.0, *(v for v in (15.0, 30.0, 40.0) if v < y), y))
+                yaw_edges=(0.0, *(v for v in (15.0, 30.0, 40.0) if v < y), y),
+                end_share=getattr(arguments, "end_share", 0.25))
 
 
 def edge_plan(arguments):
-    d0, d1 = arguments.dot
-    p0, p1 = arguments.pitch
+    d0, d1 = ends(arguments.dot)
+    p0, p1 = ends(arguments.pitch)
     t = arguments.register
     s = arguments.blur
     return Plan("edge", dot=(d0, d1), pitch=(p0, p1), register=(-t, t), blur=(0.0, s),
@@ -93,12 +99,12 @@ def span(draw, bounds):
     return low + (high - low) * draw
 
 
-def span_with_ends(draw, bounds):
-    if draw < 0.125:
+def span_with_ends(draw, bounds, share=0.25):
+    if draw < share / 2:
         return bounds[0]
-    if draw < 0.25:
+    if draw < share:
         return bounds[1]
-    return span((draw - 0.25) / 0.75, bounds)
+    return span((draw - share) / (1 - share), bounds)
 
 
 def frame_parameters(plan, seed, number):
@@ -109,12 +115,12 @@ def frame_parameters(plan, seed, number):
         register = pick(draws[2], plan.register)
         blur = pick(draws[3], plan.blur)
     else:
-        # A quarter of the draws of each factor sit at the ends of its range,
-        # where the wrong words of the survey begin. Blur 0 is the model's own frame.
-        dot = span_with_ends(draws[0], plan.dot)
-        pitch = span_with_ends(draws[1], plan.pitch)
-        register = span_with_ends(draws[2], plan.register)
-        blur = span_with_ends(draws[3], plan.blur)
+        # Part of the draws of each factor sit at the ends of its range, where
+        # the wrong words of the survey begin. Blur 0 is the model's own frame.
+        dot = span_with_ends(draws[0], plan.dot, plan.end_share)
+        pitch = span_with_ends(draws[1], plan.pitch, plan.end_share)
+        register = span_with_ends(draws[2], plan.register, plan.end_share)
+        blur = span_with_ends(draws[3], plan.blur, plan.end_share)
     if draws[4] < plan.edge_share:
         size = 44.0 + draws[5]
     else:
@@ -290,6 +296,7 @@ def sharp_square(key):
 # NOISE AND LEVELS
 # Pixel noise here is a bound: each pixel gets its own uniform draw within
 # +-bound grey levels after the blur, and the result is rounded and clamped.
+# In the column form every pixel of a column gets the same draw instead.
 # The light and dark levels are offsets from 200 and 50.
 
 LIGHT = 200
@@ -305,20 +312,33 @@ class NoisePlan:
     samples: tuple            # samples a pixel on each axis, one picked a frame
     level_edges: tuple
     setting: int              # PITCH for every frame, or None to follow the imaged pitch
+    pairs: tuple = None       # (light, dark) offsets, one pair picked a frame, in place of the range
+    form: str = "pixel"       # pixel or column
 
 
 def noise_plan(arguments):
     levels = arguments.levels
     step = max(5.0, levels / 4)
     edges = tuple(round(-levels + step * k, 4) for k in range(int(round(2 * levels / step)) + 1)) if levels else (0.0, 0.0)
+    light = getattr(arguments, "light", None)
+    dark = getattr(arguments, "dark", None)
+    pairs = None
+    if light:
+        if len(light) != len(dark):
+            raise SystemExit("--light and --dark need the same number of levels")
+        pairs = tuple((float(bright - LIGHT), float(dim - DARK)) for bright, dim in zip(light, dark))
     return NoisePlan(check_plan(arguments), tuple(arguments.noise), levels, arguments.level_ends,
                      tuple(arguments.samples), edges,
-                     None if arguments.setting is None else int(arguments.setting, 16))
+                     None if arguments.setting is None else int(arguments.setting, 16),
+                     pairs, getattr(arguments, "noise_form", "pixel"))
 
 
-def noisy_frame(view, sigma, bound, seed):
+def noisy_frame(view, sigma, bound, seed, form="pixel"):
     pixels = blurred_frame(replace(view, noise=0.0), sigma).astype(np.float64)
-    if bound > 0:
+    if bound > 0 and form == "column":
+        draws = uniform(seed ^ 0xC01F, np.arange(FRAME_SIZE, dtype=np.uint64))
+        pixels = pixels + bound * (2.0 * draws[np.newaxis, :] - 1.0)
+    elif bound > 0:
         index = np.arange(FRAME_SIZE * FRAME_SIZE, dtype=np.uint64)
         draws = uniform(seed ^ 0x4E015E, index).reshape(FRAME_SIZE, FRAME_SIZE)
         pixels = pixels + bound * (2.0 * draws - 1.0)
@@ -330,9 +350,11 @@ def noise_parameters(plan, seed, number):
     draws = uniform(seed, np.arange(DRAWS, dtype=np.uint64) + np.uint64(DRAWS * number))
     bound = pick(draws[9], plan.bounds)
     limits = (-plan.levels, plan.levels)
-    if plan.level_ends:
-        light = span_with_ends(draws[10], limits)
-        dark = span_with_ends(draws[11], limits)
+    if plan.pairs:
+        light, dark = pick(draws[10], plan.pairs)
+    elif plan.level_ends:
+        light = span_with_ends(draws[10], limits, plan.geometry.end_share)
+        dark = span_with_ends(draws[11], limits, plan.geometry.end_share)
     else:
         light = span(draws[10], limits)
         dark = span(draws[11], limits)
@@ -348,7 +370,7 @@ def noise_parameters(plan, seed, number):
 def run_noise_frame(task):
     plan, seed, number = task
     view, dot, register, blur, setting, bound, light, dark, samples = noise_parameters(plan, seed, number)
-    frame = noisy_frame(view, blur, bound, view.seed)
+    frame = noisy_frame(view, blur, bound, view.seed, plan.form)
     records = []
     for orientations in ORIENTATION_SETS:
         result = decode_frame(frame, TEMPLATE_SETS[orientations], replace(GOOD, pitch=setting))
@@ -368,10 +390,13 @@ NOISE_COLUMNS = ("plan", "orientations", "noise", "light_low", "light_high", "da
 
 def noise_key(plan, orientations, parameters):
     bound, light, dark, samples = parameters[8:12]
+    name = "noise" if plan.form == "pixel" else f"noise_{plan.form}"
+    if plan.pairs:
+        return (name, orientations, bound, float(light), float(light), float(dark), float(dark), samples)
     edges = plan.level_edges
     k = locate(light, edges)
     m = locate(dark, edges)
-    return ("noise", orientations, bound, *edges[k:k + 2], *edges[m:m + 2], samples)
+    return (name, orientations, bound, *edges[k:k + 2], *edges[m:m + 2], samples)
 
 
 INDEXED_FLOORS = (16, 24, 32, 48, 64, 96)
@@ -408,7 +433,7 @@ def noise_summary(cells, label, place):
             entry[k] += counts[k]
     lines = [f"{'O':>2} {label:>14} {'frames':>7} {'fit ok':>7} {'margin 2':>9} {'wrong':>6} {'swapped':>8} {'margin<2':>9}"]
     for (orientations, value), entry in sorted(totals.items()):
-        lines.append(f"{orientations:>2} {value:>14g} {entry[0]:>7} {entry[1]:>7} {entry[2]:>9} {entry[3]:>6} "
+        lines.append(f"{orientations:>2} {value:>14{'' if isinstance(value, str) else 'g'}} {entry[0]:>7} {entry[1]:>7} {entry[2]:>9} {entry[3]:>6} "
                      f"{entry[4]:>8} {entry[5]:>9}")
     return "\n".join(lines)
 
@@ -443,7 +468,10 @@ def run_noise_plan(arguments, command):
         print(f"{orientations:>2} {floor:>14} {count:>9} {bad:>6} {position_error:>11.4f} cell {yaw_error:>6.3f} degree")
     print()
     print(noise_summary(cells, "samples", 7))
-    if plan.levels:
+    if plan.pairs:
+        print()
+        print(noise_summary(cells, "light/dark", lambda key: f"{LIGHT + key[3]:g}/{DARK + key[5]:g}"))
+    elif plan.levels:
         print()
         print(noise_summary(cells, "light from", 3))
         print()
@@ -457,18 +485,24 @@ def run_noise_plan(arguments, command):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("plan", choices=("survey", "check", "edge", "noise", "frames"))
+    parser.add_argument("plan", choices=("survey", "check", "edge", "noise", "frames", "frame"))
     parser.add_argument("--frames", type=int, default=1000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--workers", type=int, default=4)
-    parser.add_argument("--dot", type=float, nargs=2, default=(0.40, 0.44))
-    parser.add_argument("--pitch", type=float, nargs=2, default=(4.8, 5.2))
+    parser.add_argument("--dot", type=float, nargs="+", default=(0.40, 0.44))
+    parser.add_argument("--pitch", type=float, nargs="+", default=(4.8, 5.2))
     parser.add_argument("--register", type=float, default=5.0)
     parser.add_argument("--blur", type=float, default=0.5)
     parser.add_argument("--yaw", type=float, default=44.0)
     parser.add_argument("--noise", type=float, nargs="+", default=(0.0,))
     parser.add_argument("--levels", type=float, default=0.0)
     parser.add_argument("--level-ends", action="store_true")
+    parser.add_argument("--light", type=int, nargs="+", default=None)
+    parser.add_argument("--dark", type=int, nargs="+", default=None)
+    parser.add_argument("--noise-form", choices=("pixel", "column"), default="pixel")
+    parser.add_argument("--end-share", type=float, default=0.25)
+    parser.add_argument("--stage", type=float, nargs=2, default=None)
+    parser.add_argument("--offsets", type=float, nargs=FRAME_SIZE, default=None)
     parser.add_argument("--samples", type=int, nargs="+", default=(16,))
     parser.add_argument("--setting", default=None)
     parser.add_argument("--output", default=None)
@@ -476,6 +510,8 @@ def main():
 
     if arguments.plan == "frames":
         return known_frames()
+    if arguments.plan == "frame":
+        return one_frame(arguments)
     if arguments.plan == "noise":
         return run_noise_plan(arguments, "python3 model/operating_range.py " + " ".join(sys.argv[1:]))
     plan = {"survey": survey_plan, "check": lambda: check_plan(arguments),
@@ -550,6 +586,37 @@ def noise_frames():
               f"y {word.y / 65536:8.3f} quality 0x{word.quality:04X} corners {result.peaks.count:3d} "
               f"indexed {result.fit.indexed:3d} b {result.fit.bx / 8192:.3f} {result.fit.by / 8192:.3f} "
               f"{'right' if right else 'wrong'}")
+
+
+# ONE FRAME
+# Every setting of the frame is given. --offsets adds a fixed offset to each
+# pixel column, after any drawn noise.
+
+def one_frame(arguments):
+    if arguments.stage is None:
+        raise SystemExit("frame needs --stage X Y")
+    pitch = arguments.pitch[0]
+    setting = int(round(256 * pitch)) if arguments.setting is None else int(arguments.setting, 16)
+    light = LIGHT if arguments.light is None else arguments.light[0]
+    dark = DARK if arguments.dark is None else arguments.dark[0]
+    view = View(*arguments.stage, arguments.yaw, pitch=pitch, light=light, dark=dark, seed=arguments.seed,
+                dot_radius=arguments.dot[0] / 2, supersample=arguments.samples[0])
+    bound = arguments.noise[0]
+    frame = noisy_frame(view, arguments.blur, bound, view.seed, arguments.noise_form)
+    if arguments.offsets is not None:
+        frame = np.clip(frame + np.rint(arguments.offsets).astype(np.int64)[np.newaxis, :], 0, 255)
+    print(f"stage {view.stage_x:.4f} {view.stage_y:.4f} yaw {view.yaw:+.4f} pitch {pitch:g} PITCH 0x{setting:04X} "
+          f"dot {arguments.dot[0]:g} blur {arguments.blur:g} light {light} dark {dark} samples {view.supersample} "
+          f"noise {bound:g} {arguments.noise_form}{' column offsets' if arguments.offsets is not None else ''}")
+    for orientations in ORIENTATION_SETS:
+        result = decode_frame(frame, TEMPLATE_SETS[orientations], replace(GOOD, pitch=setting))
+        right, swapped, position_error, yaw_error = judge(view, result)
+        word = result.word
+        print(f"  O {orientations}: x {word.x / 65536:8.3f} y {word.y / 65536:8.3f} yaw {word.yaw_signed * 180 / 32768:+8.3f} "
+              f"quality 0x{word.quality:04X} corners {result.peaks.count:3d} indexed {result.fit.indexed:3d} "
+              f"{'right' if right else 'swapped' if swapped else 'wrong'} (off {position_error:.3f} cell, "
+              f"{yaw_error:.3f} degree)")
+    return 0
 
 
 if __name__ == "__main__":
