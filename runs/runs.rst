@@ -469,3 +469,18 @@ stage says otherwise. Area is standard-cell area without taps.
      - *Run 40: a queue of corners between the peak finder and the fitter
        (trial)* (depth 2: the 5,001-cycle frame takes 4,640; not in the
        design)
+   * - 41
+     - c7be3e7
+     - reference model, light and dark levels and column noise at the ends
+       of the other conditions
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - *Run 41: light and dark levels, column noise and the rule of trust*
+       (levels within 10 of 200 and 50 and noise drawn for each pixel
+       chosen; none wrong in 164,114 frames at each orientation count; one
+       fit at ORIENTATIONS 4 is an exception)
