@@ -646,13 +646,15 @@ not yet run; the README lists what is open.
        gave wrong words with both margins at 2 or more, and a light level of
        170 gave 1 in 3,000.
      - high
-     - The conditions bound the noise to +-10 grey levels and the levels to
-       within 20 of 200 and 50, and name the default templates. A word is
-       right when both margins are 2 or more and at least 64 corners are
-       indexed, because a fit from few corners was wrong from noise of +-6
-       on (Stage pattern code).
-     - Run 38 (no wrong word above the floor in 140,000 frames at each of
-       ORIENTATIONS 8 and 4) and ``make frame-words`` (six of its frames
+     - The conditions bound the noise, drawn independently for each pixel,
+       to +-10 grey levels and the levels to within 10 of 200 and 50, and
+       name the default templates. A word is right when both margins are 2
+       or more and at least 64 corners are indexed, because a fit from few
+       corners was wrong from noise of +-6 on. Rare fits at ORIENTATIONS 4
+       stand as an exception (Stage pattern code).
+     - Runs 38 and 41 (run 41: no wrong word above the floor in 164,114
+       frames at each of ORIENTATIONS 8 and 4 with every other condition at
+       its ends) and ``make frame-words`` (six of its frames
        through the block, each word the model's).
    * - H2
      - The frame schedule bounded the densest frames at about 4,690 cycles,

@@ -142,11 +142,13 @@ that was received whole while enable was 1.
      - ``{x vote margin (4, saturated), y vote margin (4, saturated),
        indexed corners (8, saturated)}``; 0 when the fit failed, and then the
        whole word is 0. Within the specification's operating conditions
-       (Stage pattern code), which bound among others the pixel noise to
-       +-10 grey levels and the light and dark levels to within 20 of 200
-       and 50, a word with both margins at 2 or more and at least 64
-       indexed corners is right; outside them, or with fewer corners, a word
-       can be wrong with any margin
+       (Stage pattern code), which bound among others the pixel noise,
+       drawn independently for each pixel, to +-10 grey levels and the
+       light and dark levels to within 10 of 200 and 50, a word with both
+       margins at 2 or more and at least 64 indexed corners is right, except
+       for the rare fits at ORIENTATIONS 4 that the specification describes;
+       outside them (noise fixed for a pixel column among them), or with
+       fewer corners, a word can be wrong with any margin
 
 AXI4-Lite port
 --------------

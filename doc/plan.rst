@@ -584,29 +584,35 @@ colour. The dot is a disc 0.40 to 0.44 of the cell's width in diameter.
 Operating conditions. The position word is specified for frames in which the
 stage is imaged at 4.8 to 5.2 pixels a cell, with PITCH within 5% of the
 imaged pitch, a blur of at most 0.5 pixel (the sigma of a Gaussian spot),
-light and dark cells within 20 grey levels of 200 and 50, pixel noise within
-+-10 grey levels and a yaw within +-44.5 degrees, and decoded with the
-default templates (Templates) and the reset values of THRESHOLD and
-CONTROL.score_shift. Within them a word whose vote margins are both 2 or
-more and whose fit indexed at least 64 corners is right. The reference model
-gave no wrong word of that kind in 140,000 frames at each of ORIENTATIONS 4
-and 8, 40,000 of them sharp frames of dots 0.44 across at PITCH 0x0500 and a
-yaw within +-34 degrees, with the noise and both levels a quarter of the
-time at the ends of their ranges, and every such word lay within 0.031 cell
-and 0.43 degree of the stage (run 38).
+light and dark cells within 10 grey levels of 200 and 50, pixel noise within
++-10 grey levels drawn independently for each pixel and a yaw within +-44.5
+degrees, and decoded with the default templates (Templates) and the reset
+values of THRESHOLD and CONTROL.score_shift. Within them a word whose vote
+margins are both 2 or more and whose fit indexed at least 64 corners is
+right, except for the fits at ORIENTATIONS 4 described below. The reference
+model gave no wrong word of that kind in 164,114 frames at each of
+ORIENTATIONS 4 and 8 with the dot, imaged pitch, PITCH and blur each at one
+of its ends, the levels within 10 (both at an end in 80,000 frames) and
+noise of 0, +-5 or +-10, and every such word lay within 0.047 cell and 0.83
+degree of the stage (run 41).
 
-Outside them a word can be wrong with both vote margins at 2 or more. Every
-X window of every row pair reads the same stage columns, so a systematic
-misread gives the same wrong window in all twelve pairs. The sampler reads
-the one pixel that holds the cell centre, and a dot 1.1 to 1.5 pixels across
-without blur (1.15 to 1.75 at a blur of 0.5) covers it only in part, so it
-reads near the threshold in every row of its column (run 32). Noise and light
-or dark levels away from 200 and 50 move such pixels across the pixel
-threshold alike, and noise of +-16 with a light level of 180 gave wrong words
-with full fits (run 38). Nearer +-45 degrees than 44.5 the word is not
-defined and can have X and Y exchanged with both margins at 2 or more (0.24%
-of frames at ORIENTATIONS 8 and 0.44% at ORIENTATIONS 4 at 44.5 to 45
-degrees, all beyond 44.9 degrees, run 32).
+Outside them a word can be wrong with both vote margins at 2 or more. Every X
+window of every row pair reads the same stage columns, so a systematic misread
+gives the same wrong window in all twelve pairs. The sampler reads the one
+pixel that holds the cell centre, and a dot 1.1 to 1.5 pixels across without
+blur (1.15 to 1.75 at a blur of 0.5) covers it only in part, so it reads near
+the threshold in every row of its column (run 32). Noise and light or dark
+levels away from 200 and 50 move such pixels across the pixel threshold alike.
+The levels act through their mean against the pixel threshold of 128. With
+every other condition at its ends, a mean of 110 or less, or of 145 or more,
+gave such words with full fits, and levels of 180 and 30 gave them without
+noise (run 41). Noise fixed for each pixel column moves such a pixel the same
+way in every row, and the conditions do not cover it. Column offsets within
++-10 gave a wrong word with both margins at 2 or more and 93 corners indexed
+(run 41). Nearer +-45 degrees than 44.5 the word is not defined and can have X
+and Y exchanged with both margins at 2 or more (0.24% of frames at
+ORIENTATIONS 8 and 0.44% at ORIENTATIONS 4 at 44.5 to 45 degrees, all beyond
+44.9 degrees, run 32).
 
 A fit from few corners can be wrong even inside the conditions. Where the
 imaged pitch lies below PITCH and the yaw falls between two template angles,
@@ -614,6 +620,17 @@ the indexer can chain only a small part of the corners, and a lattice fitted
 to 9 to 30 of them moves the outer cells' sample points off their dots. Such
 words came at noise of +-6 to +-20 with both margins at 2 or more (run 38),
 so the indexed count is part of the rule.
+
+At ORIENTATIONS 4 a fit can also index nearly every corner and still be
+wrong. One frame inside the conditions (5.2 pixels a cell, PITCH 4.9% above
+it, a yaw of -31.79 degrees, a dot 0.44 across, no blur and no noise) gives a
+second lattice vector 6% short from 121 of its 123 corners. Its word is
+wrong with both margins at 2 or more at 127 of the 441 level pairs within 10
+of 200 and 50, and at 200 and 50 when each pixel is the mean of 8 x 8
+samples (run 41). The same frame decodes right at ORIENTATIONS 8, with PITCH
+1% above the imaged pitch, and at a yaw of -31.5 or -32.0 degrees. No plan
+of runs 38 and 41 met such a word among its drawn frames, so its rate is not
+known.
 
 Each pair of vertically neighbouring cells holds one light and one dark cell,
 so two neighbouring cell rows give ten consecutive bits of ``m[X]`` over ten
