@@ -654,8 +654,8 @@ not yet run; the README lists what is open.
        stand as an exception (Stage pattern code).
      - Runs 38 and 41 (run 41: no wrong word above the floor in 164,114
        frames at each of ORIENTATIONS 8 and 4 with every other condition at
-       its ends) and ``make frame-words`` (six of its frames
-       through the block, each word the model's).
+       its ends) and ``make frame-words`` (six frames of run 38 through
+       the block, each word the model's).
    * - H2
      - The frame schedule bounded the densest frames at about 4,690 cycles,
        but rows of corners of alternating polarity took 4,784 at the ports:
