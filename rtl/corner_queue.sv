@@ -75,7 +75,7 @@ module corner_queue #(
   // ENTRIES
   // Each entry loads on its own gated clock, which costs one gate an entry
   // instead of a hold multiplexer on every bit.
-  logic [26:0] entries[DEPTH];
+  logic [DEPTH-1:0][26:0] entries;
 
   for (genvar e = 0; e < DEPTH; e++) begin : entry
     logic entry_clock;

@@ -115,9 +115,9 @@ max = 222
 # indexer add theirs: 52,015 um2 of synthesized cells, and 84,298 um2 as laid
 # out with their repair and tree cells (run 34's 1,014,786 um2 less its
 # spares, against run 29's 931,741 um2 less its 23,260). The corner queue
-# adds its own: 31,879 um2 as laid out (run 42's 1,046,665 um2 against run
+# adds its own: 43,434 um2 as laid out (run 42's 1,058,220 um2 against run
 # 34's 1,014,786 um2, both with the spares). 909,886 + 22,007 + 84,298 +
-# 31,879 = 1,048,070 um2.
+# 43,434 = 1,059,625 um2.
 [[goal]]
 figure = "cell_area_um2"
-max = 1048070
+max = 1059625

@@ -12,7 +12,7 @@
 # over after 40 rounds. At 0.46 every cell stays in the band.
 set place_density 0.46
 # Draw of the global placer's start.
-set place_seed 2
+set place_seed 3
 # Sites kept free on either side of each tile cell. With fewer than three, the
 # tiles filled their part of the band to the density target, and their trees'
 # routes overflowed it. With four, logic was pushed south of the frame rows.
