@@ -88,11 +88,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$found != 1} { error "$found NAND2 or AND2 cells of the discarded frame and the failed word, not one" }
 
 # SATURATION
-# The nearer AND4 takes count[3:1], whose bit 3 broke the slew limit over the
-# farther one's 106 um. At 254 the rise's upper bit is dropped, and the adder's own OR of the two
-# errors then adds 1. At 255 the gate stays closed and the count holds.
-use sky130_fd_sc_hd__and4_2 $enable_nand [list A $count(3) B $count(2) C $count(1) D revc_count_high X revc_count_254]
-use sky130_fd_sc_hd__and4_2 $enable_nand [list A $count(7) B $count(6) C $count(5) D $count(4) X revc_count_high]
+# count[4:1] stand beside the gate and count[7:5] about 140 um away, so one
+# AND4 takes each group where it stands, and a flop's small output never runs
+# the way between them. At 254 the rise's upper bit is dropped, and the
+# adder's own OR of the two errors then adds 1. At 255 the gate stays closed
+# and the count holds.
+use sky130_fd_sc_hd__and4_2 [register {u_control_registers.error_count[2]}] \
+    [list A $count(4) B $count(3) C $count(2) D $count(1) X revc_count_low]
+use sky130_fd_sc_hd__and4_2 [register {u_control_registers.error_count[6]}] \
+    [list A $count(7) B $count(6) C $count(5) D revc_count_low X revc_count_254]
 use sky130_fd_sc_hd__inv_2 $enable_nand [list A revc_count_254 Y revc_count_254_low]
 use sky130_fd_sc_hd__nand3_2 $enable_nand [list A $discarded B $failed C revc_count_254_low Y revc_upper_low]
 set replacement revc_upper_low
@@ -117,15 +121,33 @@ lappend report_nets revc_upper_low revc_enable
 # INFO's revision code gains bit 3. The read register stands about 170 um from
 # the select register, so a spare buffer beside the select drives the way, and
 # it takes over the revision bits of the two ECOs too, whose long wires would
-# otherwise load the select register beyond the slew limit. The OR2 is taken
-# beside the cell that drives the read register's D pin, which is small.
+# otherwise load the select register beyond the slew limit. The read
+# register's D pin is driven by a small NAND beside it, over 100 um from any
+# spare, so the bit is not ORed onto that pin's net. A NAND's output is 1
+# wherever one of its inputs is 0, so the select, inverted, is ANDed into the
+# input that the strongest cell drives, whose net can bear the spare's load.
 set select_buffer [use sky130_fd_sc_hd__buf_2 $info_select [list A [pin_net $info_select Q] X revc_info_select]]
 foreach name {eco1_read_revision eco2_read_revision} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} { error "no cell $name" }
     reconnect $inst B revc_info_select
 }
-set read_data [pin_net $read_revision D]
-set read_driver [[$read_data getFirstOutput] getInst]
-use sky130_fd_sc_hd__or2_2 $read_driver [list A $read_data B revc_info_select X revc_read_data_11]
-reconnect $read_revision D revc_read_data_11
+set read_driver [[[pin_net $read_revision D] getFirstOutput] getInst]
+if {![regexp {__nand[234]_} [[$read_driver getMaster] getName]]} { error "the read register's D pin is driven by no NAND" }
+set strongest ""
+set strength -1
+foreach iterm [$read_driver getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> size]} continue
+    if {$size > $strength} {
+        set strongest [[$iterm getMTerm] getName]
+        set strength $size
+    }
+}
+if {$strongest eq ""} { error "no input of the read register's NAND has a driver" }
+set gated_input [pin_net $read_driver $strongest]
+use sky130_fd_sc_hd__inv_2 $read_driver [list A revc_info_select Y revc_info_select_low]
+use sky130_fd_sc_hd__nand2_2 $read_driver [list A $gated_input B revc_info_select_low Y revc_read_gate_low]
+use sky130_fd_sc_hd__inv_2 $read_driver [list A revc_read_gate_low Y revc_read_gate]
+reconnect $read_driver $strongest revc_read_gate
