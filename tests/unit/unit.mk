@@ -162,9 +162,51 @@ $(eval $(call unit_mutant,32,peak_finder_tb,rtl/peak_finder.sv, \
     s/4'"'"'b0001 << (up_bank + 2'"'"'d3)/4'"'"'b0000 << (up_bank + 2'"'"'d3)/,a peak finder with no spare bank))
 $(eval $(call unit_mutant,98,window_decoder_tb,rtl/window_decoder.sv, \
     /decode_count <= cells_count;/{n;s/^    end$$$$/    end else begin decode_ok <= 1'"'"'b1; end/},a decoder whose decode_ok loads 1 without a result))
+$(eval $(call unit_mutant,28,lattice_fitter_tb,rtl/lattice_indexer.sv, \
+    s/assign newer_parity = anchor_polarity ^ indexed_i\[k\]\[0\] ^ indexed_j\[k\]\[0\];/assign newer_parity = anchor_polarity ^ indexed_i[k][0] ^ (indexed_j[k][0] | (k == 13));/, \
+    an indexer whose entry 13 of the newer half takes an odd j))
+
+# Mutants 24 and 25 hold the port-1 select of a map bank and of a log bank on,
+# and sign-off's prover could not model the block to try them. The port's
+# clock runs only in the cycles that select it, so the hold can change no
+# read. The bench runs each bank beside a copy that carries the mutant, on
+# the same random accesses, and requires equal read data in every cycle.
+# $(call bank_copies,FOLDER,BIT) writes both banks' copies with port 1's
+# select held at BIT.
+BANK_SELECT_BUILD := $(UNIT_BUILD)/bank_select
+bank_copies = mkdir -p $(1) && \
+    sed -e 's/^module map_bank (/module map_bank_copy (/' \
+        -e 's/assign port1_select_n     = ~port1_enable;/assign port1_select_n     = 1\x27b$(2);/' rtl/map_bank.sv \
+        > $(1)/map_bank_copy.sv && \
+    sed -e 's/^module log_bank (/module log_bank_copy (/' \
+        -e 's/assign port1_select_n     = ~port1_enable;/assign port1_select_n     = 1\x27b$(2);/' rtl/log_bank.sv \
+        > $(1)/log_bank_copy.sv && \
+    grep -q 'port1_select_n     = 1.b$(2);' $(1)/map_bank_copy.sv && grep -q 'port1_select_n     = 1.b$(2);' $(1)/log_bank_copy.sv
+bank_select_sources = rtl/clock_gate.sv rtl/map_bank.sv rtl/log_bank.sv $(1)/map_bank_copy.sv $(1)/log_bank_copy.sv \
+    tests/unit/bank_select/bank_select_tb.sv
+
+.PHONY: bank-select-mutants bank-select-mutants-case
+bank-select-mutants:
+	@$(call bank_copies,$(BANK_SELECT_BUILD)/held_on,0) || { echo "the copies carry no mutant"; exit 1; }
+	@$(call simulate,$(call bank_select_sources,$(BANK_SELECT_BUILD)/held_on),bank_select_tb,+seed=1,1, \
+	    $(BANK_SELECT_BUILD)/held_on/bench.log); \
+	    verdict=$$($(call unit_judge,$(BANK_SELECT_BUILD)/held_on/bench.log,$$?)); \
+	    grep -h -m 1 -E 'bank_select_tb:|BENCH FAIL' $(BANK_SELECT_BUILD)/held_on/bench.log; \
+	    [ "$$verdict" = pass ] || { echo "a bank with port 1 selected in every cycle read otherwise"; exit 1; }
+	@echo "mutants 24 and 25: every read equal, as the gated port clock requires"
+
+# A copy whose port 1 is never selected reads nothing, which the bench must see.
+bank-select-mutants-case:
+	@$(call bank_copies,$(BANK_SELECT_BUILD)/held_off,1) || { echo "the copies carry no change"; exit 1; }
+	@if $(call simulate,$(call bank_select_sources,$(BANK_SELECT_BUILD)/held_off),bank_select_tb,+seed=1,1, \
+	        $(BANK_SELECT_BUILD)/held_off/bench.log) \
+	    && [ "$$($(call unit_judge,$(BANK_SELECT_BUILD)/held_off/bench.log,0))" = pass ]; then \
+	    echo "the bench passed banks whose port 1 is never selected"; exit 1; fi
+	@grep -h -m 1 'BENCH FAIL' $(BANK_SELECT_BUILD)/held_off/bench.log
+	@echo "the bench failed banks whose port 1 is never selected, as it must"
 
 .PHONY: unit-mutants
-unit-mutants: unit-mutant-4 unit-mutant-32 unit-mutant-98
+unit-mutants: unit-mutant-4 unit-mutant-28 unit-mutant-32 unit-mutant-98 bank-select-mutants bank-select-mutants-case
 
 # LINT
 # The whole RTL, with the lint rules that the simulator takes.
