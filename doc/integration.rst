@@ -72,8 +72,8 @@ Frame rate
 
 The block decodes a frame in about 3,700 cycles of ``clk`` with the default
 templates and the reset thresholds: 3,710 on the workload bench's stage
-frames (run 37) and 3,697 to 3,721 on frames of uniform random pixels
-(run 39), against the requirement's 5,000. Programmed templates and
+frames (run 37) and 3,698 to 3,722 on frames of uniform random pixels
+(run 42), against the requirement's 5,000. Programmed templates and
 thresholds that give hundreds of corners a frame lengthen it, to at most
 4,799 cycles by the specification's bound for any frame (Frame buffers and
 the frame schedule); the densest frames measured take 4,206 (run 42). When
@@ -284,9 +284,9 @@ Timing models
   are the latest sinks' arrivals. The ``clk`` figure is 87 to 275 ps above
   the ``axi_clk`` figure, because the SRAM clocks behind their gates arrive
   last. The mean arrivals at the registers of the two trees differ by
-  +122 ps at the slow corner and +59 ps at the fast one (``make
-  clock-report``, run 34; over the specification's 0.1 ns at the slow
-  corner, a listed miss), and the block expects both pins aligned. Against
+  -6 ps at the slow corner and -8 ps at the fast one (``make
+  clock-report``, run 42), within the specification's 0.1 ns, and the
+  block expects both pins aligned. Against
   the clock edge at the pin, the inputs need up to 3.76 ns of hold at the
   slow corner.
 * Paths into and out of the SRAMs are timed on their typical view at every

@@ -267,11 +267,11 @@ The frame period benches measure dense frames (run 42). They stream 59
 frames of pixels (57 at ORIENTATIONS 4) through the whole block at a
 saturated stream, most of them single bright pixels with programmed two-term
 templates, and run 80 maps of corners (76) on the peak finder, the corner
-queue and the fitter at the sweep's pace. The longest takes 4,206 cycles, a
-map of rows of corners with their columns turned; the rows frame at PITCH
-0x06C0 takes 3,986 and the frame of pixels pixels_seed1, which took 5,001
-cycles before the corner queue, 4,054. Frames of uniform random pixels with
-the default templates take 3,697 to 3,721.
+queue and the fitter at the sweep's pace. The longest is the rows frame at
+PITCH 0x0C00, at 4,206 cycles; at PITCH 0x06C0 it takes 3,986, and the
+frame of pixels pixels_seed1, built from a searched map of 782 corners,
+4,054. Frames of uniform random pixels with the default templates take
+3,698 to 3,722.
 
 Correlator
 ----------

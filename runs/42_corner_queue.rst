@@ -124,7 +124,8 @@ depth-40 netlist with three draws of the placer and, for comparison, the
 other depths with the default draw. Area is the final report's cell area
 with taps.
 
-.. list-table:: Base layouts, ``make final``, 4 threads
+.. list-table:: Base layouts with the queue's entries as an unpacked array,
+   ``make final``, 4 threads
    :header-rows: 1
 
    * - depth, draw
@@ -164,12 +165,53 @@ with taps.
      - +0.101
      - 1,098,028
 
-The design keeps draw 2 (``place_seed`` in the placement settings): the
-fewest overflow edges of the three, and timing met. Release 1.3's base had
-1,069,135 um2 on the same measure, so the queue adds 31,880 um2 as laid out
-with its repair and tree cells, against about 25,300 um2 of synthesized
-cells.
+Sign-off's comparison of the netlist with the RTL then stopped on draw 2:
+the entries, an unpacked array written at 40 entries on 40 gated clocks,
+elaborate to a memory cell that maps to no library cell
+(``read_slang: these cells are in no Liberty file and no [[macro]]:
+$mem_v2``). Declared as a packed array they are plain registers. Synthesis
+gives the same 63,563 cells and 3,910,218 um2, and only the entries'
+register names change, from ``entries[e][b]`` to ``entries[27 e + b]``, but
+the placement moved with the names, so we placed the packed form again:
 
-Not covered here: the draws were judged on the base alone, before the ECOs;
-a depth of 36 passed the derivation but its default draw failed timing
-(-0.415 ns after the route stage) and was not placed again.
+.. list-table:: Base layouts with the entries as a packed array, depth 40
+   :header-rows: 1
+
+   * - draw
+     - route stage overflow
+     - detailed stage overflow
+     - final setup slack (ns)
+     - cell area with taps (um2)
+   * - 2
+     - 345
+     - 0, 0
+     - +0.245
+     - 1,110,641
+   * - 3
+     - 119
+     - 4, 0
+     - +0.106
+     - 1,112,570
+   * - 4
+     - 3
+     - 7, 7
+     - -4.980 (18 endpoints)
+     - 1,119,741
+   * - 5
+     - 110
+     - 0, 0
+     - -0.219 (8 endpoints)
+     - 1,115,017
+
+The design keeps draw 3 (``place_seed`` in the placement settings): timing
+met with fewer overflow edges than draw 2, whose 345 are more than release
+1.3's 184. Release 1.3's base had 1,069,135 um2 on the same measure; by
+sign-off's measure, without taps, the base has 1,058,220 um2 against
+1,014,786 um2, so the queue adds 43,434 um2 as laid out with its repair and
+tree cells, against about 25,300 um2 of synthesized cells. The cell area
+goal takes that figure.
+
+Not covered here: the draws were judged on the base alone, before the ECOs,
+and only by the final timing and the overflow counts; a depth of 36 passed
+the derivation but its default draw failed timing (-0.415 ns after the
+route stage) and was not placed again.

@@ -484,3 +484,17 @@ stage says otherwise. Area is standard-cell area without taps.
        (levels within 10 of 200 and 50 and noise drawn for each pixel
        chosen; none wrong in 164,114 frames at each orientation count; one
        fit at ORIENTATIONS 4 is an exception)
+   * - 42
+     - 9d706d7
+     - RTL benches, synthesis and the base's flow to GDS at four queue
+       depths and, at depth 40, seven draws of the placer
+     - +0.106
+     - 0
+     - +0.100
+     - 119, then 4 and 0
+     - 0
+     - 101,426
+     - 1,058,220
+     - *Run 42: a corner queue of 40 between the peak finder and the
+       fitter* (every frame within the bound of 4,799 cycles, the built
+       frame 4,054; the entries as a packed array, draw 3 of the placer)
