@@ -662,10 +662,8 @@ not yet run; the README lists what is open.
        the derivation left out how the peak finder hands its corners to the
        fitter, and the fitter alone needs only 3,590 on them.
      - medium
-     - The schedule describes the hand-over, in which the two units work in
-       series at every change of row, states that the costs give no bound
-       inside 5,000 cycles for every frame, and gives the measured frames,
-       among them one that takes 5,001 cycles.
+     - The schedule describes the hand-over through the corner queue and
+       derives the period of any frame from the units' costs (H4).
      - Run 39 (``make frame-period``: 59 frames through the block and 80
        maps on the peak finder and the fitter); ``make frame-period-case``.
        The block's miss on the frame built from a searched map is H4.

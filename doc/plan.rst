@@ -1049,8 +1049,8 @@ rows that the legalizer then places. A change within a unit's logic then
 has its own square's group and those of the squares around it, so two
 groups lie within about 150 um and three within about 200 um of any
 register. Squares with fewer cells hold only ports' and repair buffers. The
-base gets 123 groups, 2,583 spare cells and 123 tie cells, 22,007 um2, which
-is 2.2% of the base's cell area (run 34). The split by region below is run
+base gets 125 groups, 2,625 spare cells and 125 tie cells, 22,365 um2, which
+is 2.1% of the base's cell area (run 42). The split by region below is run
 29's, of 130 groups on the base before the mends:
 
 .. list-table::

@@ -220,7 +220,7 @@ copy with the mutant it failed in every read cycle (``map read of 4 banks
 its rule on rows not yet written; both pass on the RTL (54 of 54 unit
 runs). The top-level testbench is locked and does not see it.
 
-The draw on the current RTL caught 26 of 30 and 18 of 20. Besides the
+The draw on release 1.3's RTL caught 26 of 30 and 18 of 20. Besides the
 sampler's idle (now mutant 4), 32 and 98, it left three survivors, which the
 unit benches now answer or which nothing can show:
 
@@ -251,6 +251,21 @@ unit benches now answer or which nothing can show:
        result changed by the next matrix``.
 
 All 57 unit runs pass on the RTL.
+
+The corner queue changed the draw. On release 1.4's base (run 43) sign-off
+caught 27 of 30 and 18 of 20, with survivors 1, 4 and 28 and, of the control mutants,
+98 and 109. Survivors 1, 4, 98 and 109 are the mutants above, and 28 is the
+one that was 27 there; ``make unit-mutant-28`` writes it into a copy of the
+indexer, and the fitter bench fails it (``fit 37: ok is 0, the reference
+1``). Sign-off set aside mutants 24 and 25 by its own rule, without proof,
+and drew others in their place. Each holds the port-1 select of a bank on
+(map bank 1, log bank 1), and the port's clock runs only in the cycles that
+select it, so no read can change. ``make bank-select-mutants`` runs a
+map bank and a log bank beside copies that carry them, with the kit's SRAM
+models, on 20,000 cycles of random accesses (9,958 reads) and requires equal
+read data in every cycle; it passes. ``make bank-select-mutants-case`` gives
+it copies that never select port 1, and it fails them (``map 52a026ca
+against xxxxxxxx``).
 
 The unit benches also fail the three survivors that the top-level
 testbench leaves and that can change a unit's ports. ``make unit-mutants``

@@ -203,7 +203,8 @@ the placement moved with the names, so we placed the packed form again:
      - -0.219 (8 endpoints)
      - 1,115,017
 
-The design keeps draw 3 (``place_seed`` in the placement settings): timing
+The design keeps draw 3 (``place_seed`` in the placement settings, units in
+``42_units.png``): timing
 met with fewer overflow edges than draw 2, whose 345 are more than release
 1.3's 184. Release 1.3's base had 1,069,135 um2 on the same measure; by
 sign-off's measure, without taps, the base has 1,058,220 um2 against

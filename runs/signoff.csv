@@ -1,46 +1,46 @@
 name,figure,value
 position_decoder,bench_frame_cycles,3711
-position_decoder,cell_area_um2,1.04667e+06
+position_decoder,cell_area_um2,1.05822e+06
 position_decoder,core_area_um2,6.8849e+06
 position_decoder,die_area_um2,6.99712e+06
-position_decoder,excepted_endpoints,3750
+position_decoder,excepted_endpoints,3752
 position_decoder,exceptions,5
-position_decoder,hold_slack_ns,0.098361
+position_decoder,hold_slack_ns,0.084168
 position_decoder,max_delays_ns,10
 position_decoder,period_ns,9.615
-position_decoder,power_mw,211.956
-position_decoder,setup_slack_ns,0.273847
+position_decoder,power_mw,214.317
+position_decoder,setup_slack_ns,0.168049
 position_decoder,synth_cells,63549
-position_decoder,timed_endpoints,75766
-position_decoder,wire_length_um,8.11584e+06
-position_decoder_eco1,bench_frame_cycles,3710
-position_decoder_eco1,cell_area_um2,1.01775e+06
+position_decoder,timed_endpoints,81428
+position_decoder,wire_length_um,8.36125e+06
+position_decoder_eco1,bench_frame_cycles,3711
+position_decoder_eco1,cell_area_um2,1.06149e+06
 position_decoder_eco1,core_area_um2,6.8849e+06
 position_decoder_eco1,die_area_um2,6.99712e+06
-position_decoder_eco1,excepted_endpoints,3710
+position_decoder_eco1,excepted_endpoints,3754
 position_decoder_eco1,exceptions,5
-position_decoder_eco1,hold_slack_ns,0.101958
+position_decoder_eco1,hold_slack_ns,0.095405
 position_decoder_eco1,max_delays_ns,10
 position_decoder_eco1,period_ns,9.615
-position_decoder_eco1,power_mw,216.567
-position_decoder_eco1,setup_slack_ns,0.318822
-position_decoder_eco1,synth_cells,61492
-position_decoder_eco1,timed_endpoints,75798
-position_decoder_eco1,wire_length_um,8.42899e+06
-position_decoder_eco2,bench_frame_cycles,3710
-position_decoder_eco2,cell_area_um2,1.01803e+06
+position_decoder_eco1,power_mw,214.858
+position_decoder_eco1,setup_slack_ns,0.30095
+position_decoder_eco1,synth_cells,64171
+position_decoder_eco1,timed_endpoints,81460
+position_decoder_eco1,wire_length_um,8.39706e+06
+position_decoder_eco2,bench_frame_cycles,3711
+position_decoder_eco2,cell_area_um2,1.05022e+06
 position_decoder_eco2,core_area_um2,6.8849e+06
 position_decoder_eco2,die_area_um2,6.99712e+06
-position_decoder_eco2,excepted_endpoints,3712
+position_decoder_eco2,excepted_endpoints,3754
 position_decoder_eco2,exceptions,5
-position_decoder_eco2,hold_slack_ns,0.101956
+position_decoder_eco2,hold_slack_ns,0.098364
 position_decoder_eco2,max_delays_ns,10
 position_decoder_eco2,period_ns,9.615
-position_decoder_eco2,power_mw,216.588
-position_decoder_eco2,setup_slack_ns,0.417232
-position_decoder_eco2,synth_cells,61771
+position_decoder_eco2,power_mw,212.545
+position_decoder_eco2,setup_slack_ns,0.373515
+position_decoder_eco2,synth_cells,64284
 position_decoder_eco2,timed_endpoints,75805
-position_decoder_eco2,wire_length_um,8.4348e+06
+position_decoder_eco2,wire_length_um,8.16131e+06
 position_decoder_eco3,bench_frame_cycles,3710
 position_decoder_eco3,cell_area_um2,1.01803e+06
 position_decoder_eco3,core_area_um2,6.8849e+06
