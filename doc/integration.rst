@@ -27,12 +27,12 @@ Supplies
   and east edges. The top joins them there on met5. The block's static drop
   budget is its share of the 3% per rail limit, measured from those pins
   only; the top's own drop adds to it.
-* Sign-off puts the block at 216.0 mW at tt_025C_1v80 in the sustained
-  workload run (release 1.3's mended base, run 34; revision B 216.6 mW;
-  release 1.2 drew 207.5 and 208.0 mW, release 1.1 262.0 and 262.5 mW).
-  The SRAMs take 83.9 mW of it (run 34's power check: 13.9 mW in its table
-  of instances and 5 mW a macro added by the limits), an estimate, because
-  their Liberty is typical only.
+* Sign-off puts the block at 214.3 mW at tt_025C_1v80 in the sustained
+  workload run (release 1.4's base, run 43; revision B 215.0 mW;
+  release 1.3 drew 216.0 and 216.6 mW, release 1.2 207.5 and 208.0 mW,
+  release 1.1 262.0 and 262.5 mW). The SRAMs take 83.9 mW of it (the power
+  check's macro figure, with 5 mW a macro added by the limits), an
+  estimate, because their Liberty is typical only.
   Each SRAM port's clock is gated by its chip select, so the SRAMs' own
   share follows their accesses.
 
@@ -121,20 +121,20 @@ of 0, revisions B and C decode every frame exactly as the base revision does.
 Revision C changes the masks of met1 to met4 and of the cuts mcon, via, via2
 and via3 only; every layer below met1, met5 and via4 are revision B's. The
 mask change list (``make mask-changes``) compares the two GDS files layer by
-layer on merged polygons; on run 34's layouts it found these layers changed,
-all inside x 1,584 to 2,050 um, y 1,252 to 1,634 um:
+layer on merged polygons; on release 1.4's layouts (run 43) it found these
+layers changed, all inside x 1,478 to 1,841 um, y 975 to 1,767 um:
 
 .. code-block:: text
 
-    mcon 67/44   3.6 um2      via2 69/44    6.1 um2
-    met1 68/20   321.4 um2    met3 70/20  477.2 um2
-    via  68/44   8.8 um2      via3 70/44    3.0 um2
-    met2 69/20   255.4 um2    met4 71/20  219.1 um2
+    mcon 67/44   2.0 um2      via2 69/44    6.6 um2
+    met1 68/20   182.8 um2    met3 70/20  424.7 um2
+    via  68/44   6.7 um2      via3 70/44    2.3 um2
+    met2 69/20   263.8 um2    met4 71/20  346.5 um2
 
 Spare cells
 -----------
 
-The base holds 123 groups of spare cells (run 34) in the logic's regions, one in each
+The base holds 125 groups of spare cells (run 42) in the logic's regions, one in each
 150 um square that holds 100 or more placed cells, so that a later change
 can be made in the metal layers alone (the specification's section *Spare
 cells*). Each group has a tie cell, and every spare input is tied to it.
@@ -148,26 +148,26 @@ They are in the netlist under names ``spare_cCC_rRR_*``:
      - count
    * - ``sdfrtp_1``, on a clock leaf and in a scan chain
      - 1
-     - 123
+     - 125
    * - ``inv_2``
      - 3
-     - 369
+     - 375
    * - ``nand2_2``, ``nor2_2``, ``or2_2``
      - 2 each
-     - 246 each
+     - 250 each
    * - ``nand3_2``, ``nor3_2``, ``and4_2``, ``a21oi_2``, ``o21ai_2``,
        ``mux2_2``, ``xor2_2``, ``buf_2``, ``dlygate4sd3_1``
      - 1 each
-     - 123 each
+     - 125 each
    * - ``diode_2``
      - 2
-     - 246
+     - 250
    * - ``conb_1`` (the tie)
      - 1
-     - 123
+     - 125
 
-The split of the groups by region below is run 29's, of 130 groups; run
-34's was not counted.
+The split of the groups by region below is run 29's, of 130 groups; later
+layouts' were not counted.
 
 .. list-table::
    :header-rows: 1
@@ -187,9 +187,9 @@ The split of the groups by region below is run 29's, of 130 groups; run
    * - map channel: map writes, peak-finder reads
      - 4
 
-Revision C took 12 of them, in the groups ``spare_c11_r09``,
-``spare_c12_r09``, ``spare_c12_r10`` and ``spare_c13_r10`` beside the control
-registers (run 34). The spares add 22,007 um2 of cells and their flops'
+Revision C took 13 of them, in the groups ``spare_c10_r08`` and
+``spare_c11_r08`` beside the control
+registers (run 43). The spares add 22,365 um2 of cells and their flops'
 clock load to the base.
 
 Hand-off views
@@ -260,8 +260,9 @@ Netlist
 
 ``position_decoder.v`` is the flow's final netlist. It has no supply pins
 and contains no fill, decap or tap cells, so LVS at the top must take the
-supplies from the layout. It does contain the antenna diodes (95 in the base
-and 97 in revision C on run 34's layouts, with 246 spare diodes beside them) and the tie cells (127, with 123 spare ties).
+supplies from the layout. It does contain the antenna diodes (60 in the base
+and 66 in revision C on release 1.4's layouts, with 250 spare diodes beside
+them) and the tie cells (122, with 125 spare ties).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -281,13 +282,13 @@ Timing models
   into every arc, which at the top makes hold on the block's inputs look
   better than flat timing does.
 * The top must balance its clock tree to the insertion delays below, which
-  are the latest sinks' arrivals. The ``clk`` figure is 87 to 275 ps above
+  are the latest sinks' arrivals. The ``clk`` figure is 6 to 148 ps above
   the ``axi_clk`` figure, because the SRAM clocks behind their gates arrive
   last. The mean arrivals at the registers of the two trees differ by
   -6 ps at the slow corner and -8 ps at the fast one (``make
   clock-report``, run 42), within the specification's 0.1 ns, and the
   block expects both pins aligned. Against
-  the clock edge at the pin, the inputs need up to 3.76 ns of hold at the
+  the clock edge at the pin, the inputs need up to 4.20 ns of hold at the
   slow corner.
 * Paths into and out of the SRAMs are timed on their typical view at every
   corner, so the arcs that pass an SRAM are estimates. No port reaches an
@@ -295,41 +296,41 @@ Timing models
 
 .. list-table:: Model arcs against the clock edge at the pin, with ideal
    input slew and no load (``make views-check`` and ``make views-eco2`` on
-   run 34's layouts, commit 263df24, whose release run rebuilt the same
-   layouts). Insertion and clock to output are given as base revision /
-   revision B, setup and hold for the base revision as pixel /
-   AXI4-Lite.
+   release 1.4's layouts, run 43). Insertion and clock to output are given
+   as base revision / revision B, setup and hold for the base revision as
+   pixel / AXI4-Lite.
    :header-rows: 1
 
    * - corner
      - insertion ``clk``
      - insertion ``axi_clk``
-     - latest clock to output
+     - latest ``pos_*`` clock to output
      - setup, pixel / AXI4-Lite
      - hold, pixel / AXI4-Lite
    * - slow
-     - 4.872 / 4.874 ns
-     - 4.599 / 4.599 ns
-     - 7.879 / 7.942 ns (``pos_*``)
-     - -0.382 / -0.961 ns
-     - 3.757 / 3.750 ns
+     - 5.185 / 5.184 ns
+     - 5.037 / 5.040 ns
+     - 7.946 / 7.937 ns
+     - +0.245 / -1.455 ns
+     - 3.924 / 4.200 ns
    * - typical
-     - 2.621 / 2.622 ns
-     - 2.475 / 2.475 ns
-     - 4.168 / 4.196 ns
-     - -0.380 / -0.644 ns
-     - 2.059 / 2.073 ns
+     - 2.725 / 2.725 ns
+     - 2.691 / 2.693 ns
+     - 4.159 / 4.159 ns
+     - -0.082 / -0.845 ns
+     - 2.054 / 2.289 ns
    * - fast
-     - 1.730 / 1.730 ns
-     - 1.643 / 1.643 ns
-     - 2.682 / 2.683 ns
-     - -0.352 / -0.530 ns
-     - 1.385 / 1.410 ns
+     - 1.774 / 1.776 ns
+     - 1.768 / 1.769 ns
+     - 2.681 / 2.681 ns
+     - -0.156 / -0.617 ns
+     - 1.345 / 1.533 ns
 
-Setup and hold of the ports differ between the revisions by 10 ps at most
-(scan-port hold at the typical corner, 1.707 ns in the base and 1.717 ns in
-revision B), and by 2 ps at most on the functional ports. The latest
-``pos_*`` clock to output is 63 ps later in revision B at the slow corner.
+The pixel ports' setup is 243 ps later in revision B at the slow corner
+(+0.002 ns) and 127 ps later at the typical one; the cause was not
+traced. The scan ports' setup differs by up
+to 47 ps and every other setup and hold by 9 ps at most. The latest
+``pos_*`` clock to output is 9 ps earlier in revision B at the slow corner.
 
 Constraints
 ~~~~~~~~~~~
@@ -359,10 +360,10 @@ Checks of the views
 * Timed in a wrapper, every port group has clock to output, setup and hold
   arcs, the fast model is faster than the slow one on each, and typical
   lies between them on clock to output.
-* Each SPEF reads back onto ``position_decoder.v`` (100,156 instances and
-  103,465 nets in the base revision, 100,420 and 103,727 in revision B,
-  100,420 and 103,739 in revision C, on run 34's layouts) and annotates
-  every driver that has a load. The drivers without parasitics, 2,922 in
-  the base and revision B and 2,912 in revision C, whose change wires 12
-  spares, drive no load (the spare cells' outputs, unused SRAM and adder
+* Each SPEF reads back onto ``position_decoder.v`` (101,426 instances and
+  104,978 nets in the base revision, 101,696 and 105,242 in revision B,
+  101,696 and 105,255 in revision C, on release 1.4's layouts) and annotates
+  every driver that has a load. The drivers without parasitics, 2,907 in
+  the base and revision B and 2,896 in revision C, whose change wires
+  13 spares, drive no load (the spare cells' outputs, unused SRAM and adder
   outputs and the free outputs of tie cells).

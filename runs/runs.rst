@@ -498,3 +498,17 @@ stage says otherwise. Area is standard-cell area without taps.
      - *Run 42: a corner queue of 40 between the peak finder and the
        fitter* (every frame within the bound of 4,799 cycles, the built
        frame 4,054; the entries as a packed array, draw 3 of the placer)
+   * - 43
+     - 522a89b
+     - whole sign-off of the base, ECO 1, ECO 2 and revision C, and the
+       project's scripts
+     - +0.168
+     - 0
+     - +0.084
+     - 119, then 4 and 0
+     - 0
+     - 101,426
+     - 1,058,220
+     - *Run 43: release 1.4 sign-off* (SIGNOFF PASS on all four
+       configurations; the route overflow, the ECO overflow and the
+       utilization stay listed)

@@ -28,30 +28,30 @@ position_decoder_eco1,synth_cells,64171
 position_decoder_eco1,timed_endpoints,81460
 position_decoder_eco1,wire_length_um,8.39706e+06
 position_decoder_eco2,bench_frame_cycles,3711
-position_decoder_eco2,cell_area_um2,1.05022e+06
+position_decoder_eco2,cell_area_um2,1.06272e+06
 position_decoder_eco2,core_area_um2,6.8849e+06
 position_decoder_eco2,die_area_um2,6.99712e+06
-position_decoder_eco2,excepted_endpoints,3754
+position_decoder_eco2,excepted_endpoints,3756
 position_decoder_eco2,exceptions,5
-position_decoder_eco2,hold_slack_ns,0.098364
+position_decoder_eco2,hold_slack_ns,0.095771
 position_decoder_eco2,max_delays_ns,10
 position_decoder_eco2,period_ns,9.615
-position_decoder_eco2,power_mw,212.545
-position_decoder_eco2,setup_slack_ns,0.373515
+position_decoder_eco2,power_mw,214.97
+position_decoder_eco2,setup_slack_ns,0.353606
 position_decoder_eco2,synth_cells,64284
-position_decoder_eco2,timed_endpoints,75805
-position_decoder_eco2,wire_length_um,8.16131e+06
-position_decoder_eco3,bench_frame_cycles,3710
-position_decoder_eco3,cell_area_um2,1.01803e+06
+position_decoder_eco2,timed_endpoints,81467
+position_decoder_eco2,wire_length_um,8.40694e+06
+position_decoder_eco3,bench_frame_cycles,3711
+position_decoder_eco3,cell_area_um2,1.06272e+06
 position_decoder_eco3,core_area_um2,6.8849e+06
 position_decoder_eco3,die_area_um2,6.99712e+06
-position_decoder_eco3,excepted_endpoints,3714
+position_decoder_eco3,excepted_endpoints,3758
 position_decoder_eco3,exceptions,5
-position_decoder_eco3,hold_slack_ns,0.101956
+position_decoder_eco3,hold_slack_ns,0.095819
 position_decoder_eco3,max_delays_ns,10
 position_decoder_eco3,period_ns,9.615
-position_decoder_eco3,power_mw,216.591
-position_decoder_eco3,setup_slack_ns,0.417232
-position_decoder_eco3,synth_cells,61441
-position_decoder_eco3,timed_endpoints,75806
-position_decoder_eco3,wire_length_um,8.43704e+06
+position_decoder_eco3,power_mw,214.975
+position_decoder_eco3,setup_slack_ns,0.353606
+position_decoder_eco3,synth_cells,64419
+position_decoder_eco3,timed_endpoints,81468
+position_decoder_eco3,wire_length_um,8.40836e+06
