@@ -8,7 +8,8 @@ C by metal on ECO 2), built from commit 522a89b. Each configuration ran
 other, which writes the run's figures to ``runs/signoff.csv`` in place of
 comparing them, so the record check is not applicable in these runs. The
 project's scripts ran beside the sign-offs. ``make signoff`` as one command
-and ``make ci`` on a clean clone were not run for this release.
+and ``make ci`` on a clean clone were not run for this release;
+run 44 ran both on commit 1f3ad40.
 
 .. list-table:: Sign-off verdicts and figures
    :header-rows: 1

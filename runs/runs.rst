@@ -512,3 +512,17 @@ stage says otherwise. Area is standard-cell area without taps.
      - *Run 43: release 1.4 sign-off* (SIGNOFF PASS on all four
        configurations; the route overflow, the ECO overflow and the
        utilization stay listed)
+   * - 44
+     - 1f3ad40
+     - the test command on a clean clone, and ``make signoff`` as one
+       command on the layouts of commit 522a89b
+     - +0.168
+     - 0
+     - +0.084
+     - 119, then 4 and 0
+     - 0
+     - 101,426
+     - 1,058,220
+     - *Run 44: the test command on a clean clone, and make signoff as one
+       command* (CI PASS, 28 passed and 2 listed misses; SIGNOFF PASS on
+       all four configurations, each record check equal to run 43's)
